@@ -1,0 +1,614 @@
+=====================================
+Arvika-EC Echo Canceller Specification
+=====================================
+
+Arvika-EC is the decision-directed backreflection echo canceller of one lane
+of a 50G single-wavelength bidirectional PAM4 optical DSP. Every cycle of the
+1.0625 GHz compute clock it takes 25 received samples and the 25 symbols that
+the lane transmits, and returns 25 cleaned samples and 25 decisions
+(26.5625 GBd). The block is built on ASAP7 as twelve instances of one
+logic-only tile (``ec_tile``) in an east-west row and a control top
+(``arvika_ec``) at the east end of the row. There are no memory macros.
+
+Port lists, the register map and the bus responses are given in the
+*Arvika-EC Interface Specification*. This document defines the function to
+the bit and the cycle, the pipeline, and the physical plan.
+
+1. Function
+===========
+
+1.1 Echo model
+--------------
+
+Square-law detection turns each backreflection into a linear term, a
+square-law term and a signal-beat term. Each tile models one echo cluster
+with ``TAPS`` symbol-spaced taps at a programmed delay ``D`` (in symbols):
+
+.. code-block:: text
+
+   P(j) = sum_k [ a_k x(j-D-k) + b_k x(j-D-k)^2 ]      k = 0 .. TAPS-1
+   Q(j) = sum_k   c_k x(j-D-k)
+   echo(j) = P(j) + d(j) Q(j)
+
+Here ``j`` is the global symbol index (word ``n`` and phase ``p`` give
+``j = 25 n + p``), ``x`` is the transmit symbol as a PAM4 level and ``d(j)`` is
+the tentative decision on received sample ``j``. The partial sums of all
+twelve tiles add up along the row. ``TAPS`` is 4 (section 3.4 records the
+choice).
+
+1.2 Number formats
+------------------
+
+All values are two's complement unless marked unsigned. A sample LSB is the
+LSB of a received sample. The formats below are exact; every model and test
+uses them.
+
+.. list-table:: Number formats
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - LSB (sample LSB)
+     - Notes
+   * - received sample ``r``
+     - 8
+     - 1
+     - ``rx_sample[8p+7:8p]``
+   * - transmit symbol ``x``
+     - 2 (Gray)
+     - level
+     - 00 = -3, 01 = -1, 11 = +1, 10 = +3
+   * - coefficients ``a``, ``b``
+     - 12
+     - 2^-4
+     - top 12 bits of a 24-bit accumulator
+   * - coefficient ``c``
+     - 12
+     - 2^-6
+     - top 12 bits of a 24-bit accumulator
+   * - linear-plus-square term ``a s + b s^2``
+     - 16
+     - 2^-4
+     - exact, never saturates
+   * - cross term ``c s``
+     - 14
+     - 2^-6
+     - exact
+   * - partial sum ``P``
+     - 16
+     - 2^-4
+     - saturated at every tile
+   * - partial sum ``Q``
+     - 16
+     - 2^-6
+     - saturated at every tile
+   * - slicer level ``L``
+     - 7 unsigned
+     - 1
+     - register LEVEL, reset 32
+   * - ``y_t``, ``y``
+     - 18
+     - 2^-4
+     - never saturate
+   * - error ``e``
+     - 10
+     - 2^-2
+     - ``err_value``, saturated
+   * - cleaned sample
+     - 8
+     - 1
+     - ``out_sample``, rounded and saturated
+   * - accumulators
+     - 24
+     - 2^-12 of the coefficient LSB
+     - saturated
+   * - power estimates ``pw``
+     - 16 unsigned
+     - 2^-8 of a squared level
+     - reset 256 (1.0)
+   * - normalization shift ``sh``
+     - 4 unsigned
+     - 
+     - reset 8
+   * - step sizes
+     - 4 unsigned
+     - 
+     - one each for a, b and c in every tile, reset 0
+
+The operators used below are defined here. ``sat_N(v)`` limits ``v`` to
+``[-2^(N-1), 2^(N-1)-1]``. ``v >>> s`` is an arithmetic right shift, which
+rounds toward minus infinity. ``lead(v)`` is the bit index of the most
+significant one of an unsigned value, and ``lead(0) = 0``. ``level(g)`` maps a
+Gray code to its PAM4 level and ``gray(d)`` is the inverse.
+
+1.3 Tile arithmetic
+-------------------
+
+For each tap ``k`` the tile keeps term registers that hold, for each symbol
+value ``s`` in {-3, -1, +1, +3}:
+
+.. code-block:: text
+
+   T_k(s) = a_k * s + b_k * s^2        (16 bits, LSB 2^-4)
+   X_k(s) = c_k * s                    (14 bits, LSB 2^-6)
+
+For word ``n`` and phase ``p`` the tile sums its taps and adds the incoming
+partial sums:
+
+.. code-block:: text
+
+   psl_out[p] = sat_16( psl_in[p] + sum_k T_k( x(25n + p - D - k) ) )
+   psx_out[p] = sat_16( psx_in[p] + sum_k X_k( x(25n + p - D - k) ) )
+
+The local sums are exact. Only the sum with the incoming value saturates.
+Tile 11, at the west end, has its partial-sum inputs tied to zero.
+
+1.4 Decision and error
+----------------------
+
+The top combines the received word with the partial sums ``P`` and ``Q`` that
+leave tile 0. For every phase:
+
+.. code-block:: text
+
+   y_t  = 16 r - P                                   (LSB 2^-4)
+   d_t  = slice(y_t)
+   z    = level(d_t) * Q                             (LSB 2^-6)
+   y    = y_t - ((z + 2) >>> 2)                      (product rounded half up)
+   d    = slice(y)
+   e    = y - 16 * L * level(d)
+   out_sample   = sat_8( (y + 8) >>> 4 )              (rounded half up)
+   out_decision = gray(d)
+   err_value    = sat_10( e >>> 2 )
+
+The slicer compares with the thresholds 0 and +-2L (``32 L`` in units of
+2^-4):
+
+.. code-block:: text
+
+   slice(v) = +3 if v >= 32 L;  +1 if 0 <= v < 32 L;
+              -1 if -32 L <= v < 0;  -3 if v < -32 L
+
+1.5 Adaptation
+--------------
+
+Adaptation is power-normalized LMS in a diagonal RLS form. Each cycle the top
+broadcasts the error of one phase (section 2.4). For that phase's word ``n``
+and phase ``p``, each tile forms the regressors of its coefficients from the
+symbols ``s_k = x(25n + p - D - k)`` and the broadcast tentative decision
+``d_t``:
+
+.. list-table:: Regressors
+   :header-rows: 1
+
+   * - Coefficient
+     - Regressor ``u``
+     - Power target ``u^2``
+   * - ``a_k``
+     - ``s_k``
+     - 1 or 9
+   * - ``b_k``
+     - ``s_k^2``
+     - 1 or 81
+   * - ``c_k``
+     - ``d_t s_k``
+     - 1, 9 or 81
+
+For every coefficient ``j`` the tile first forms the gradient, then updates
+the accumulator and the power estimate together:
+
+.. code-block:: text
+
+   gs_j  = (e * u_j) << step                      (step of the coefficient's family)
+   acc_j = sat_24( acc_j + (gs_j >>> sh_j) )
+   pw_j  = pw_j + ((256 u_j^2 - pw_j) >>> 4)
+   sh_j  = lead(pw_j)                              (updated every cycle)
+
+The coefficient is ``acc_j[23:12]``. The step size is a power of two, and the
+division by the power estimate is a right shift by its leading-one position.
+``pw`` stays within the smallest and largest target once it is inside that
+range, so it needs no saturation. The exact timing of each of these registers
+is given in section 2.5.
+
+2. Pipeline
+===========
+
+2.1 Cycle numbering
+-------------------
+
+A word is one cycle of 25 phases, and phase 0 is the earliest sample. The
+input registers capture port word ``n`` at clock edge ``n``. Edge 0 is the
+first edge at which the compute reset of every tile and of the top is
+released (section 4.1). A register "loaded at edge e" holds its value during
+cycle ``e``, until edge ``e+1``. A register read by logic that is loaded at edge
+``e`` is taken with the value it held during cycle ``e-1``.
+
+2.2 Transmit path and history
+-----------------------------
+
+The transmit word ``m`` is captured by the top's input register at edge ``m``,
+and passes the 16 registers of the westward bus in the north channel (edges
+``m+1`` to ``m+16``) to tile 11's ``ft_in``. Every tile writes the word on its
+``ft_in`` into its history and loads its feedthrough register ``ft_out`` at the
+same edge. Tile ``i`` therefore writes word ``m`` at edge ``m + 28 - i``.
+
+The history has 32 entries. An entry that was written at edge ``w`` has age
+``a = e - w`` when it is read into a register at edge ``e``, and ages 1 to 32
+can be read. Age 32 returns the entry that is overwritten at that edge, with
+its old content. A free-running 5-bit write pointer, reset to 0, selects the
+entry. The history itself is not reset.
+
+2.3 Tile datapath
+-----------------
+
+The delay register holds ``W`` (words) and ``o`` (offset, 0 to 24), and
+``D = 25 W + o``. For word ``n``, tile ``i`` runs four stages, loaded at the
+edges ``e_R = n - 3 - i`` and the three after it.
+
+.. list-table:: Tile datapath stages
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Registers
+   * - R, read
+     - ``e_R``
+     - port A: word ``n-W`` (age ``W-31``); port B: word ``n-W-1`` (age ``W-30``)
+   * - A, aligned window
+     - ``e_R+1``
+     - the ``24+TAPS`` symbols ``x(25(n-W) - o - (TAPS-1) + q)``, q = 0 .. 23+TAPS;
+       the carry register, loaded at ``e_R`` from the last ``TAPS-1`` symbols of
+       the previous port B word, supplies word ``n-W-2``
+   * - L, local sums
+     - ``e_R+2``
+     - ``sum_k T_k`` and ``sum_k X_k`` of every phase, exact (carry-save form is
+       allowed)
+   * - S, partial sums
+     - ``e_R+3``
+     - ``psl_out``, ``psx_out``: the saturated sums with ``psl_in``, ``psx_in``
+
+The delay register is read in the cycle before ``e_R``. Tile ``i+1`` loads its S
+stage one edge before tile ``i``, so the partial sums move one tile per cycle,
+and tile 0 loads ``P`` and ``Q`` of word ``n`` at edge ``n``.
+
+2.4 Top decision pipeline and error broadcast
+---------------------------------------------
+
+The received word ``n`` is captured at edge ``n``, together with ``P`` and ``Q``
+from tile 0. The decision pipeline has three stages for all 25 phases.
+
+.. list-table:: Decision pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Registers
+   * - 1
+     - ``n+1``
+     - ``y_t``, ``d_t`` and ``Q`` of every phase
+   * - 2
+     - ``n+2``
+     - ``y`` and ``d_t`` of every phase
+   * - 3
+     - ``n+3``
+     - ``out_sample``, ``out_decision``, ``out_valid``; the error register
+
+The slicer level ``L`` is read in the cycle before each stage's edge. The
+error register loaded at edge ``E`` holds ``err_valid``, ``err_phase = E mod 25``,
+``err_value = sat_10(e >>> 2)`` and ``err_decision = gray(d_t)`` of that phase
+of word ``E-3``. The phase is selected ahead of the register, so the error
+register is the stage 3 register. It is copied into a north channel register at
+``E+1``, and every tile loads it into its own error register at ``E+2``.
+
+2.5 Adaptation pipeline
+-----------------------
+
+For the broadcast error of word ``n`` and phase ``p`` (error register at edge
+``E = n + 3``), tile ``i`` runs the stages below.
+
+.. list-table:: Adaptation stages
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Action
+   * - tile error register
+     - ``E+2``
+     - loads the broadcast error; the two adaptation read ports load words
+       ``n-W-δ`` and ``n-W-1-δ``, where ``δ = 1`` if ``p < o`` and else 0
+   * - G, gradient
+     - ``E+3``
+     - ``gs_j`` of every coefficient, with the step registers read in the cycle
+       before
+   * - U, update
+     - ``E+4``
+     - ``acc_j`` and ``pw_j`` when the update is valid
+   * - term registers
+     - ``E+5``
+     - ``T_k(s)`` and ``X_k(s)`` from the accumulators held during cycle ``E+4``
+
+The term registers and the shift registers ``sh_j = lead(pw_j)`` are loaded at
+every edge. The update at edge ``E+4`` uses ``sh_j`` as held during cycle
+``E+3``. The loop from the error register to the updated term in use takes 5
+cycles in every tile, against the limit of 8.
+
+An update is valid when the broadcast ``err_valid`` was 1 and the tile's
+hold-off counter was 0 in the cycle before ``E+2``. A delay write loads the
+hold-off counter with 20, and it counts down to 0 by one every cycle. The
+adaptation reads use the delay register of the cycle before ``E+2``, and the
+hold-off covers every error whose datapath read used the previous delay (at
+most ``8 + i`` cycles).
+
+2.6 Delay windows
+-----------------
+
+Tile ``i`` can cancel a delay when its datapath reads have ages of at least 1
+and its adaptation reads ages of at most 32. The datapath ages are ``W-31``
+and ``W-30``, the adaptation ages ``W+δ-23+i`` and one more. Hence, in words,
+``32 <= W <= 54 - i`` with offset 0 and ``32 <= W <= 53 - i`` with an offset, so
+every tile's window in symbols is ``800 <= D <= 1350 - 25 i``. The lower bound
+is the 32-cycle lead. A delay write outside this window gets the ERROR
+response and leaves the delay unchanged.
+
+.. list-table:: Delay window of each tile (symbols)
+   :header-rows: 1
+
+   * - Tile
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Lowest D
+     - 800
+     - 800
+     - 800
+     - 800
+     - 800
+     - 800
+     - 800
+     - 800
+     - 800
+     - 800
+     - 800
+     - 800
+   * - Highest D
+     - 1350
+     - 1325
+     - 1300
+     - 1275
+     - 1250
+     - 1225
+     - 1200
+     - 1175
+     - 1150
+     - 1125
+     - 1100
+     - 1075
+
+A tile whose delay is ``D`` cancels echoes at ``D`` to ``D + TAPS - 1`` symbols.
+
+2.7 Fill counter and outputs
+----------------------------
+
+The fill counter is 7 bits, cleared by the compute reset, and counts every
+cycle up to 67, where it stops. The output registers and the error register
+loaded at edge ``e`` take ``out_valid = 1`` (and may take ``err_valid = 1``) only
+if the counter held 67 during cycle ``e-1``, that is from edge 67 on. The first
+valid output is word 64: every history entry and carry register that any tile
+can read for that word was written at edge 0 or later, and so was every
+pipeline stage. While ``out_valid`` is 0, ``out_sample`` and ``out_decision``
+are 0. ``err_valid`` is ``out_valid`` and the adaptation enable (register
+CTRL), both as held in the cycle before the edge.
+
+2.8 Throughput
+--------------
+
+The block streams without handshake. From edge 67 on, every cycle returns 25
+decisions, so the sustained throughput is 25 symbols per cycle.
+
+3. Units
+========
+
+3.1 Tile
+--------
+
+The tile holds the history (32 x 50 flip-flops with a clock gate per entry),
+two datapath read ports and two adaptation read ports of 50 bits each, the
+carry register and the window shifter (``24+TAPS`` symbols from
+``49+TAPS``), the tap arithmetic for 25 phases, the term registers, the
+adaptation for ``3 x TAPS`` coefficients, the feedthrough register, the
+configuration registers and the read-back register.
+
+The tap arithmetic selects the linear-plus-square term by the symbol (four to
+one) and the cross term by the symbol's magnitude (``c`` or ``3c``) with a
+conditional negate. The local sums are kept in carry-save form and resolved in
+the S stage together with the incoming partial sum.
+
+3.2 Top
+-------
+
+The top holds the input registers, the westward transmit bus, the decision
+pipeline, the error select and broadcast, the fill counter, the compute reset
+synchronizer and pipeline, the AHB-Lite slave and the handshake, the
+configuration bus and the read-back chain, and the twelve tile instances.
+
+3.3 Configuration bus and read-back chain
+-----------------------------------------
+
+The compute side of the handshake drives the configuration bus for one cycle.
+A north channel register repeats it to every tile, and each tile loads it into
+its own register one edge later. A tile whose ``tile_id`` matches the address
+performs the access at the following edge and loads its read-back register
+with ``cfg_rvalid = 1`` and the read value (0 for a write). The read-back
+chain has one register per tile in the north channel, loaded with the OR of
+its tile's read-back register and the chain register west of it. A tile
+access issued at edge ``b`` is performed at edge ``b+3`` and reaches the top's
+end of the chain at edge ``b+4+i`` for tile ``i``.
+
+3.4 Sizes
+---------
+
+The cell counts per unit at the first synthesis and the choice of ``TAPS`` are
+recorded in the run records (runs/).
+
+4. Resets and clock-domain crossings
+====================================
+
+4.1 Compute reset
+-----------------
+
+``rst_n`` is asynchronous. It passes a two-flop synchronizer on ``clk``, so the
+clock must run while it is asserted. The synchronized reset is stretched by a
+counter to at least 32 cycles after it is released, and then passes three
+registers of equal depth to every compute register of the top and of each
+tile, so every tile leaves reset at the same edge. Every flip-flop has a
+synchronous reset or none. If ``rst_n`` is sampled high for the first time at
+edge ``k`` after being low, edge 0 is edge ``k + 37``.
+
+.. list-table:: Compute reset registers
+   :header-rows: 1
+
+   * - Register
+     - Next value at every clk edge
+   * - ``rs1``, ``rs2``
+     - ``rs1 = rst_n``, ``rs2 = rs1``
+   * - ``rcount`` (6 bits)
+     - 0 if ``rs2`` is 0; else ``rcount + 1`` until it reaches 32
+   * - ``rq0``
+     - 1 if ``rs2`` is 0 or ``rcount`` is not 32
+   * - ``rq1``
+     - ``rq0`` (north channel)
+   * - ``rq2`` and each tile's reset register
+     - ``rq1``; every compute register is reset while this is 1
+
+A compute reset alone returns the compute domain to its defaults: the
+configuration registers, the accumulators, the power estimates, the shift
+registers, the hold-off counters, the write pointers, the fill counter, the
+output registers, the handshake's compute side and the read-back chain. The
+history, the input registers, the westward bus and the datapath stages are
+not reset. The fabric side answers ERROR to every access until it has seen
+the compute domain leave reset (section 4.3).
+
+4.2 Fabric reset
+----------------
+
+``hresetn`` is released synchronously to ``hclk`` and may assert at any time.
+It passes a two-flop synchronizer (``hs1``, ``hs2``), and the fabric logic is
+reset at an edge where both ``hresetn`` and ``hs2`` are 0. The reset therefore
+acts from the third edge of a low ``hresetn`` on, and a pulse of fewer than
+three cycles is ignored; ``hresetn`` must be held low for at least three
+``hclk`` cycles. Release takes effect at the first edge at which ``hresetn`` is
+high, so a transfer whose address phase is in the first cycle after release is
+served. A fabric reset alone returns the slave and the fabric side of the
+handshake to idle. The compute domain keeps running with its configuration, and
+an access that it has started is finished and not acknowledged.
+
+4.3 Handshake
+-------------
+
+One four-phase request and acknowledge handshake carries each access into the
+compute domain. ``req``, ``ack`` and the compute reset flag ``rq2`` are each
+synchronized by two flip-flops into the other domain (``req_s``, ``ack_s``,
+``crst_s``). The address, write flag and write data are held in fabric
+registers while ``req`` is high, and the read data in a compute register while
+``ack`` is high, so each crossing of a data bus is qualified by a synchronized
+control bit. The read-data register is not reset.
+
+The fabric side has the states below. Its outputs are ``hreadyout`` and
+``hresp``; ``hrdata`` is the captured read data in DONE after a read, and 0
+otherwise. A transfer is an address phase with ``hsel``, ``hready`` and
+``htrans[1]`` all 1.
+
+.. list-table:: Fabric side states
+   :header-rows: 1
+
+   * - State
+     - hreadyout, hresp
+     - Next state at the hclk edge
+   * - IDLE
+     - 1, 0
+     - DECODE on a transfer (address, write flag and size captured), else IDLE
+   * - DECODE
+     - 0, 0
+     - write data captured; ERR1 if the access is refused (below), else WAIT1
+   * - WAIT1, WAIT2
+     - 0, 0
+     - WAIT2, WAIT3
+   * - WAIT3
+     - 0, 0
+     - ERR1 if ``crst_s``; WAIT3 while ``hs2`` is 0 or ``ack_s`` is 1; else REQ
+       with ``req`` set
+   * - REQ
+     - 0, 0
+     - DONE with ``req`` cleared and the read data captured if ``ack_s``; else
+       ERR1 with ``req`` cleared if ``crst_s``; else REQ
+   * - DONE
+     - 1, 0
+     - as IDLE
+   * - ERR1
+     - 0, 1
+     - ERR2
+   * - ERR2
+     - 1, 1
+     - as IDLE
+
+An access is refused when its size is not a word, its address is not word
+aligned or not mapped, it writes a delay outside the tile's window, or
+``crst_s`` is 1.
+
+The compute side has the states below. ``req_s`` low at any edge of an access
+marks it abandoned, and an abandoned access completes without ``ack``.
+
+.. list-table:: Compute side states
+   :header-rows: 1
+
+   * - State
+     - Next state at the clk edge
+   * - IDLE
+     - on ``req_s``: the command is captured, TOP for a top register, else BUS
+   * - TOP
+     - the access is performed; then ACK with ``ack`` set, or IDLE if abandoned
+   * - BUS
+     - the configuration bus is driven; WAIT
+   * - WAIT
+     - on a valid response at the chain's end: the read data is captured, then
+       ACK with ``ack`` set, or IDLE if abandoned
+   * - ACK
+     - IDLE with ``ack`` cleared once ``req_s`` is 0
+
+A write is performed whole whether or not its access is abandoned, so a write
+that is in flight at either reset is applied whole or not at all. The compute
+side always waits for the response of its own access, so no response can be
+returned to a later access.
+
+5. Clocks and modes
+===================
+
+The compute clock ``clk`` has a 941 ps period and the fabric clock ``hclk``
+4.0 ns, and the two are asynchronous. Uncertainty is 28 ps for setup and 8 ps
+for hold, with 5% on-chip variation. Sign-off is at SS 0.63 V 100 C, with hold
+also at FF.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - clk
+     - hclk
+     - scan_en
+   * - ``func``
+     - 941 ps
+     - 4.0 ns
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
