@@ -1,0 +1,170 @@
+===========================
+Arvika-EC Design Review Table
+===========================
+
+The plan of Arvika-EC was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. A second review of the plan added five cases (R1 to R5). Every
+finding is listed below with its failing case, its severity, the fix that the
+specification took, and the test or run that covers it. The status column
+says what has been run on the design as it stands.
+
+1. First review
+===============
+
+The findings of the first review are listed below.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 4 20 26 8 24 18
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Two read entries cannot hold the tap window for every offset
+     - TAPS 4, delay 823 symbols: phase 24 tap 0 needs word n-32, phase 0
+       tap 3 needs word n-34
+     - serious
+     - carry register with the last TAPS-1 symbols of the older port's
+       previous word; shifter of 49+TAPS symbols; adaptation entries chosen
+       by phase and offset (specification 2.3, 2.5)
+     - testbench run ``test=windows``: offsets 0, 23 and 24 at both window
+       ends of tiles 0 and 11, bit-exact against the model
+   * - 2
+     - The window top holds only if the error register is the stage 3
+       register
+     - selecting the phase after stage 3 adds a register, and tile 0 reads
+       age 33 at its highest delay
+     - minor
+     - phase selected ahead of the stage 3 register; every tile's window
+       recomputed in symbols from the final pipeline (specification 2.6)
+     - window table of the specification; ``test=windows``
+   * - 3
+     - A synchronizer on ``hresetn`` loses the first transfer after a fabric
+       reset
+     - NONSEQ write in the first cycle after release is cleared by the
+       synchronized reset, and OKAY is returned
+     - serious
+     - release acts at the first edge with ``hresetn`` high; the synchronized
+       copy only gates assertion (specification 4.2)
+     - ``test=resets``: write and read in the first cycle after each reset
+   * - 4
+     - The handshake can hand one transfer's acknowledge to the next
+     - hresetn pulse during a tile 11 read, then a read of another register
+     - serious
+     - no request while the synchronized acknowledge is high; abandoned
+       accesses finish without acknowledge; compute reset ends an access with
+       ERROR (specification 4.3)
+     - ``test=resets``: fabric reset during a tile 11 read, then a read and a
+       write; compute reset during an access
+   * - 5
+     - Adaptation and outputs use history written before a reset
+     - adaptation enabled soon after a compute reset reads entries written
+       before it
+     - serious
+     - fill counter holds ``out_valid`` and ``err_valid`` low until edge 67
+       (specification 2.7)
+     - ``test=resets`` with adaptation on; gate-level simulation from random
+       starts (sign-off); four-state simulation of the control outputs
+   * - 6
+     - A delay outside a tile's window is accepted
+     - D = 50 words on tile 11 reads age 37, which wraps to 5
+     - minor
+     - DELAY writes outside the window get ERROR and change nothing
+     - ``test=errors``: writes one symbol outside both ends on tiles 0 and 11
+   * - 7
+     - Top registers balanced to the tile pins, not the tile registers
+     - 230 ps of skew between the levels, hold misses at FF
+     - serious
+     - top registers delayed to the tile registers' arrival (specification,
+       clock distribution)
+     - own insertion and skew script and flat timing (not run yet: they need
+       the clock tree)
+   * - 8
+     - Partial-sum pins cannot fit at their band's height
+     - 416 pins per side on 238 slots of the lower band
+     - serious
+     - 850 pins per side spread over the whole edge in phase order on M4 and
+       M2
+     - floorplan check script in CI; global route of the tile (not run yet)
+   * - 9
+     - The tap arithmetic does not fit 12,500 cells
+     - selects and adders of 25 phases x 4 taps need 15,400 to 21,800 cells
+     - serious
+     - estimates corrected; TAPS set by the first synthesis
+     - first synthesis, recorded in the run records
+   * - 10
+     - The clock trunk cannot run east-west on M7
+     - M7 is vertical in the technology LEF
+     - minor
+     - trunk and long buses on M6 with a double-width, double-spacing rule,
+       M7 for drops
+     - clock tree run record (not run yet)
+
+2. Second review
+================
+
+The cases of the second review are listed below.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 4 20 26 8 24 18
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Port delays had no stated clock reference
+     - with all top registers 560 ps after the ``clk`` port, outputs launched
+       at 560 ps miss a 425 ps budget counted from the port, and inputs need
+       568 ps of hold padding
+     - serious
+     - port budgets count from the mean clock arrival at the block's
+       registers; the neighbours' port registers must be clocked at that
+       arrival, per corner, as an integration requirement
+     - the constraints (``at_mean_arrival``); sign-off timing checks the port
+       budgets and the port registers' spread (not run yet at routed level)
+   * - R2
+     - ``hresetn`` may assert asynchronously
+     - a fall just before an edge clears some data flip-flops while the
+       request flip-flop loads, and a corrupt write is applied
+     - serious
+     - the fabric is reset only where ``hresetn`` and its synchronized copy
+       are both low, and a request is raised three cycles after capture and
+       only while that copy is high (specification 4.2, 4.3)
+     - ``test=resets``: pulses of one and two cycles are ignored, three
+       cycles reset the fabric; a write interrupted by the reset is read back
+       whole or unchanged
+   * - R3
+     - An abandoned read's data can be returned to the next read
+     - a fabric reset during a tile 11 read, then a read of tile 10 that
+       completes with tile 11's data
+     - serious
+     - the compute side waits for the response of its own access before it
+       takes another (specification 4.3)
+     - ``test=resets``: fabric reset during a tile 11 read, then a read of
+       tile 10 checked against the value written there
+   * - R4
+     - The binary points of coefficients and partial sums were undefined
+     - r = 40, a = 16, s = +1 gives 24 or 39 depending on the reading
+     - serious
+     - every format, rounding and saturation is stated (specification 1.2,
+       1.4)
+     - ``test=windows`` and the model's self-test, with hand-computed values
+   * - R5
+     - A short compute reset can be missed by the fabric side
+     - a 3 ns ``rst_n`` pulse resets the compute side, which then takes the
+       still-raised request as new and acknowledges it with OKAY
+     - serious
+     - the synchronized compute reset is stretched to at least 32 cycles
+       (specification 4.1)
+     - ``test=resets``: a short ``rst_n`` pulse during an access ends it with
+       ERROR
