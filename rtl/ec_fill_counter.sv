@@ -1,0 +1,24 @@
+// ============================================================================
+// ec_fill_counter.sv : output hold-off after compute reset
+// ============================================================================
+
+module ec_fill_counter (
+  input  logic clk,
+  input  logic reset,
+  output logic filled
+);
+
+  localparam logic [6:0] FULL = 7'd67;
+
+  logic [6:0] count;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      count <= '0;
+    else if (count != FULL)
+      count <= count + 7'd1;
+  end
+
+  assign filled = count == FULL;
+
+endmodule
