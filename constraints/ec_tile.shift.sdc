@@ -1,0 +1,54 @@
+# ============================================================================
+# ec_tile.shift.sdc : scan-shift constraints of the tile
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan enable high puts every scan flop on its chain.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set reference [at_mean_arrival clk]
+
+# Chain ports
+set_input_delay  {*}$reference -max 5200 [get_ports scan_in*]
+set_input_delay  {*}$reference -min -32  [get_ports scan_in*]
+set_output_delay {*}$reference -max 5000 [get_ports scan_out*]
+set_output_delay {*}$reference -min 0    [get_ports scan_out*]
+
+# Functional ports keep their functional budgets
+set west_inputs [get_ports {ft_in* psl_in* psx_in*}]
+set_input_delay {*}$reference -max 230 $west_inputs
+set_input_delay {*}$reference -min -32 $west_inputs
+
+set north_inputs [get_ports {rst_n tile_id* err_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$reference -max 450 $north_inputs
+set_input_delay {*}$reference -min -32 $north_inputs
+
+set outputs [get_ports {ft_out* psl_out* psx_out* cfg_rvalid cfg_rdata*}]
+set_output_delay {*}$reference -max 741 $outputs
+set_output_delay {*}$reference -min 0   $outputs
