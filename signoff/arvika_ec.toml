@@ -3,3 +3,102 @@
 # ============================================================================
 include = "signoff/arvika_ec.limits.toml"
 design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/arvika_ec.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/arvika_ec.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/arvika_ec/synth.v"
+def   = "build/arvika_ec/5_place_detail.def"
+
+[[macro]]
+name = "ec_tile"
+lef  = "build/arvika_ec/ec_tile/ec_tile.lef"
+lib  = { slow = "build/arvika_ec/ec_tile/ec_tile_SS.lib", typical = "build/arvika_ec/ec_tile/ec_tile_TT.lib", fast = "build/arvika_ec/ec_tile/ec_tile_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous compute reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in shift the synchronizer flops take their chain input, so rst_n reaches no flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["hresetn"]
+reason = "fabric reset asserts at any time and its synchronized copy gates the fabric reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.req*"]
+reason = "handshake request into the compute domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_compute.ack*"]
+reason = "handshake acknowledge into the fabric domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_control.rq2*"]
+reason = "compute reset flag, so that the fabric side refuses accesses during a compute reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.cmd_*"]
+reason = "command held in fabric registers while req is high and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_compute.read_data*"]
+reason = "read data held in a compute register while ack is high and taken on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Unused inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hburst", "hprot", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave takes single word transfers whose data fits 24 bits, so burst, protection, sequential type and the top data byte are ignored"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and the top's flops join the tile chains after global placement"

@@ -3,3 +3,57 @@
 # ============================================================================
 include = "signoff/ec_tile.limits.toml"
 design  = "designs/ec_tile.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ec_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ec_tile.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/ec_tile/synth.v"
+def   = "build/ec_tile/5_place_detail.def"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3
+
+[[timing.port]]
+name      = ["ft_in*", "psl_in*", "psx_in*"]
+modes     = ["func"]
+input_ns  = [-0.032, 0.230]
+
+[[timing.port]]
+name      = ["rst_n", "tile_id*", "err_*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*", "scan_in*"]
+modes     = ["func"]
+input_ns  = [-0.032, 0.450]
+
+[[timing.port]]
+name      = ["ft_out*", "psl_out*", "psx_out*", "cfg_rvalid", "cfg_rdata*", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.741]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
