@@ -29,6 +29,10 @@ module ec_adapt
 
   localparam int SUM_WIDTH   = GRADIENT_WIDTH + 1;
   localparam int DELTA_WIDTH = POWER_WIDTH + 2;
+  localparam int MAX_STEP    = (1 << STEP_WIDTH) - 1;
+  localparam int RIGHT_WIDTH = SHIFT_WIDTH + 1;
+
+  localparam logic [RIGHT_WIDTH-1:0] RIGHT_RESET = RIGHT_WIDTH'(MAX_STEP) + RIGHT_WIDTH'(SHIFT_RESET);
 
   // --------------------------------------------------------------------------
   // Error register, loaded with the adaptation reads
@@ -60,12 +64,20 @@ module ec_adapt
   // --------------------------------------------------------------------------
   // Symbol k of the error's phase sits at PHASES + base - k of the two words
   logic [2*PHASES-1:0][SYMBOL_WIDTH-1:0] regressor_span;
+  logic [PHASE_WIDTH:0]                  regressor_shift;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [2*PHASES-1:0][SYMBOL_WIDTH-1:0] regressor_aligned;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [TAPS-1:0][SYMBOL_WIDTH-1:0]     regressor_window;
   logic [TAPS-1:0][SYMBOL_WIDTH-1:0]     regressors;
 
-  assign regressor_span = {newer_word, older_word};
+  assign regressor_span   = {newer_word, older_word};
+  assign regressor_shift  = (PHASE_WIDTH + 1)'(PHASES - (TAPS - 1)) + (PHASE_WIDTH + 1)'(error_base);
+  assign regressor_aligned = regressor_span >> (SYMBOL_WIDTH * regressor_shift);
+  assign regressor_window  = regressor_aligned[TAPS-1:0];
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_regressor
-    assign regressors[tap] = regressor_span[(PHASE_WIDTH + 1)'(PHASES - tap) + (PHASE_WIDTH + 1)'(error_base)];
+    assign regressors[tap] = regressor_window[TAPS - 1 - tap];
   end
 
   // --------------------------------------------------------------------------
@@ -76,15 +88,17 @@ module ec_adapt
   logic signed [PRODUCT_WIDTH-1:0] error_one;
   logic signed [PRODUCT_WIDTH-1:0] error_three;
   logic signed [PRODUCT_WIDTH-1:0] error_nine;
-  logic [2:0][PRODUCT_WIDTH-1:0]   positive_multiples;
-  logic [2:0][PRODUCT_WIDTH-1:0]   negative_multiples;
+  logic signed [PRODUCT_WIDTH-1:0] minus_one;
+  logic signed [PRODUCT_WIDTH-1:0] minus_three;
+  logic signed [PRODUCT_WIDTH-1:0] minus_nine;
 
   assign error_one   = PRODUCT_WIDTH'(signed'(error_value));
   assign error_three = error_one + (error_one <<< 1);
   assign error_nine  = error_one + (error_one <<< 3);
 
-  assign positive_multiples = {error_nine, error_three, error_one};
-  assign negative_multiples = {-error_nine, -error_three, -error_one};
+  assign minus_one   = -error_one;
+  assign minus_three = -error_three;
+  assign minus_nine  = -error_nine;
 
   // --------------------------------------------------------------------------
   // G stage: gradients
@@ -93,10 +107,12 @@ module ec_adapt
   // 1, 9 or 81 of the regressor.
   logic [COEFFICIENTS-1:0][1:0]                magnitude_index;
   logic [COEFFICIENTS-1:0]                     negative;
-  logic [COEFFICIENTS-1:0][GRADIENT_WIDTH-1:0] gradient_next;
+  logic [COEFFICIENTS-1:0][PRODUCT_WIDTH-1:0]  product_next;
+  logic [COEFFICIENTS-1:0][RIGHT_WIDTH-1:0]    right_shift_next;
 
   logic                                        gradient_valid;
-  logic [COEFFICIENTS-1:0][GRADIENT_WIDTH-1:0] gradients;
+  logic [COEFFICIENTS-1:0][PRODUCT_WIDTH-1:0]  products;
+  logic [COEFFICIENTS-1:0][RIGHT_WIDTH-1:0]    right_shifts;
   logic [COEFFICIENTS-1:0][1:0]                power_class;
 
   logic decision_three;
@@ -125,32 +141,44 @@ module ec_adapt
     assign negative[2*TAPS + tap]        = decision_negative ^ symbol_negative;
   end
 
+  // The step and the normalization shift are folded into one right shift of
+  // the product by MAX_STEP - step + sh. It is loaded at the G edge from the
+  // step and power registers, so it uses the step of the G stage and the sh
+  // that the shift register holds in the U cycle.
   for (genvar coef = 0; coef < COEFFICIENTS; coef++) begin : g_gradient
-    logic [PRODUCT_WIDTH-1:0] product;
+    logic signed [PRODUCT_WIDTH-1:0] plus;
+    logic signed [PRODUCT_WIDTH-1:0] minus;
 
-    assign product = negative[coef] ? negative_multiples[magnitude_index[coef]]
-                                    : positive_multiples[magnitude_index[coef]];
-    assign gradient_next[coef] = GRADIENT_WIDTH'(signed'(product)) << steps[coef / TAPS];
+    assign plus    = magnitude_index[coef][1] ? error_nine
+                   : magnitude_index[coef][0] ? error_three
+                   : error_one;
+    assign minus   = magnitude_index[coef][1] ? minus_nine
+                   : magnitude_index[coef][0] ? minus_three
+                   : minus_one;
+
+    assign product_next[coef]     = negative[coef] ? minus : plus;
+    assign right_shift_next[coef] = RIGHT_WIDTH'(MAX_STEP) - RIGHT_WIDTH'(steps[coef / TAPS])
+                                  + RIGHT_WIDTH'(leading_one(powers[coef]));
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       gradient_valid <= 1'b0;
+      right_shifts   <= {COEFFICIENTS{RIGHT_RESET}};
     end else begin
       gradient_valid <= error_valid;
+      right_shifts   <= right_shift_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    gradients   <= gradient_next;
+    products    <= product_next;
     power_class <= magnitude_index;
   end
 
   // --------------------------------------------------------------------------
-  // U stage: accumulators, power estimates and normalization shifts
+  // U stage: accumulators and power estimates
   // --------------------------------------------------------------------------
-  logic [COEFFICIENTS-1:0][SHIFT_WIDTH-1:0] shifts;
-
   for (genvar coef = 0; coef < COEFFICIENTS; coef++) begin : g_update
     logic signed [GRADIENT_WIDTH-1:0] scaled;
     logic signed [SUM_WIDTH-1:0]      sum;
@@ -160,7 +188,7 @@ module ec_adapt
     logic signed [DELTA_WIDTH-1:0]    delta;
     logic [POWER_WIDTH-1:0]           power_next;
 
-    assign scaled   = signed'(gradients[coef]) >>> shifts[coef];
+    assign scaled   = signed'({products[coef], MAX_STEP'(0)}) >>> right_shifts[coef];
     assign sum      = SUM_WIDTH'(signed'(accumulators[coef])) + SUM_WIDTH'(scaled);
     assign overflow = !((&sum[SUM_WIDTH-1:ACC_WIDTH-1]) || !(|sum[SUM_WIDTH-1:ACC_WIDTH-1]));
     assign acc_next = overflow ? {sum[SUM_WIDTH-1], {(ACC_WIDTH - 1){!sum[SUM_WIDTH-1]}}}
@@ -194,14 +222,6 @@ module ec_adapt
         powers[coef] <= write_data[POWER_WIDTH-1:0];
       end else if (gradient_valid) begin
         powers[coef] <= power_next;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        shifts[coef] <= SHIFT_RESET;
-      end else begin
-        shifts[coef] <= leading_one(powers[coef]);
       end
     end
   end

@@ -16,6 +16,9 @@ module ec_window
   logic [CARRY_SYMBOLS-1:0][SYMBOL_WIDTH-1:0]  carry;
   logic [SPAN_SYMBOLS-1:0][SYMBOL_WIDTH-1:0]   span;
   logic [OFFSET_WIDTH:0]                       span_shift;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SPAN_SYMBOLS-1:0][SYMBOL_WIDTH-1:0]   span_aligned;
+  // verilator lint_on UNUSEDSIGNAL
   logic [WINDOW_SYMBOLS-1:0][SYMBOL_WIDTH-1:0] window_next;
 
   // --------------------------------------------------------------------------
@@ -34,11 +37,8 @@ module ec_window
   assign span       = {newer_word, older_word, carry};
   assign span_shift = (OFFSET_WIDTH + 1)'(PHASES) - {1'b0, read_offset};
 
-  always_comb begin
-    for (int symbol = 0; symbol < WINDOW_SYMBOLS; symbol++) begin
-      window_next[symbol] = span[(OFFSET_WIDTH + 1)'(symbol) + span_shift];
-    end
-  end
+  assign span_aligned = span >> (SYMBOL_WIDTH * span_shift);
+  assign window_next  = span_aligned[WINDOW_SYMBOLS-1:0];
 
   always_ff @(posedge clk) begin
     window <= window_next;
