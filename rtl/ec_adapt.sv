@@ -71,8 +71,8 @@ module ec_adapt
   logic [TAPS-1:0][SYMBOL_WIDTH-1:0]     regressor_window;
   logic [TAPS-1:0][SYMBOL_WIDTH-1:0]     regressors;
 
-  assign regressor_span   = {newer_word, older_word};
-  assign regressor_shift  = (PHASE_WIDTH + 1)'(PHASES - (TAPS - 1)) + (PHASE_WIDTH + 1)'(error_base);
+  assign regressor_span    = {newer_word, older_word};
+  assign regressor_shift   = (PHASE_WIDTH + 1)'(PHASES - (TAPS - 1)) + (PHASE_WIDTH + 1)'(error_base);
   assign regressor_aligned = regressor_span >> (SYMBOL_WIDTH * regressor_shift);
   assign regressor_window  = regressor_aligned[TAPS-1:0];
 
