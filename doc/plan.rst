@@ -33,8 +33,8 @@ with ``TAPS`` symbol-spaced taps at a programmed delay ``D`` (in symbols):
 Here ``j`` is the global symbol index (word ``n`` and phase ``p`` give
 ``j = 25 n + p``), ``x`` is the transmit symbol as a PAM4 level and ``d(j)`` is
 the tentative decision on received sample ``j``. The partial sums of all
-twelve tiles add up along the row. ``TAPS`` is 4 (section 3.4 records the
-choice).
+twelve tiles add up along the row. ``TAPS`` is 3, chosen by the first
+synthesis (section 3.4).
 
 1.2 Number formats
 ------------------
@@ -456,8 +456,52 @@ end of the chain at edge ``b+4+i`` for tile ``i``.
 3.4 Sizes
 ---------
 
-The cell counts per unit at the first synthesis and the choice of ``TAPS`` are
-recorded in the run records (runs/).
+``TAPS`` was set by the first synthesis of the tile, which was to come
+nearest the estimate of 27,000 cells. Each unit was synthesized alone and the
+whole tile once, at 941 ps with the SS LVT and RVT libraries, before scan
+insertion. The counts are given below.
+
+.. list-table:: Cells at the first synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - history with 32 clock gates
+     - 3,304
+     - 1,605
+   * - read ports (4)
+     - 4,976
+     - 200
+   * - window shifter and carry register
+     - 495
+     - 67
+   * - phase sums (25)
+     - 18,600
+     - 2,475
+   * - term registers
+     - 1,593
+     - 308
+   * - adaptation
+     - 6,716
+     - 711
+   * - configuration
+     - 652
+     - 89
+   * - whole tile, TAPS = 4
+     - 30,932
+     - 5,478
+   * - whole tile, TAPS = 3
+     - 27,838
+     - 5,107
+
+The units were counted at TAPS = 4. Synthesized whole, the tile is smaller
+than the sum of its units, because the adaptation's older read port keeps only
+the symbols that it uses. TAPS = 3 comes nearest the estimate, so the tile has
+three taps and each cluster spans three symbols. The adaptation is far above
+the plan's 2,500 cells, because every coefficient has its own
+29-bit normalization shifter. The planned tile size is therefore 28,000
+cells before scan insertion, and the block about 350,000 with the top.
 
 4. Resets and clock-domain crossings
 ====================================

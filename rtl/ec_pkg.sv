@@ -7,7 +7,7 @@ package ec_pkg;
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
-  localparam int TAPS           = 4;
+  localparam int TAPS           = 3;
   localparam int PHASES         = 25;
   localparam int ENTRIES        = 32;
   localparam int SYMBOL_WIDTH   = 2;
