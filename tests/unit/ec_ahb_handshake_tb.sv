@@ -320,6 +320,9 @@ module ec_ahb_handshake_tb;
     read_expect(16'h000C, ERROR, 32'd0, "unmapped top word");
     read_expect(16'h1C00, ERROR, 32'd0, "tile 12");
     read_expect(16'h1008, ERROR, 32'd0, "unmapped tile word");
+    read_expect(16'h1070, ERROR, 32'd0, "tile word above the coefficients");
+    if (ec_pkg::TAPS < 4)
+      read_expect(16'(16'h1010 + 4 * ec_pkg::TAPS), ERROR, 32'd0, "accumulator above TAPS");
     read_expect(16'h1002, ERROR, 32'd0, "unaligned address");
     read_expect(LEVEL, OKAY, 32'h0000_0055, "LEVEL after refusals");
 
