@@ -8,6 +8,8 @@ module ec_fill_counter (
   output logic filled
 );
 
+  // Word 64, the first output at a full count, is the first whose history
+  // entries and pipeline stages were all written after reset.
   localparam logic [6:0] FULL = 7'd67;
 
   logic [6:0] count;

@@ -2,16 +2,18 @@
 // ec_tx_bus.sv : transmit input register and westward bus
 // ============================================================================
 
-module ec_tx_bus #(
+module ec_tx_bus
+  import ec_pkg::*;
+#(
   parameter int STAGES = 16
 ) (
-  input  logic        clk,
-  input  logic [49:0] tx_symbol,
-  output logic [49:0] west_word
+  input  logic                  clk,
+  input  logic [WORD_WIDTH-1:0] tx_symbol,
+  output logic [WORD_WIDTH-1:0] west_word
 );
 
-  logic [49:0] tx_word;
-  logic [49:0] bus_stage [STAGES];
+  logic [WORD_WIDTH-1:0] tx_word;
+  logic [WORD_WIDTH-1:0] bus_stage [STAGES];
 
   always_ff @(posedge clk) begin
     tx_word      <= tx_symbol;
