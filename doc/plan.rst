@@ -628,6 +628,13 @@ marks it abandoned, and an abandoned access completes without ``ack``.
    * - ACK
      - IDLE with ``ack`` cleared once ``req_s`` is 0
 
+The fabric's address, write flag and write data registers are not reset. After
+``req`` falls they keep their value for at least one ``hclk`` cycle (4.0 ns),
+which is longer than the three ``clk`` cycles (2.8 ns) in which the compute
+side can still capture them on a stale ``req_s``. The crossing therefore
+relies on ``clk`` being at least 1.5 times as fast as ``hclk`` in the
+functional mode.
+
 A write is performed whole whether or not its access is abandoned, so a write
 that is in flight at either reset is applied whole or not at all. The compute
 side always waits for the response of its own access, so no response can be
