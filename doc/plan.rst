@@ -663,3 +663,132 @@ also at FF.
      - 10 ns
      - 10 ns
      - 1
+
+6. Floorplan
+============
+
+6.1 Tile
+--------
+
+The tile is upright with a height of 1.5 times its width, and its core is
+sized so that the synthesized cells, with every flip-flop replaced by a scan
+flip-flop, fill 52% of it. The first synthesis gives about 3,630 um2 of
+cells, and scan adds 0.073 um2 for each of about 5,100 flip-flops, so the
+planned outline is derived as below. The flow computes the final outline from
+the netlist in the same way.
+
+.. list-table:: Tile outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cell area with scan flip-flops
+     - about 4,000 um2
+   * - core area at 52% utilization
+     - about 7,700 um2
+   * - core width x height
+     - about 71.6 um x 107.4 um
+   * - routing layers
+     - M1 to M5
+   * - power
+     - M1 and M2 rails, M5 straps (the tile's power pins)
+
+From north to south the tile contains the north band (north-edge pins,
+configuration, error input, adaptation and term registers), the tap
+arithmetic of phases 13 to 24, the history with its read ports and shifter,
+and the tap arithmetic of phases 0 to 12. The history and its read ports lie
+in one fenced region of 35 to 40% of the tile (at most 50%), so the read ports
+feed both arithmetic bands from the middle. The feedthrough pins lie at the
+history's height. The 850 partial-sum pins of each side are spread over the
+whole west and east edges in phase order on M4 and M2, each west pin at the
+height of the matching east pin, because one band's height cannot hold its
+phases' pins (design review, finding 8). Error, configuration, reset, scan and
+clock pins are on the north edge, with ``clk`` in its middle.
+
+6.2 Top
+-------
+
+The twelve tiles sit in one east-west row in orientation R0, tile 11 at the
+west end and tile 0 next to the east block. The sizes below follow from the
+tile outline.
+
+.. list-table:: Top floorplan
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - west margin (tile 11 feedthrough entry, partial-sum ties)
+     - 4 um
+   * - channel between tiles (repeaters and hold buffers)
+     - 4 um (at most 10 um)
+   * - north channel (transmit bus, error broadcast, configuration, read-back,
+       reset, clock trunk)
+     - about 10 um
+   * - east block (decision pipeline, AHB-Lite slave)
+     - about 40 um wide, full height
+   * - die
+     - about 947 um x 118 um
+
+Received samples, transmit symbols and the outputs use the east edge, with
+``clk`` at the northeast corner, and the AHB-Lite and scan ports use the north
+edge. The top routes signals on M1 to M7. Its long east-west buses and the
+clock trunk run on M6, and M7 carries the drops to the tiles' north edges.
+
+7. Clock distribution
+=====================
+
+The compute clock enters at the northeast corner, about 950 um from the west
+end of the row. The top drives a buffered trunk along the north channel on M6
+with a double-width, double-spacing rule, built as a one-axis balanced tree so
+that the branch to every tile's ``clk`` pin has the same delay. The registers
+of the east block and of the north channel are delayed to the tile registers'
+arrival (tile pin arrival plus the tile's own latency from its timing view),
+so paths between the levels do not carry the tile's latency as skew (design
+review, finding 7). The budgets below are at SS.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+
+   * - Segment
+     - Insertion
+     - Skew
+   * - ``clk`` port to every tile pin
+     - 330 ps
+     - 40 ps
+   * - tile pin to tile registers
+     - 230 ps
+     - 50 ps
+   * - ``clk`` port to top registers
+     - 560 ps
+     - 40 ps
+   * - both levels
+     - 560 ps (limit 595 ps)
+     - 90 ps (limit 100 ps)
+
+Port budgets count from the mean clock arrival at the block's registers. The
+neighbours' port registers must therefore be clocked at that arrival, which
+the integration notes state as a requirement. The fabric clock reaches only
+the east block's registers and needs no trunk.
+
+8. Power
+========
+
+The static drop limit of 3% of the supply on each rail is shared between the
+levels, because their drops add: 1.0% inside the tile, fed at its M5 straps,
+and 2.0% at the top, from the feed points to the tile pins. The top's grid is
+on M8 and M9 and joins the tiles' M5 straps through stacked vias. The feed
+points that integration must provide are bumps of 16 um, one row of each rail
+every 50 um along the row, two rows across the height of the die, with the
+source points on the M9 straps under each bump.
+
+9. Scan
+=======
+
+Every flip-flop is a scan flip-flop after the floorplan, and the chains are
+stitched by location after global placement, each within the ``clk`` domain
+or the ``hclk`` domain, and never ending on a synchronizer's first stage.
+Clock gates take ``scan_en`` on their test enable. The tile has eight chains of
+about 640 flip-flops. The top joins the twelve tiles' chain ``j`` in the north
+channel, with a share of its own flip-flops, into its own chain ``j``. Each of
+the top's eight chains then holds about 8,100 flip-flops, and one load takes
+about 81 us at the 100 MHz shift clock.
