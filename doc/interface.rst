@@ -121,10 +121,10 @@ registers.
      - scan enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8, 8
+     - 9, 9
      - shift mode
      - north
-     - scan chains
+     - scan chains: 0 to 7 on ``clk``, 8 on ``hclk``
 
 2. Tile ports
 =============

@@ -789,6 +789,7 @@ stitched by location after global placement, each within the ``clk`` domain
 or the ``hclk`` domain, and never ending on a synchronizer's first stage.
 Clock gates take ``scan_en`` on their test enable. The tile has eight chains of
 about 640 flip-flops. The top joins the twelve tiles' chain ``j`` in the north
-channel, with a share of its own flip-flops, into its own chain ``j``. Each of
-the top's eight chains then holds about 8,100 flip-flops, and one load takes
-about 81 us at the 100 MHz shift clock.
+channel, with a share of its own ``clk`` flip-flops, into its own chain ``j``
+(0 to 7). Each of these chains then holds about 8,100 flip-flops, and one load
+takes about 81 us at the 100 MHz shift clock. The ``hclk`` flip-flops of the
+AHB-Lite slave form the top's chain 8 alone.

@@ -37,8 +37,10 @@ module arvika_ec
 
   // Scan
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [8:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [8:0]   scan_out
 );
 
   localparam int TILES = 12;
@@ -218,7 +220,7 @@ module arvika_ec
   // --------------------------------------------------------------------------
   assign psl_link[TILES]  = '0;
   assign psx_link[TILES]  = '0;
-  assign scan_link[TILES] = scan_in;
+  assign scan_link[TILES] = scan_in[7:0];
 
   ec_tile u_tile_0 (
     .clk          (clk),
