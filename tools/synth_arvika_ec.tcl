@@ -1,0 +1,54 @@
+# ============================================================================
+# synth_arvika_ec.tcl : synthesis of the top around its tiles
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/platform.tcl
+
+set out       $::env(SYNTH_OUT)
+set sources   $::env(SYNTH_FILES)
+set sdc       $::env(SYNTH_SDC)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+read_liberty -dont_use $synth_dont_use {*}[corner_libs SS]
+set_thread_count 8
+
+# ----------------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------------
+
+# Every register of the RTL keeps its flip-flop and polarity, so that layout,
+# equivalence and the scan chains see the registers that the RTL names. The
+# tiles stay instances of the hardened tile.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set options {}
+foreach parameter $::env(SYNTH_PARAMS) {
+    lappend options -parameter $parameter
+}
+read_rtl -top arvika_ec -blackbox ec_tile -include $::env(RTL_DIR) {*}$options {*}$sources
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
+
+# Port budgets count from the mean clock arrival at the registers, so the
+# tree's latency is not charged to the port paths. The tiles' own views are
+# not read here, so paths into them count by the default share of the period.
+set_clock_latency 0 [all_clocks]
+
+synthesize -stages $out/stages
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+report_results
+report_results > $out/synth.results
+report_cell_usage > $out/synth.cells
+write_netlist -flat -paths $out/synth.v

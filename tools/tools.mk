@@ -1,0 +1,47 @@
+# ============================================================================
+# tools.mk : synthesis, layout, simulation and equivalence tools
+# ============================================================================
+
+SYNTH           := gatesyn
+PNR             := laypnr
+SIM             := poppy
+LEC             := eqcheck
+PICTURE         := openroad
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(call synth_run,SCRIPT,LOG)
+synth_run        = $(SYNTH) $(1) > $(2) 2>&1
+synth_versions   = $(SYNTH) --version
+
+# $(call synth_reference,TOP,OUT,REMOVED_PORTS,FILES)
+synth_reference  = $(SYNTH) ref --top $(1) -o $(2) $(foreach port,$(3),--remove-port $(port)) \
+                   --threads 8 $(4)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# $(call pnr_run,SCRIPT,LOG)
+pnr_run          = $(PNR) -exit $(1) > $(2) 2>&1
+pnr_versions     = $(PNR) -version
+
+FLOW_HOOKS      := $(CURDIR)/tools/hooks
+export FLOW_HOOKS
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# $(call picture_run,SCRIPT,LOG)
+picture_run      = QT_QPA_PLATFORM=offscreen $(PICTURE) -exit -no_init $(1) > $(2) 2>&1
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# $(call lec_run,FOLDER,LOG): the job file lies in FOLDER, its inputs below it
+lec_run          = cd $(1) && $(LEC) --config job.yaml > $(2) 2>&1
+lec_job          = tools/lec_job.sh
