@@ -1,0 +1,64 @@
+# ============================================================================
+# Makefile : synthesis, layout and checks of Arvika-EC
+# ============================================================================
+
+SHELL           := /bin/bash
+.SHELLFLAGS     := -o pipefail -c
+BUILD           := build
+FLOW_DIR        := $(CURDIR)/flow
+SIGNOFF_DIR     := /opt/signoff
+
+export FLOW_DIR
+
+.PHONY: all ci clean FORCE
+all: tile-place
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call content_stamp,FILES,TEXT) as a recipe: the stamp is rewritten, and so
+# made newer, only when the content of its inputs or the text changes.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# Libraries of a corner, as the flow reads them
+platform_libs = $(shell echo 'source $(FLOW_DIR)/common/platform.tcl; puts [corner_libs $(1)]' | FLOW_HOME=$(FLOW_HOME) tclsh)
+
+# ----------------------------------------------------------------------------
+# Tools and levels
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+include $(sort $(wildcard flow/*.mk))
+
+ci: $(CI_TARGETS)
+
+clean:
+	rm -rf $(BUILD)/ec_tile $(BUILD)/synth
+
+# ----------------------------------------------------------------------------
+# Top synthesis
+# ----------------------------------------------------------------------------
+
+TOP_SYNTH       := $(BUILD)/arvika_ec
+TOP_RTL         := rtl/ec_pkg.sv $(filter-out rtl/ec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SYNTH_SDC   := constraints/arvika_ec.func.sdc
+
+.PHONY: top-synth
+top-synth: $(TOP_SYNTH)/synth.v
+
+$(TOP_SYNTH)/synth.inputs: FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_SYNTH_SDC) tools/synth_arvika_ec.tcl flow/common/platform.tcl,top)
+
+$(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/synth.inputs
+	rm -rf $(TOP_SYNTH)/stages
+	SYNTH_OUT=$(abspath $(TOP_SYNTH)) SYNTH_FILES="$(abspath $(TOP_RTL))" SYNTH_SDC=$(abspath $(TOP_SYNTH_SDC)) \
+	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_PARAMS="" RTL_DIR=$(abspath rtl) \
+	$(call synth_run,tools/synth_arvika_ec.tcl,$(TOP_SYNTH)/synth.log) || { rm -f $< $@; tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	@grep -A3 '^cells' $(TOP_SYNTH)/synth.results

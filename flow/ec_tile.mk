@@ -1,0 +1,121 @@
+# ============================================================================
+# ec_tile.mk : tile synthesis, floorplan and placement
+# ============================================================================
+
+TILE            := $(BUILD)/ec_tile
+TILE_RTL        := rtl/ec_pkg.sv \
+                   rtl/ec_clock_gate.sv \
+                   rtl/ec_history.sv \
+                   rtl/ec_read_port.sv \
+                   rtl/ec_window.sv \
+                   rtl/ec_phase_sum.sv \
+                   rtl/ec_terms.sv \
+                   rtl/ec_adapt.sv \
+                   rtl/ec_tile_config.sv \
+                   rtl/ec_tile.sv
+TILE_SDC        := constraints/ec_tile.func.sdc
+TILE_PARAMS     :=
+TILE_KEEP       :=
+TILE_COMMON     := $(wildcard flow/common/*.tcl) flow/ec_tile/settings.tcl
+TILE_STAGES     := 1_floorplan 2_scan_swap 3_grid 4_place_global 5_place_detail
+
+tile_stage_script = $(word $(1),floorplan scan_swap grid place_global place_detail)
+
+export TILE_BUILD   = $(abspath $(TILE))
+export TILE_SDC_ABS = $(abspath $(TILE_SDC))
+
+.PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-place-global tile-place \
+        tile-images tile-check-setup tile-lec tile-check-floorplan tile-ci
+
+tile-synth:        $(TILE)/synth.v
+tile-floorplan:    $(TILE)/1_floorplan.odb
+tile-scan:         $(TILE)/2_scan_swap.odb
+tile-grid:         $(TILE)/3_grid.odb
+tile-place-global: $(TILE)/4_place_global.odb
+tile-place:        $(TILE)/5_place_detail.odb
+tile-images:       $(foreach stage,$(TILE_STAGES),$(TILE)/$(stage).png)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(TILE)/synth.inputs: FORCE
+	$(call content_stamp,$(TILE_RTL) $(TILE_SDC) tools/synth_ec_tile.tcl flow/common/platform.tcl,$(TILE_PARAMS) $(TILE_KEEP))
+
+$(TILE)/synth.v: $(TILE)/synth.inputs
+	rm -rf $(TILE)/stages
+	SYNTH_OUT=$(abspath $(TILE)) SYNTH_FILES="$(abspath $(TILE_RTL))" SYNTH_SDC=$(TILE_SDC_ABS) \
+	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_PARAMS="$(TILE_PARAMS)" SYNTH_KEEP="$(TILE_KEEP)" RTL_DIR=$(abspath rtl) \
+	$(call synth_run,tools/synth_ec_tile.tcl,$(TILE)/synth.log) || { rm -f $< $@; tail -20 $(TILE)/synth.log; exit 1; }
+	@grep -A3 '^cells' $(TILE)/synth.results
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# Each stage reads the checkpoint before it, or the netlist for the first.
+tile_stage_input = $(if $(filter 1,$(1)),$(TILE)/synth.v,$(TILE)/$(word $(shell expr $(1) - 1),$(TILE_STAGES)).odb)
+
+define tile_stage
+$(TILE)/$(2).inputs: $(call tile_stage_input,$(1)) FORCE
+	$$(call content_stamp,$(call tile_stage_input,$(1)) flow/ec_tile/$(call tile_stage_script,$(1)).tcl $(TILE_COMMON) $(TILE_SDC),$(2))
+
+$(TILE)/$(2).odb: $(TILE)/$(2).inputs
+	@echo "stage $(2)"
+	@start=$$$$(date +%s); \
+	TILE_SDC=$(TILE_SDC_ABS) TILE_NETLIST=$(abspath $(TILE))/synth.v \
+	$$(call pnr_run,flow/ec_tile/$(call tile_stage_script,$(1)).tcl,$(TILE)/$(2).log) \
+	    || { rm -f $$< $$@; tail -20 $(TILE)/$(2).log; exit 1; }; \
+	echo "stage $(2): $$$$(( $$$$(date +%s) - start )) s" | tee $(TILE)/$(2).time
+
+$(TILE)/$(2).png: $(TILE)/$(2).odb
+	IMAGE_DEF=$(abspath $(TILE))/$(2).def IMAGE_FILE=$(abspath $$@) \
+	$$(call picture_run,flow/common/image.tcl,$(TILE)/$(2).image.log)
+endef
+
+$(foreach index,1 2 3 4 5,$(eval $(call tile_stage,$(index),$(word $(index),$(TILE_STAGES)))))
+
+# ----------------------------------------------------------------------------
+# Checks after global placement
+# ----------------------------------------------------------------------------
+
+$(TILE)/4_place_global.checked: $(TILE)/4_place_global.odb flow/ec_tile/check_global.tcl
+	TILE_SDC=$(TILE_SDC_ABS) TILE_NETLIST=$(abspath $(TILE))/synth.v \
+	$(call pnr_run,flow/ec_tile/check_global.tcl,$(TILE)/check_global.log) \
+	    || { grep -E '^(constraints|macro|supply|checks):' $(TILE)/check_global.log; tail -5 $(TILE)/check_global.log; exit 1; }
+	@grep '^checks:' $(TILE)/check_global.log
+	touch $@
+
+tile-check-setup: $(TILE)/4_place_global.checked
+
+# The placed netlist against the RTL, with scan held off and the scan
+# outputs left out of both
+$(TILE)/reference.v: $(TILE)/synth.inputs
+	$(call synth_reference,ec_tile,$@,scan_out,-I rtl $(foreach lib,$(call platform_libs,SS),--lib $(lib)) $(TILE_RTL)) \
+	    > $(TILE)/reference.log 2>&1 || { tail -20 $(TILE)/reference.log; exit 1; }
+
+tile-lec: $(TILE)/4_place_global.checked $(TILE)/reference.v
+	$(lec_job) $(realpath $(TILE))/lec ec_tile $(TILE)/reference.v $(TILE)/4_place_global.lec.v \
+	    $(TILE)/stages "scan_en: 0" $(call platform_libs,SS)
+	$(call lec_run,$(realpath $(TILE))/lec,$(realpath $(TILE))/lec/lec.log) \
+	    || { tail -30 $(realpath $(TILE))/lec/lec.log; exit 1; }
+	tail -3 $(TILE)/lec/lec.log
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+tile-check-floorplan: $(TILE)/4_place_global.odb
+	CHECK_DB=$(abspath $<) CHECK_LIMITS=$(abspath signoff/ec_tile.limits.toml) \
+	TILE_SDC=$(TILE_SDC_ABS) TILE_NETLIST=$(abspath $(TILE))/synth.v \
+	$(call pnr_run,scripts/check_floorplan.tcl,$(TILE)/check_floorplan.log) \
+	    || { grep -E '^(fault|check_floorplan)' $(TILE)/check_floorplan.log; tail -3 $(TILE)/check_floorplan.log; exit 1; }
+	@grep -E '^(utilization|fence|macros|chains|check_floorplan)' $(TILE)/check_floorplan.log
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+tile-ci: tile-check-setup tile-check-floorplan tile-lec
+
+CI_TARGETS += tile-ci

@@ -1,0 +1,68 @@
+# ============================================================================
+# settings.tcl : tile flow settings by stage
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+
+set design          ec_tile
+set build_dir       $::env(TILE_BUILD)
+set sdc_file        $::env(TILE_SDC)
+set netlist         $::env(TILE_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Cell area with scan flops over core area, and core height over width
+set utilization     0.52
+set aspect_ratio    1.5
+set core_margin     0.540
+
+set min_layer       M2
+set top_layer       M5
+set tap_distance    20
+
+# Register file fence: a band across the core between the two arithmetic
+# bands, centred at a share of the core height from its south edge. The
+# placer keeps every other cell out of the band, so the band is sized to the
+# register file at this density.
+set fence_name      history
+set fence_center    0.46
+set fence_density   0.52
+set fence_cells     {u_history.* u_read_* u_window.*}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# West and east pins alternate between these layers, slot by slot.
+set edge_layers     {M4 M2}
+set edge_clearance  0.540
+set edge_pin_length 0.200
+set north_layer     M3
+set clock_port      clk
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width      0.018
+set strap_layer     M5
+set strap_width     0.120
+set strap_spacing   0.072
+set strap_pitch     5.400
+set strap_offset    1.200
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density   0.62
+set scan_enable     scan_en
+set scan_in         scan_in
+set scan_out        scan_out
+set scan_chains     8
+set scan_band       2.16
+set setup_margin    0
