@@ -105,16 +105,22 @@ module ec_tile
   logic [POINTER_WIDTH-1:0] datapath_newer_address;
   logic [POINTER_WIDTH-1:0] datapath_older_address;
   logic                     phase_behind;
+  logic [POINTER_WIDTH-1:0] adapt_base_address;
+  logic [POINTER_WIDTH-1:0] adapt_behind_address;
   logic [POINTER_WIDTH-1:0] adapt_newer_address;
   logic [POINTER_WIDTH-1:0] adapt_older_address;
 
   assign datapath_newer_address = POINTER_WIDTH'(write_pointer + ~delay_words);
   assign datapath_older_address = datapath_newer_address - 1'b1;
 
+  // Both candidates are formed ahead of err_phase, which arrives late from
+  // the north channel, so the phase compare only drives the final select.
+  assign adapt_base_address   = datapath_newer_address + POINTER_WIDTH'(24) - POINTER_WIDTH'(tile_id);
+  assign adapt_behind_address = adapt_base_address - 1'b1;
+
   assign phase_behind        = (err_phase < delay_offset);
-  assign adapt_newer_address = datapath_newer_address + POINTER_WIDTH'(24) - POINTER_WIDTH'(tile_id)
-                             - POINTER_WIDTH'(phase_behind);
-  assign adapt_older_address = adapt_newer_address - 1'b1;
+  assign adapt_newer_address = phase_behind ? adapt_behind_address : adapt_base_address;
+  assign adapt_older_address = phase_behind ? adapt_base_address - POINTER_WIDTH'(2) : adapt_behind_address;
 
   // --------------------------------------------------------------------------
   // Read ports
