@@ -5,7 +5,7 @@
 module ec_model
   import ec_model_pkg::*;
 #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
