@@ -51,7 +51,7 @@ module ec_model_tb;
   logic [31:0]  hrdata;
 
   ec_model #(
-    .TAPS (4)
+    .TAPS (3)
   ) model (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -257,6 +257,21 @@ module ec_model_tb;
       end else if (command == "waits") begin
         void'($fscanf(file, "%d", number));
         check(low_cycles == number, $sformatf("access took %0d wait cycles, expected %0d", low_cycles, number));
+      end else if (command == "reset") begin
+        void'($fscanf(file, "%d", number));
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (number) @(negedge clk);
+        check({out_sample, out_decision, out_valid} == '0, "outputs not 0 in the compute reset");
+        rst_n = 1'b1;
+        edge_zero = clk_count + 1 + 37;
+      end else if (command == "fabric_reset") begin
+        void'($fscanf(file, "%d", number));
+        @(posedge hclk);
+        #1 hresetn = 1'b0;
+        repeat (number) @(posedge hclk);
+        #1 check({hreadyout, hresp, hrdata} == {1'b1, 1'b0, 32'd0}, "slave not idle in the fabric reset");
+        hresetn = 1'b1;
       end else if (command == "until") begin
         void'($fscanf(file, "%d", number));
         wait_edge(number);
