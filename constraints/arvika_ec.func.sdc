@@ -46,10 +46,12 @@ set_output_delay {*}$compute -max 425 $compute_outputs
 set_output_delay {*}$compute -min 0   $compute_outputs
 
 # Scan ports stay static outside shift, so they get a driver's delay only.
-set_input_delay  {*}$compute -max 100 [get_ports scan_in*]
-set_input_delay  {*}$compute -min 0   [get_ports scan_in*]
-set_output_delay {*}$compute -max 100 [get_ports scan_out*]
-set_output_delay {*}$compute -min 0   [get_ports scan_out*]
+set compute_scan_in  [get_ports -regexp {scan_in\[[0-7]\]}]
+set compute_scan_out [get_ports -regexp {scan_out\[[0-7]\]}]
+set_input_delay  {*}$compute -max 100 $compute_scan_in
+set_input_delay  {*}$compute -min 0   $compute_scan_in
+set_output_delay {*}$compute -max 100 $compute_scan_out
+set_output_delay {*}$compute -min 0   $compute_scan_out
 
 # ----------------------------------------------------------------------------
 # AHB-Lite interface
@@ -64,6 +66,12 @@ set_input_delay {*}$fabric -min 0    $fabric_inputs
 set fabric_outputs [get_ports {hreadyout hrdata* hresp}]
 set_output_delay {*}$fabric -max 2000 $fabric_outputs
 set_output_delay {*}$fabric -min 0    $fabric_outputs
+
+# The fabric chain
+set_input_delay  {*}$fabric -max 100 [get_ports {scan_in[8]}]
+set_input_delay  {*}$fabric -min 0   [get_ports {scan_in[8]}]
+set_output_delay {*}$fabric -max 100 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric -min 0   [get_ports {scan_out[8]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs and crossings

@@ -36,10 +36,12 @@ source /opt/signoff/sdc.tcl
 
 set compute [at_mean_arrival clk]
 
-set_input_delay  {*}$compute -max 2000 [get_ports scan_in*]
-set_input_delay  {*}$compute -min 0    [get_ports scan_in*]
-set_output_delay {*}$compute -max 2000 [get_ports scan_out*]
-set_output_delay {*}$compute -min 0    [get_ports scan_out*]
+set compute_scan_in  [get_ports -regexp {scan_in\[[0-7]\]}]
+set compute_scan_out [get_ports -regexp {scan_out\[[0-7]\]}]
+set_input_delay  {*}$compute -max 2000 $compute_scan_in
+set_input_delay  {*}$compute -min 0    $compute_scan_in
+set_output_delay {*}$compute -max 2000 $compute_scan_out
+set_output_delay {*}$compute -min 0    $compute_scan_out
 
 # Functional ports keep their functional budgets
 set_input_delay {*}$compute -max 400 [get_ports rx_sample*]
@@ -57,6 +59,12 @@ set_output_delay {*}$compute -min 0   $compute_outputs
 
 set fabric [at_mean_arrival hclk]
 
+set_input_delay  {*}$fabric -max 2000 [get_ports {scan_in[8]}]
+set_input_delay  {*}$fabric -min 0    [get_ports {scan_in[8]}]
+set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric -min 0    [get_ports {scan_out[8]}]
+
+# Functional ports keep their functional budgets
 set fabric_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set_input_delay {*}$fabric -max 2000 $fabric_inputs
 set_input_delay {*}$fabric -min 0    $fabric_inputs
@@ -74,9 +82,8 @@ set_output_delay {*}$fabric -min 0    $fabric_outputs
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# clk and hclk stay asynchronous in shift. Chains that hold both kinds of
-# flop put the hclk flops last, so the one chain step from clk to hclk is
-# launched late and captured early and needs no hold check.
+# clk and hclk stay asynchronous in shift. Every chain stays within one
+# clock, so no shift path crosses between them.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

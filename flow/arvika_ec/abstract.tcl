@@ -1,0 +1,39 @@
+# ============================================================================
+# abstract.tcl : tile LEF and Liberty for one corner
+# ============================================================================
+
+source $::env(FLOW_DIR)/arvika_ec/settings.tcl
+
+set corner $::env(ABSTRACT_CORNER)
+file mkdir $tile_views
+
+# ----------------------------------------------------------------------------
+# Constraints without drivers
+# ----------------------------------------------------------------------------
+
+# A driving cell on the clock port would be counted into every arc of the
+# view, which makes hold at the top look better than it is.
+set source [open $::env(TILE_SDC) r]
+set lines [split [read $source] "\n"]
+close $source
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+set sink [open $tile_sdc w]
+puts -nonewline $sink [join $kept "\n"]
+close $sink
+
+# ----------------------------------------------------------------------------
+# One corner per session
+# ----------------------------------------------------------------------------
+
+# With several corners loaded, every view gets the slow clock-to-output.
+foreach lib [corner_libs $corner] {
+    read_liberty $lib
+}
+read_db $::env(TILE_ODB)
+read_constraints $tile_sdc
+estimate_parasitics -placement
+
+write_timing_model -library_name ec_tile_$corner -cell_name $tile_master [tile_lib $corner]
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $tile_lef
+}

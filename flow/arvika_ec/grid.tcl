@@ -1,0 +1,54 @@
+# ============================================================================
+# grid.tcl : M8 and M9 mesh joined to the tiles' M5 supply pins
+# ============================================================================
+
+source $::env(FLOW_DIR)/arvika_ec/settings.tcl
+
+read_liberty [tile_lib SS]
+load_stage 2_scan_swap
+set_mesh_rc
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Top rows and mesh
+# ----------------------------------------------------------------------------
+
+# M5 straps link the rails of the channels, the north channel and the east
+# block to the mesh. Their pitch is under the channel width, so every channel
+# holds a full pair; over the tiles they stop at the tiles' obstructions.
+# The M9 straps are the block's supply pins, under the package's bumps.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer $link_layer -width $link_width \
+    -spacing $link_spacing -pitch $link_pitch -offset $link_offset
+add_pdn_stripe -grid top -layer M8 -width $mesh_width \
+    -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width \
+    -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+
+add_pdn_connect -grid top -layers [list M1 M2]
+add_pdn_connect -grid top -layers [list M2 $link_layer]
+add_pdn_connect -grid top -layers [list $link_layer M8] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid top -layers [list M8 M9] -cut_pitch $mesh_cut_pitch
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# Each crossing of an M8 strap with a tile's M5 supply pin gets a stacked via.
+define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
+add_pdn_connect -grid tiles -layers [list $link_layer M8] -cut_pitch $stack_cut_pitch
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_grid
