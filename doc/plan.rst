@@ -267,7 +267,10 @@ edges ``e_R = n - 3 - i`` and the three after it.
      - ``e_R+3``
      - ``psl_out``, ``psx_out``: the saturated sums with ``psl_in``, ``psx_in``
 
-The delay register is read in the cycle before ``e_R``. Tile ``i+1`` loads its S
+The delay register is read in the cycle before ``e_R``, and the offset travels
+with the read to stage A. The carry register holds what port B read at the
+previous edge, so the first word after a delay change combines the new read
+with the carry of the old delay. Tile ``i+1`` loads its S
 stage one edge before tile ``i``, so the partial sums move one tile per cycle,
 and tile 0 loads ``P`` and ``Q`` of word ``n`` at edge ``n``.
 
@@ -405,8 +408,9 @@ if the counter held 67 during cycle ``e-1``, that is from edge 67 on. The first
 valid output is word 64: every history entry and carry register that any tile
 can read for that word was written at edge 0 or later, and so was every
 pipeline stage. While ``out_valid`` is 0, ``out_sample`` and ``out_decision``
-are 0. ``err_valid`` is ``out_valid`` and the adaptation enable (register
-CTRL), both as held in the cycle before the edge.
+are 0. The error register loaded at edge ``e`` takes ``err_valid = 1`` if the
+counter held 67 and the adaptation enable (register CTRL) was 1 during cycle
+``e-1``, so the first valid error is that of word 64, loaded at edge 67.
 
 2.8 Throughput
 --------------

@@ -244,7 +244,7 @@ module ec_model
         int e;
         d = slice(stage2_y[error_select], slicer_level);
         e = stage2_y[error_select] - 16 * int'(slicer_level) * d;
-        err_valid    <= out_valid && adapt_enable;
+        err_valid    <= (fill == 7'd67) && adapt_enable;
         err_phase    <= error_select;
         err_value    <= 10'(saturate(e >>> 2, 10));
         err_decision <= gray(stage2_decision[error_select]);
