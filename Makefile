@@ -10,7 +10,7 @@ SIGNOFF_DIR     := /opt/signoff
 
 export FLOW_DIR
 
-.PHONY: all ci clean FORCE
+.PHONY: all ci ci-flow clean FORCE
 all: tile-place
 
 FORCE:
@@ -37,7 +37,28 @@ platform_libs = $(shell echo 'source $(FLOW_DIR)/common/platform.tcl; puts [corn
 include tools/tools.mk
 include $(sort $(wildcard flow/*.mk))
 
-ci: $(CI_TARGETS)
+ci:
+	scripts/ci.sh
+
+ci-flow: $(CI_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Unit tests
+# ----------------------------------------------------------------------------
+
+UNIT_TESTS      := $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*.f))
+
+.PHONY: unit-tests
+unit-tests: $(foreach test,$(UNIT_TESTS),$(BUILD)/unit/$(test).log)
+
+# A unit test passes when the simulator exits cleanly and its last line
+# starts with PASS or reports no failure.
+$(BUILD)/unit/%.log: tests/unit/%.f tests/unit/%_tb.sv $(sort $(wildcard rtl/*.sv)) FORCE
+	@mkdir -p $(@D)
+	$(call sim_run,$<,$*_tb,1,$@.run) || { tail -20 $@.run; exit 1; }
+	@tail -1 $@.run | grep -qE '^PASS|passed, 0 failed' || { tail -20 $@.run; exit 1; }
+	@tail -1 $@.run
+	@mv $@.run $@
 
 clean:
 	rm -rf $(BUILD)/ec_tile $(BUILD)/synth
