@@ -36,8 +36,8 @@ source /opt/signoff/sdc.tcl
 
 set compute [at_mean_arrival clk]
 
-set compute_scan_in  [get_ports -regexp {scan_in\[[0-7]\]}]
-set compute_scan_out [get_ports -regexp {scan_out\[[0-7]\]}]
+set compute_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set compute_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay  {*}$compute -max 2000 $compute_scan_in
 set_input_delay  {*}$compute -min 0    $compute_scan_in
 set_output_delay {*}$compute -max 2000 $compute_scan_out

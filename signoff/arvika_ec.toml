@@ -30,13 +30,58 @@ lef  = "build/arvika_ec/ec_tile/ec_tile.lef"
 lib  = { slow = "build/arvika_ec/ec_tile/ec_tile_SS.lib", typical = "build/arvika_ec/ec_tile/ec_tile_TT.lib", fast = "build/arvika_ec/ec_tile/ec_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------
-# Port drivers and loads
+# Port drivers, loads and scan budgets
 # ----------------------------------------------------------------------------
 
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.100]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.100]
+
+# ----------------------------------------------------------------------------
+# Port budgets in shift
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["rx_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["tx_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["out_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name      = ["h*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -35,18 +35,35 @@ load_ff   = 3
 
 [[timing.port]]
 name      = ["ft_in*", "psl_in*", "psx_in*"]
-modes     = ["func"]
 input_ns  = [-0.032, 0.230]
 
 [[timing.port]]
-name      = ["rst_n", "tile_id*", "err_*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*", "scan_in*"]
+name      = ["rst_n", "tile_id*", "err_*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+input_ns  = [-0.032, 0.450]
+
+[[timing.port]]
+name      = ["ft_out*", "psl_out*", "psx_out*", "cfg_rvalid", "cfg_rdata*"]
+output_ns = [0.0, 0.741]
+
+[[timing.port]]
+name      = ["scan_in*"]
 modes     = ["func"]
 input_ns  = [-0.032, 0.450]
 
 [[timing.port]]
-name      = ["ft_out*", "psl_out*", "psx_out*", "cfg_rvalid", "cfg_rdata*", "scan_out*"]
+name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.741]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [-0.032, 5.200]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 5.000]
 
 # ----------------------------------------------------------------------------
 # Scan
