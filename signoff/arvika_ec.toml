@@ -95,14 +95,8 @@ reason = "asynchronous compute reset into its two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "in shift the synchronizer flops take their chain input, so rst_n reaches no flop"
-
-[[crossing]]
-scheme = "synchroniser"
 from   = ["hresetn"]
-reason = "fabric reset asserts at any time and its synchronized copy gates the fabric reset"
+reason = "hresetn asserts at any time and is released on an hclk edge, where it is timed as an AHB-Lite input; the fabric reset is its AND with the synchronized copy hs2, so an assertion acts only once hs2 is low and the raw input can change no flop between edges"
 
 [[crossing]]
 scheme = "synchroniser"
