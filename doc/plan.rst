@@ -675,11 +675,11 @@ also at FF.
 --------
 
 The tile is upright with a height of 1.5 times its width, and its core is
-sized so that the synthesized cells, with every flip-flop replaced by a scan
-flip-flop, fill 52% of it. The first synthesis gives about 3,630 um2 of
-cells, and scan adds 0.073 um2 for each of about 5,100 flip-flops, so the
-planned outline is derived as below. The flow computes the final outline from
-the netlist in the same way.
+sized so that the synthesized cells, with every flip-flop counted as its scan
+twin, fill 52% of it. The synthesis that keeps every register of the RTL
+gives 26,990 cells with 5,464 flip-flops and 4,593 um2 of cells with scan, so
+the outline is derived as below. The flow computes the outline from the
+netlist in the same way, on the rows and sites of the kit.
 
 .. list-table:: Tile outline
    :header-rows: 1
@@ -687,11 +687,15 @@ the netlist in the same way.
    * - Quantity
      - Value
    * - cell area with scan flip-flops
-     - about 4,000 um2
+     - 4,593 um2
    * - core area at 52% utilization
-     - about 7,700 um2
+     - 8,853 um2
    * - core width x height
-     - about 71.6 um x 107.4 um
+     - 76.788 um x 115.290 um (427 rows)
+   * - die (core with a 0.54 um margin)
+     - 77.868 um x 116.370 um
+   * - register file region
+     - 27.3 um high, 23.7% of the core
    * - routing layers
      - M1 to M5
    * - power
@@ -700,21 +704,26 @@ the netlist in the same way.
 From north to south the tile contains the north band (north-edge pins,
 configuration, error input, adaptation and term registers), the tap
 arithmetic of phases 13 to 24, the history with its read ports and shifter,
-and the tap arithmetic of phases 0 to 12. The history and its read ports lie
-in one fenced region of 35 to 40% of the tile (at most 50%), so the read ports
-feed both arithmetic bands from the middle. The feedthrough pins lie at the
-history's height. The 850 partial-sum pins of each side are spread over the
-whole west and east edges in phase order on M4 and M2, each west pin at the
-height of the matching east pin, because one band's height cannot hold its
-phases' pins (design review, finding 8). Error, configuration, reset, scan and
-clock pins are on the north edge, with ``clk`` in its middle.
+and the tap arithmetic of phases 0 to 12. The history, its read ports, the
+window shifter and the logic that feeds them lie in one fenced region, so the
+read ports feed both arithmetic bands from the middle. The region holds about
+1,080 um2 of cells and is sized to them at the tile's utilization, which gives
+23.7% of the tile against the limit of 50%. A band of 38% was tried first, but
+the placer keeps all other cells out of a fence, so it was filled to 25% while
+the rest of the core rose to 68%. The feedthrough pins lie at the history's
+height. The 850 partial-sum pins of each side are spread over the whole west
+and east edges in phase order on M4 and M2, each west pin at the height of
+the matching east pin, because one band's height cannot hold its phases'
+pins (design review, finding 8). Error, configuration, reset, scan and clock
+pins are on the north edge on M3, with ``clk`` in its middle.
 
 6.2 Top
 -------
 
 The twelve tiles sit in one east-west row in orientation R0, tile 11 at the
-west end and tile 0 next to the east block. The sizes below follow from the
-tile outline.
+west end and tile 0 next to the east block, at a pitch of 82.62 um. The sizes
+below follow from the tile's die of 78.57 um x 117.45 um as its abstract
+gives it.
 
 .. list-table:: Top floorplan
    :header-rows: 1
@@ -722,16 +731,16 @@ tile outline.
    * - Item
      - Size
    * - west margin (tile 11 feedthrough entry, partial-sum ties)
-     - 4 um
+     - 4.05 um
    * - channel between tiles (repeaters and hold buffers)
-     - 4 um (at most 10 um)
+     - 4.05 um (at most 10 um)
    * - north channel (transmit bus, error broadcast, configuration, read-back,
        reset, clock trunk)
-     - about 10 um
+     - 10.26 um (38 rows)
    * - east block (decision pipeline, AHB-Lite slave)
-     - about 40 um wide, full height
+     - 40.01 um wide, full height
    * - die
-     - about 947 um x 118 um
+     - 1032.534 um x 128.790 um
 
 Received samples, transmit symbols and the outputs use the east edge, with
 ``clk`` at the northeast corner, and the AHB-Lite and scan ports use the north
@@ -741,8 +750,8 @@ clock trunk run on M6, and M7 carries the drops to the tiles' north edges.
 7. Clock distribution
 =====================
 
-The compute clock enters at the northeast corner, about 950 um from the west
-end of the row. The top drives a buffered trunk along the north channel on M6
+The compute clock enters at the northeast corner, about 1,030 um from the
+west end of the row. The top drives a buffered trunk along the north channel on M6
 with a double-width, double-spacing rule, built as a one-axis balanced tree so
 that the branch to every tile's ``clk`` pin has the same delay. The registers
 of the east block and of the north channel are delayed to the tile registers'
@@ -792,8 +801,9 @@ Every flip-flop is a scan flip-flop after the floorplan, and the chains are
 stitched by location after global placement, each within the ``clk`` domain
 or the ``hclk`` domain, and never ending on a synchronizer's first stage.
 Clock gates take ``scan_en`` on their test enable. The tile has eight chains of
-about 640 flip-flops. The top joins the twelve tiles' chain ``j`` in the north
+683 flip-flops. The top joins the twelve tiles' chain ``j`` in the north
 channel, with a share of its own ``clk`` flip-flops, into its own chain ``j``
-(0 to 7). Each of these chains then holds about 8,100 flip-flops, and one load
-takes about 81 us at the 100 MHz shift clock. The ``hclk`` flip-flops of the
+(0 to 7). Each of these chains then holds about 8,600 flip-flops (12 x 683
+and about 400 of the top), and one load takes about 86 us at the 100 MHz
+shift clock. The ``hclk`` flip-flops of the
 AHB-Lite slave form the top's chain 8 alone.
