@@ -308,7 +308,7 @@ module arvika_ec_tb;
   // two-cycle ERROR response, and idle outputs during a fabric reset
   logic last_hreadyout = 1'b1;
   logic last_hresp     = 1'b0;
-  bit   read_completing;
+  bit   read_completing = 1'b0;
 
   always @(negedge hclk) begin
     if (hclk_defined) begin
@@ -1398,7 +1398,7 @@ module arvika_ec_tb;
   initial begin
     #(0.001);
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
-      watchdog_ns = 200000.0;
+      watchdog_ns = 40000.0;
     fork
       begin
         #(watchdog_ns);
