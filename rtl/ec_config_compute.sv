@@ -81,8 +81,7 @@ module ec_config_compute (
             if (cmd_top) begin
               state <= TOP;
             end else begin
-              state     <= BUS;
-              bus_valid <= 1'b1;
+              state <= BUS;
             end
           end
         TOP: begin
@@ -91,6 +90,7 @@ module ec_config_compute (
         end
         BUS: begin
           state     <= WAIT;
+          bus_valid <= 1'b1;
           abandoned <= dropped;
         end
         WAIT:
