@@ -1,5 +1,5 @@
 # ============================================================================
-# ec_tile.mk : tile synthesis, floorplan and placement
+# ec_tile.mk : tile synthesis, layout, views and sign-off
 # ============================================================================
 
 TILE            := $(BUILD)/ec_tile
@@ -16,15 +16,23 @@ TILE_RTL        := rtl/ec_pkg.sv \
 TILE_SDC        := constraints/ec_tile.func.sdc
 TILE_PARAMS     :=
 TILE_KEEP       :=
-TILE_COMMON     := $(wildcard flow/common/*.tcl) flow/ec_tile/settings.tcl
-TILE_STAGES     := 1_floorplan 2_scan_swap 3_grid 4_place_global 5_place_detail
+TILE_COMMON     := $(wildcard flow/common/*.tcl) flow/ec_tile/settings.tcl $(wildcard tools/hooks/*.tcl)
+TILE_SCRIPTS    := floorplan scan_swap grid place_global place_detail cts route_global route_detail \
+                   route_repair fill
+TILE_STAGES     := $(join $(addsuffix _,1 2 3 4 5 6 7 8 9 10),$(TILE_SCRIPTS))
+TILE_CPUS       := 0-7
+TILE_CORNERS    := SS TT FF
+TILE_FLAVOURS   := L R
+TILE_VIEWS      := $(TILE)/views
+TILE_FINAL      := $(TILE)/10_fill
 
-tile_stage_script = $(word $(1),floorplan scan_swap grid place_global place_detail)
+tile_stage_script = $(word $(1),$(TILE_SCRIPTS))
 
 export TILE_BUILD   = $(abspath $(TILE))
 export TILE_SDC_ABS = $(abspath $(TILE_SDC))
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-place-global tile-place \
+        tile-cts tile-route-global tile-route tile-gds tile-views tile-signoff \
         tile-images tile-check-setup tile-lec tile-check-floorplan tile-ci
 
 tile-synth:        $(TILE)/synth.v
@@ -33,6 +41,12 @@ tile-scan:         $(TILE)/2_scan_swap.odb
 tile-grid:         $(TILE)/3_grid.odb
 tile-place-global: $(TILE)/4_place_global.odb
 tile-place:        $(TILE)/5_place_detail.odb
+tile-cts:          $(TILE)/6_cts.odb
+tile-route-global: $(TILE)/7_route_global.odb
+tile-route:        $(TILE_FINAL).odb
+tile-gds:          $(TILE_VIEWS)/ec_tile.gds
+tile-views:        $(TILE_VIEWS)/ec_tile.gds $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/ec_tile_$(corner).lib) \
+                   $(foreach mode,func shift,$(TILE_VIEWS)/ec_tile.$(mode).sdc)
 tile-images:       $(foreach stage,$(TILE_STAGES),$(TILE)/$(stage).png)
 
 # ----------------------------------------------------------------------------
@@ -63,7 +77,7 @@ $(TILE)/$(2).inputs: $(call tile_stage_input,$(1)) FORCE
 $(TILE)/$(2).odb: $(TILE)/$(2).inputs
 	@echo "stage $(2)"
 	@start=$$$$(date +%s); \
-	TILE_SDC=$(TILE_SDC_ABS) TILE_NETLIST=$(abspath $(TILE))/synth.v \
+	TILE_SDC=$(TILE_SDC_ABS) TILE_NETLIST=$(abspath $(TILE))/synth.v taskset -c $(TILE_CPUS) \
 	$$(call pnr_run,flow/ec_tile/$(call tile_stage_script,$(1)).tcl,$(TILE)/$(2).log) \
 	    || { rm -f $$< $$@; tail -20 $(TILE)/$(2).log; exit 1; }; \
 	echo "stage $(2): $$$$(( $$$$(date +%s) - start )) s" | tee $(TILE)/$(2).time
@@ -73,7 +87,43 @@ $(TILE)/$(2).png: $(TILE)/$(2).odb
 	$$(call picture_run,flow/common/image.tcl,$(TILE)/$(2).image.log)
 endef
 
-$(foreach index,1 2 3 4 5,$(eval $(call tile_stage,$(index),$(word $(index),$(TILE_STAGES)))))
+$(foreach index,$(shell seq $(words $(TILE_STAGES))),$(eval $(call tile_stage,$(index),$(word $(index),$(TILE_STAGES)))))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The GDS is streamed from the final DEF with the cells' own layouts.
+$(TILE_VIEWS)/ec_tile.gds: $(TILE_FINAL).odb flow/common/gds.py
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/common/gds.py $(TILE_FINAL).def $@.new "$(TILE_FLAVOURS)" ec_tile \
+	    > $(TILE)/gds.log 2>&1 || { tail -5 $(TILE)/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(TILE)/gds.log
+
+# One session per corner. The SS session also writes the LEF and the netlist.
+$(TILE_VIEWS)/views.inputs: $(TILE_FINAL).odb FORCE
+	$(call content_stamp,$(TILE_FINAL).odb $(TILE_SDC) flow/ec_tile/views.tcl $(TILE_COMMON),views)
+
+$(TILE_VIEWS)/ec_tile_%.lib: $(TILE_VIEWS)/views.inputs
+	VIEW_CORNER=$* TILE_SDC=$(TILE_SDC_ABS) TILE_NETLIST=$(abspath $(TILE))/synth.v taskset -c $(TILE_CPUS) \
+	$(call pnr_run,flow/ec_tile/views.tcl,$(TILE_VIEWS)/views_$*.log) \
+	    || { tail -20 $(TILE_VIEWS)/views_$*.log; exit 1; }
+
+$(TILE_VIEWS)/ec_tile.lef $(TILE_VIEWS)/ec_tile.v: $(TILE_VIEWS)/ec_tile_SS.lib
+
+$(TILE_VIEWS)/ec_tile.%.sdc: constraints/ec_tile.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+TILE_SIGNOFF    := $(BUILD)/signoff-tile/full
+
+tile-signoff: tile-views
+	signoff run signoff/ec_tile.toml --out $(TILE_SIGNOFF) 2>&1 | tee $(TILE)/signoff.log
 
 # ----------------------------------------------------------------------------
 # Checks after global placement

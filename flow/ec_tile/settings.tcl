@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 
 set design          ec_tile
+set threads         8
 set build_dir       $::env(TILE_BUILD)
 set sdc_file        $::env(TILE_SDC)
 set netlist         $::env(TILE_NETLIST)
@@ -66,3 +67,43 @@ set scan_out        scan_out
 set scan_chains     8
 set scan_band       2.16
 set setup_margin    0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Hold is repaired at both corners. The margin covers the few picoseconds
+# that hold inside the tile loses in flat timing of the whole block.
+set repair_corners  {SS FF}
+set hold_margin     6
+
+# Hold repair may use the delay cells, which the platform keeps out of
+# synthesis, so that each input bus needs a few cells rather than a chain.
+set hold_cells      [lmap drive {1 2 3 4} {string cat HB${drive}xp67_ASAP7_75t_*}]
+
+set clock_layer     M5
+set clock_root      BUFx12f_ASAP7_75t_$vt_primary
+set clock_buffers   [lmap drive {4 6f 8 12f} {string cat BUFx$drive _ASAP7_75t_$vt_primary}]
+set clock_max_skew  30
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity kept back for pin access and vias, by layer
+set route_adjustment {M2 0.50 M3 0.30 M4 0.20 M5 0.15}
+set route_iterations 100
+set route_detail_iterations 64
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Decap cells fill the wide gaps and plain fillers the rest. Each flavour has
+# its own implant, so each one needs its own cells.
+set filler_cells {}
+foreach tag $vt_list {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$tag
+    }
+}
