@@ -1,59 +1,78 @@
 # ============================================================================
-# arvika_ec.mk : top abstract, floorplan and placement
+# arvika_ec.mk : top layout, hand-off files and sign-off
 # ============================================================================
 
 TOP             := $(BUILD)/arvika_ec
 TOP_SDC         := constraints/arvika_ec.func.sdc
 TOP_TILE_SDC    := constraints/ec_tile.func.sdc
-TOP_TILE_PLACED := $(BUILD)/ec_tile/5_place_detail.odb
-TOP_VIEWS       := $(TOP)/ec_tile
+TOP_TILE_PLACED ?= $(BUILD)/ec_tile/5_place_detail.odb
+TOP_ABSTRACT    := $(TOP)/ec_tile
+TOP_VIEWS       ?= $(BUILD)/ec_tile/views
 TOP_CORNERS     := SS TT FF
 TOP_COMMON      := $(wildcard flow/common/*.tcl) flow/arvika_ec/settings.tcl $(wildcard tools/hooks/*.tcl)
 TOP_CPUS        := 8-11
-TOP_STAGES      := 1_floorplan 2_scan_swap 3_grid 4_place_global 5_place_detail
+TOP_SCRIPTS     := floorplan scan_swap grid place_global place_detail cts route_global route_detail \
+                   route_repair fill
+TOP_STAGES      := $(join $(addsuffix _,1 2 3 4 5 6 7 8 9 10),$(TOP_SCRIPTS))
+TOP_FINAL       := $(TOP)/10_fill
+TOP_HANDOFF     := $(TOP)/final
+TOP_FLAVOURS    := L R SL
 
-top_stage_script = $(word $(1),floorplan scan_swap grid place_global place_detail)
+top_stage_script = $(word $(1),$(TOP_SCRIPTS))
 
 export TOP_BUILD = $(abspath $(TOP))
 
-.PHONY: top-abstract top-floorplan top-scan top-grid top-place-global top-place top-images
+.PHONY: top-abstract top-floorplan top-scan top-grid top-place-global top-place top-cts top-route-global \
+        top-route top-gds top-handoff top-signoff top-images
 
-top-abstract:      $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/ec_tile_$(corner).lib)
+top-abstract:      $(foreach corner,$(TOP_CORNERS),$(TOP_ABSTRACT)/ec_tile_$(corner).lib)
 top-floorplan:     $(TOP)/1_floorplan.odb
 top-scan:          $(TOP)/2_scan_swap.odb
 top-grid:          $(TOP)/3_grid.odb
 top-place-global:  $(TOP)/4_place_global.odb
 top-place:         $(TOP)/5_place_detail.odb
+top-cts:           $(TOP)/6_cts.odb
+top-route-global:  $(TOP)/7_route_global.odb
+top-route:         $(TOP_FINAL).odb
+top-gds:           $(TOP_HANDOFF)/arvika_ec.gds
+top-handoff:       $(TOP_HANDOFF)/arvika_ec.gds $(TOP_HANDOFF)/arvika_ec.v \
+                   $(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/arvika_ec_$(corner).spef) \
+                   $(foreach mode,func shift,$(TOP_HANDOFF)/arvika_ec.$(mode).sdc)
 top-images:        $(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).png)
 
 top_env = taskset -c $(TOP_CPUS) env TOP_SDC=$(abspath $(TOP_SDC)) TOP_NETLIST=$(abspath $(TOP))/synth.v \
-          TILE_SDC=$(abspath $(TOP_TILE_SDC)) TILE_ODB=$(abspath $(TOP_TILE_PLACED))
+          TILE_SDC=$(abspath $(TOP_TILE_SDC)) TILE_ODB=$(abspath $(TOP_TILE_PLACED)) \
+          TILE_VIEWS=$(abspath $(TOP_VIEWS))
 
 # ----------------------------------------------------------------------------
 # Tile abstract
 # ----------------------------------------------------------------------------
 
-# One session per corner; the SS session also writes the LEF.
-$(TOP_VIEWS)/abstract.inputs: $(TOP_TILE_PLACED) FORCE
+# Views of a tile database that is not yet signed off, for early top runs
+# with TOP_VIEWS set to this folder. One session per corner; the SS session
+# also writes the LEF.
+$(TOP_ABSTRACT)/abstract.inputs: $(TOP_TILE_PLACED) FORCE
 	$(call content_stamp,$(TOP_TILE_PLACED) $(TOP_TILE_SDC) flow/arvika_ec/abstract.tcl $(TOP_COMMON),abstract)
 
-$(TOP_VIEWS)/ec_tile_%.lib: $(TOP_VIEWS)/abstract.inputs
+$(TOP_ABSTRACT)/ec_tile_%.lib: $(TOP_ABSTRACT)/abstract.inputs
 	@mkdir -p $(@D)
-	ABSTRACT_CORNER=$* $(top_env) \
-	$(call pnr_run,flow/arvika_ec/abstract.tcl,$(TOP_VIEWS)/abstract_$*.log) \
-	    || { tail -20 $(TOP_VIEWS)/abstract_$*.log; exit 1; }
+	ABSTRACT_CORNER=$* $(top_env) TILE_VIEWS=$(abspath $(TOP_ABSTRACT)) \
+	$(call pnr_run,flow/arvika_ec/abstract.tcl,$(TOP_ABSTRACT)/abstract_$*.log) \
+	    || { tail -20 $(TOP_ABSTRACT)/abstract_$*.log; exit 1; }
 
-$(TOP_VIEWS)/ec_tile.lef: $(TOP_VIEWS)/ec_tile_SS.lib
+$(TOP_ABSTRACT)/ec_tile.lef: $(TOP_ABSTRACT)/ec_tile_SS.lib
 
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
 
-top_stage_input = $(if $(filter 1,$(1)),$(TOP)/synth.v $(TOP_VIEWS)/ec_tile.lef $(TOP_VIEWS)/ec_tile_SS.lib,$(TOP)/$(word $(shell expr $(1) - 1),$(TOP_STAGES)).odb)
+TOP_VIEW_FILES  := $(TOP_VIEWS)/ec_tile.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/ec_tile_$(corner).lib)
+
+top_stage_input = $(if $(filter 1,$(1)),$(TOP)/synth.v $(TOP_VIEW_FILES),$(TOP)/$(word $(shell expr $(1) - 1),$(TOP_STAGES)).odb)
 
 define top_stage
 $(TOP)/$(2).inputs: $(call top_stage_input,$(1)) FORCE
-	$$(call content_stamp,$(call top_stage_input,$(1)) flow/arvika_ec/$(call top_stage_script,$(1)).tcl $(TOP_COMMON) $(TOP_SDC),$(2))
+	$$(call content_stamp,$(call top_stage_input,$(1)) flow/arvika_ec/$(call top_stage_script,$(1)).tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_VIEW_FILES),$(2))
 
 $(TOP)/$(2).odb: $(TOP)/$(2).inputs
 	@echo "stage top $(2)"
@@ -67,4 +86,41 @@ $(TOP)/$(2).png: $(TOP)/$(2).odb
 	$$(call picture_run,flow/arvika_ec/image.tcl,$(TOP)/$(2).image.log)
 endef
 
-$(foreach index,1 2 3 4 5,$(eval $(call top_stage,$(index),$(word $(index),$(TOP_STAGES)))))
+$(foreach index,$(shell seq $(words $(TOP_STAGES))),$(eval $(call top_stage,$(index),$(word $(index),$(TOP_STAGES)))))
+
+# ----------------------------------------------------------------------------
+# Hand-off files
+# ----------------------------------------------------------------------------
+
+# The top's GDS is streamed from the final DEF with the cells' and the tile's
+# own layouts, kept as instances.
+$(TOP_HANDOFF)/arvika_ec.gds: $(TOP_FINAL).odb flow/arvika_ec/gds.py $(TOP_VIEWS)/ec_tile.gds $(TOP_VIEWS)/ec_tile.lef
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/arvika_ec/gds.py $(TOP_FINAL).def $@.new \
+	    $(TOP_VIEWS)/ec_tile.lef $(TOP_VIEWS)/ec_tile.gds "$(TOP_FLAVOURS)" arvika_ec \
+	    > $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(TOP)/gds.log
+
+$(TOP_HANDOFF)/arvika_ec.v: $(TOP_FINAL).odb
+	@mkdir -p $(@D)
+	cp $(TOP_FINAL).v $@
+
+# The kit has one set of extraction rules, so every corner's file holds the
+# same parasitics.
+$(TOP_HANDOFF)/arvika_ec_%.spef: $(TOP_FINAL).odb
+	@mkdir -p $(@D)
+	cp $(TOP_FINAL).spef $@
+
+$(TOP_HANDOFF)/arvika_ec.%.sdc: constraints/arvika_ec.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+TOP_SIGNOFF     := $(BUILD)/signoff-top/full
+
+top-signoff: top-handoff
+	signoff run signoff/arvika_ec.toml --out $(TOP_SIGNOFF) 2>&1 | tee $(TOP)/signoff.log

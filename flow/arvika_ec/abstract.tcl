@@ -30,8 +30,25 @@ foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
 read_db $::env(TILE_ODB)
+
+# A tile with its clock tree is timed with propagated clocks, and a routed
+# one on extracted wires.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set tree_built [expr {[llength [$clock_net getITerms]] < 100}]
+set routed [expr {[$clock_net getWire] ne "NULL"}]
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
 read_constraints $tile_sdc
-estimate_parasitics -placement
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+puts "abstract: clock tree $tree_built, routed $routed"
 
 write_timing_model -library_name ec_tile_$corner -cell_name $tile_master [tile_lib $corner]
 if {$corner eq "SS"} {

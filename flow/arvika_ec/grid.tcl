@@ -31,7 +31,7 @@ add_pdn_stripe -grid top -layer $link_layer -width $link_width \
 add_pdn_stripe -grid top -layer M8 -width $mesh_width \
     -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width \
-    -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+    -spacing $mesh_spacing -pitch $pin_pitch -offset $pin_offset
 
 add_pdn_connect -grid top -layers [list M1 M2]
 add_pdn_connect -grid top -layers [list M2 $link_layer]

@@ -8,6 +8,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
+read_lef $trunk_lef
 read_lef $tile_lef
 read_def $::env(IMAGE_DEF)
 

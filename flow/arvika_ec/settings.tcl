@@ -16,7 +16,7 @@ set netlist         $::env(TOP_NETLIST)
 # ----------------------------------------------------------------------------
 
 set tile_master     ec_tile
-set tile_views      $build_dir/ec_tile
+set tile_views      $::env(TILE_VIEWS)
 set tile_lef        $tile_views/ec_tile.lef
 set tile_sdc        $tile_views/ec_tile.abstract.sdc
 proc tile_lib {corner} {
@@ -75,6 +75,12 @@ set mesh_spacing    1.600
 set mesh_pitch      21.600
 set mesh_offset     2.000
 
+# The M9 straps lie at half the 50 um bump pitch, so that every bump of
+# either rail stands over exactly one strap of its own rail.
+set bump_pitch      50.0
+set pin_pitch       [expr {$bump_pitch / 2}]
+set pin_offset      11.700
+
 # Via arrays at the deck's cut spacing, which pdngen's defaults break
 set stack_cut_pitch {0.078 0.078}
 set mesh_cut_pitch  {0.114 0.114}
@@ -97,3 +103,122 @@ set scan_out        scan_out
 # Chains joined through the tiles; the hclk flops make one more
 set tile_chains     8
 set scan_column     2.16
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Setup and hold are repaired at both corners, with a hold margin for the few
+# picoseconds that flat timing finds beyond the tile's timing view.
+set repair_corners  {SS FF}
+set hold_margin     6
+set hold_cells      [lmap drive {1 2 3 4} {string cat HB${drive}xp67_ASAP7_75t_*}]
+
+# The trunk alone is built of SLVT buffers, which the repairs may not use.
+# At SS an LVT trunk gave the tile pins about 440 ps and SLVT about 375 ps,
+# which with the tile's own latency keeps both levels under 595 ps.
+set trunk_flavour   SL
+set trunk_lef       $lef_dir/asap7sc7p5t_28_${trunk_flavour}_1x_220121a.lef
+set trunk_cell      BUFx12f_ASAP7_75t_$trunk_flavour
+set leaf_cell       BUFx8_ASAP7_75t_$trunk_flavour
+set delay_cell      BUFx4_ASAP7_75t_$vt_primary
+set trunk_layers    {M6 M7}
+set trunk_segment   150.0
+set clock_layer     M5
+set clock_root      BUFx12f_ASAP7_75t_$vt_primary
+set clock_buffers   [lmap drive {4 6f 8 12f} {string cat BUFx$drive _ASAP7_75t_$vt_primary}]
+set clock_max_skew  25
+
+# Libraries of every repair corner, the tile's views among them
+proc load_top_stage {name} {
+    global build_dir sdc_file repair_corners
+    global trunk_lef trunk_cell lib_dir
+    define_corners {*}$repair_corners
+    foreach corner $repair_corners {
+        set trunk_lib $lib_dir/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz
+        foreach lib [concat [corner_libs $corner] [list $trunk_lib [tile_lib $corner]]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $build_dir/$name.odb
+    if {[[ord::get_db] findMaster $trunk_cell] eq "NULL"} {
+        read_lef $trunk_lef
+    }
+    read_top_constraints $sdc_file
+}
+
+# Every warning of the constraints stops the flow, as for the tile. Behind a
+# clock tree the constraints time the design while they are read, so the
+# timer's notes on the tile's model (STA-3792, STA-3793) and on arcs that the
+# fast RVT library names differently (STA-1122) appear here and are passed.
+proc read_top_constraints {sdc} {
+    global platform_dir dont_use_cells
+    tee -variable messages [list read_sdc $sdc]
+    set lines [lsearch -all -inline -not -regexp [split $messages \n] {STA-1122|STA-3792|STA-3793}]
+    set faults [lsearch -all -inline -regexp $lines {WARNING|ERROR}]
+    if {[llength $faults]} {
+        error "constraints: [llength $faults] warnings in $sdc"
+    }
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use_cells
+    set_dont_use *_ASAP7_75t_SL
+}
+
+# Mean of the early and late arrival of the rising clock edge at a pin
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock: no arrival at $pin"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Latency from the tile's clock pin to its registers, as its view states it
+# for the rising edge, interpolated at the slew that the pin sees
+proc tile_latency {corner slew} {
+    set file [open [tile_lib $corner] r]
+    set text [read $file]
+    close $file
+    set pattern {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([-0-9.,]+)"\)}
+    if {![regexp $pattern $text -> template values]} {
+        error "clock: [tile_lib $corner] gives no tile latency"
+    }
+    set values [split $values ,]
+    if {$template eq "scalar"} {
+        return [lindex $values 0]
+    }
+    set pattern [string map [list NAME $template] {lu_table_template\(NAME\) \{[^\}]*index_1\("([-0-9.,]+)"\)}]
+    if {![regexp $pattern $text -> slews]} {
+        error "clock: no template $template in [tile_lib $corner]"
+    }
+    set slews [split $slews ,]
+    set last [expr {[llength $slews] - 1}]
+    for {set index 0} {$index < $last - 1 && $slew > [lindex $slews $index+1]} {incr index} {}
+    lassign [lrange $slews $index $index+1] slew0 slew1
+    lassign [lrange $values $index $index+1] value0 value1
+    expr {$value0 + ($value1 - $value0) * ($slew - $slew0) / ($slew1 - $slew0)}
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set threads         4
+
+# Capacity kept back for pin access and vias, by layer. The channels between
+# the tiles carry every crossing bus on M2 and M4, so these keep more.
+set route_adjustment {M2 0.50 M3 0.30 M4 0.30 M5 0.15 M6 0.10 M7 0.10}
+set route_iterations 100
+set route_detail_iterations 64
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Decap cells fill the wide gaps and plain fillers the rest, in each flavour.
+set filler_cells {}
+foreach tag $vt_list {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$tag
+    }
+}
