@@ -1088,6 +1088,7 @@ module arvika_ec_tb;
   endtask
 
   task automatic run_resets();
+    int holdoffs [3] = '{1, 4, 5};
     int id;
     int read_id;
     logic [31:0] data;
@@ -1137,12 +1138,13 @@ module arvika_ec_tb;
     write_register(tile_address(11, STEP), 32'h00010203);
     write_register(tile_address(2, ACC_B), 32'h00012345);
 
-    // three-cycle fabric reset during a tile 11 read, twice at other points
+    // three-cycle fabric reset acting early in the tile read, as its
+    // response reaches the chain's end, and as its acknowledge rises
     for (int late = 0; late < 3; late++) begin
-      $display("resets: fabric reset %0d hclk cycles into a tile 11 read", 5 + 3 * late);
+      $display("resets: fabric reset acting %0d hclk cycles into a tile 11 read", holdoffs[late] + 4);
       id = submit(1'b0, tile_address(11, STEP), 32'd0, ANY);
       wait_address_phase(id);
-      repeat (3 + 3 * late)
+      repeat (holdoffs[late])
         @(posedge hclk);
       fabric_reset(3);
       void'(submit(1'b0, tile_address(10, STEP), 32'd0, OKAY));
