@@ -206,6 +206,11 @@ the accumulator and the power estimate together:
 
 The coefficient is ``acc_j[23:12]``. The step size is a power of two, and the
 division by the power estimate is a right shift by its leading-one position.
+Note that a step size of 0 does not stop a coefficient: the right shift rounds
+toward minus infinity, so an accumulator that sees only small errors drifts
+down by one LSB per update. A tile without an echo in its window therefore
+still adapts while CTRL enables adaptation, and its coefficients settle near
+the noise that it sees.
 ``pw`` stays within the smallest and largest target once it is inside that
 range, so it needs no saturation. The exact timing of each of these registers
 is given in section 2.5.
