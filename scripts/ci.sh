@@ -45,7 +45,7 @@ signoff_step() {
 step model-selftest  tests/model/run.sh
 step unit-tests      make --no-print-directory unit-tests
 step top-function    signoff_step "$out/top-function" signoff/arvika_ec.toml \
-                     --only lock,design,bench,mutants --out "$out/top-function"
+                     --only lock,design,bench,mutants -j 8 --out "$out/top-function"
 step tile-function   signoff_step "$out/tile-function" signoff/ec_tile.toml \
                      --only lock,design --out "$out/tile-function"
 
