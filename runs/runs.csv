@@ -10,3 +10,4 @@ top-place-1-e,arvika_ec,global placement,-1260.3,-2133,-7.8,,,1958,runs/top-plac
 top-place-1-e,arvika_ec,detailed placement,17.2,0,20.7,,,3362,runs/top-place-1.rst
 top-early-1,ec_tile,early check,,,,,,,runs/top-early-1.rst
 top-early-1,arvika_ec,early check,,,,,,,runs/top-early-1.rst
+tile-place-2,ec_tile,detailed placement,17.9,0,-40.2,,,4815,runs/tile-place-2.rst
