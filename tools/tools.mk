@@ -45,6 +45,10 @@ picture_run      = QT_QPA_PLATFORM=offscreen $(PICTURE) -exit -no_init $(1) > $(
 # $(call sim_run,FILE_LIST,TOP,SEED,LOG): four-state RTL simulation
 sim_run          = $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
+# $(call sim_netlist_run,FILE_LIST,TOP,SEED,LOG): four-state netlist
+# simulation with the cell models' timing paths and checks left out
+sim_netlist_run  = $(SIM) sim -nospecify -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
