@@ -50,18 +50,19 @@ set trunk_cells {}
 set trunk_nets  {}
 
 # A buffer of the trunk at a place in um, driven by a net; returns its
-# output net.
+# output net. Net names differ from the instance names, since a parasitics
+# file that names both alike can not be read back.
 proc trunk_buffer {name master x y input} {
     global db block dbu trunk_cells trunk_nets
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     lappend trunk_cells $name
-    lappend trunk_nets $name
+    lappend trunk_nets ${name}_net
     return $output
 }
 
@@ -144,7 +145,7 @@ dict for {tap pins} $register_groups {
         $iterm disconnect
         $iterm connect $root_net
     }
-    lappend register_roots clock_registers_$tap
+    lappend register_roots [$root_net getName]
     puts [format "trunk: %d registers on clock_registers_%d at %.3f um" [llength $pins] $tap $x]
 }
 puts "trunk: [llength $trunk_cells] buffers, [llength $trunk_taps] taps"

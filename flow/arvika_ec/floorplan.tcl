@@ -52,8 +52,15 @@ set north      [snap $north_channel $row_height]
 set pitch      [expr {[snap $tile_width $site_width] + $channel}]
 set row_span   [snap $tile_height $row_height]
 
+# Tile origins on the top's tracks of the tile's signal pin layers and on its
+# rows, so that every tile pin lies on a track of the top
+set row_x0 [expr {[snap [expr {$core_margin + $west}] $tile_step_x]}]
+set row_y0 [expr {[snap $core_margin $tile_step_y]}]
+set west   [expr {$row_x0 - $core_margin}]
+set south  [expr {$row_y0 - $core_margin}]
+
 set core_width  [expr {$west + ($tile_count - 1) * $pitch + [snap $tile_width $site_width] + $east}]
-set core_height [expr {$row_span + $north}]
+set core_height [expr {$south + $row_span + $north}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -77,8 +84,6 @@ set_routing_layers -signal $min_layer-$top_layer -clock $min_layer-$top_layer
 
 # Tile 11 at the west end and tile 0 against the east block, all upright, so
 # that every tile's east pins face its east neighbour's west pins.
-set row_x0 [expr {$core_margin + $west}]
-set row_y0 $core_margin
 dict for {number inst} $tiles {
     set x [expr {$row_x0 + ($tile_count - 1 - $number) * $pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $row_y0] -orientation R0 -exact

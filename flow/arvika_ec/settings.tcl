@@ -36,6 +36,11 @@ set north_channel   10.0
 set east_block      40.0
 set tile_count      12
 
+# Steps of the tile origin: the least common multiple of the site and the M3
+# track pitch across, and of the row and the M4 track pitch upward
+set tile_step_x     0.108
+set tile_step_y     2.160
+
 set min_layer       M2
 set top_layer       M7
 set tap_distance    20
@@ -73,7 +78,9 @@ set link_offset     0.600
 set mesh_width      1.600
 set mesh_spacing    1.600
 set mesh_pitch      21.600
-set mesh_offset     2.000
+# M8 straps cross each tile with VDD 2.26 um and VSS 5.46 um above its south
+# edge, where the tile's own sign-off feeds its M5 straps.
+set mesh_offset     3.620
 
 # The M9 straps lie at half the 50 um bump pitch, so that every bump of
 # either rail stands over exactly one strap of its own rail.
@@ -211,13 +218,18 @@ set route_adjustment {M2 0.50 M3 0.30 M4 0.30 M5 0.15 M6 0.10 M7 0.10}
 set route_iterations 100
 set route_detail_iterations 64
 
+# Sign-off read setup about 5 ps worse than the routed repair, so the repair
+# on extracted wires keeps that much in hand.
+set route_setup_margin 8
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
-# Decap cells fill the wide gaps and plain fillers the rest, in each flavour.
+# Decap cells fill the wide gaps and plain fillers the rest, in each flavour
+# and in that of the trunk, whose implant needs its own fillers.
 set filler_cells {}
-foreach tag $vt_list {
+foreach tag [concat $vt_list [list $trunk_flavour]] {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend filler_cells ${cell}_ASAP7_75t_$tag
     }
