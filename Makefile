@@ -10,7 +10,7 @@ SIGNOFF_DIR     := /opt/signoff
 
 export FLOW_DIR
 
-.PHONY: all ci ci-flow clean FORCE
+.PHONY: all ci ci-flow clean signoff FORCE
 all: tile-place
 
 FORCE:
@@ -41,6 +41,16 @@ ci:
 	scripts/ci.sh
 
 ci-flow: $(CI_TARGETS)
+
+# Every level from synthesis to GDS, then the sign-off command on each level
+# and the project's own checks. All of them run, and any failure fails.
+signoff:
+	status=0; \
+	$(MAKE) tile-signoff || status=1; \
+	$(MAKE) top-signoff || status=1; \
+	$(MAKE) -q own-checks > /dev/null 2>&1; \
+	if [ $$? -ne 2 ]; then $(MAKE) own-checks || status=1; fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Unit tests

@@ -29,25 +29,26 @@ must lie within 30 ps of the figure in the table below, at each corner.
 Without it, the difference between the two arrivals is taken from the port
 budget.
 
-The planned arrival of the compute clock at the block's registers is given
-below for each corner. Only the SS figure is planned; the others are taken
-from the block's clock tree once it is built.
+The arrival of the compute clock at the block's registers, taken from the
+routed block with extracted parasitics, is given below for each corner. The
+clock budget of the *Arvika-EC Echo Canceller Specification* plans 560 ps at
+SS.
 
 .. list-table:: Mean register arrival of ``clk``
    :header-rows: 1
 
    * - Corner
      - Arrival from the ``clk`` port
-     - Source
+     - Spread over the top's registers
    * - SS, 0.63 V, 100 C
-     - 560 ps
-     - clock budget of the *Arvika-EC Echo Canceller Specification*
+     - 501 ps
+     - 489 to 533 ps
    * - TT
-     - not yet available
-     - clock tree of the routed block
+     - 398 ps
+     - 389 to 420 ps
    * - FF
-     - not yet available
-     - clock tree of the routed block
+     - 342 ps
+     - 333 to 358 ps
 
 The fabric clock ``hclk`` reaches only the east block's registers through a
 short tree. Its AHB-Lite budgets count from that tree's mean arrival in the
@@ -182,6 +183,35 @@ northeast corner. The AHB-Lite ports, ``scan_en``, ``scan_in[8]`` and every
 ``scan_out`` are on the north edge over the east block, and ``scan_in[7:0]``
 are on the north edge over tile 11 at the west end, where the tile chains
 begin. The supply pins are the M9 straps of the block's grid.
+
+2.7 Supply bumps
+----------------
+
+The block is fed from bumps of 16 um, one row for each rail, each bump
+50 um from the next along the row. The M9 straps lie 25 um apart for each
+rail, at half the bump pitch, so that every bump stands over exactly one
+strap of its own rail. The positions below are in the block's coordinates
+(die 1032.588 um x 130.410 um).
+
+.. list-table:: Bump rows
+   :header-rows: 1
+
+   * - Rail
+     - Row height
+     - Bump centres along the row
+     - Bumps
+   * - ``VDD``
+     - 32.60 um
+     - 15.44 + 50 k um, k = 0 to 20
+     - 21
+   * - ``VSS``
+     - 97.81 um
+     - 12.24 + 50 k um, k = 0 to 20
+     - 21
+
+With a strap pitch of 21.6 um, as first planned, a bump 50 um from the last
+could fall between two straps of its rail, so the rows as the specification
+states them could not be fed.
 
 3. Tile port budgets
 ====================

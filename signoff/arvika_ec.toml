@@ -22,12 +22,71 @@ sdc  = ["constraints/arvika_ec.shift.sdc"]
 
 [files]
 synth = "build/arvika_ec/synth.v"
-def   = "build/arvika_ec/5_place_detail.def"
+def   = "build/arvika_ec/10_fill.def"
+gds   = "build/arvika_ec/final/arvika_ec.gds"
 
 [[macro]]
-name = "ec_tile"
-lef  = "build/arvika_ec/ec_tile/ec_tile.lef"
-lib  = { slow = "build/arvika_ec/ec_tile/ec_tile_SS.lib", typical = "build/arvika_ec/ec_tile/ec_tile_TT.lib", fast = "build/arvika_ec/ec_tile/ec_tile_FF.lib" }
+name   = "ec_tile"
+lef    = "build/ec_tile/views/ec_tile.lef"
+gds    = "build/ec_tile/views/ec_tile.gds"
+lib    = { slow = "build/ec_tile/views/ec_tile_SS.lib", typical = "build/ec_tile/views/ec_tile_TT.lib", fast = "build/ec_tile/views/ec_tile_FF.lib" }
+report = "build/signoff-tile/full/report.json"
+
+# ----------------------------------------------------------------------------
+# Supply
+# ----------------------------------------------------------------------------
+
+# Bumps of 16 um, VDD in a row at y = 32.6 um and VSS in a row at y = 97.81 um,
+# each 50 um apart along the row. Every bump stands over one M9 strap of its
+# rail (VDD straps at x = 15.44 + 25 k um, VSS at 12.24 + 25 k um), and is
+# fed through three points on that strap, 6 um apart under the bump.
+[power]
+sources.VDD = [
+    ["M9", 15.44, 26.60], ["M9", 15.44, 32.60], ["M9", 15.44, 38.60],
+    ["M9", 65.44, 26.60], ["M9", 65.44, 32.60], ["M9", 65.44, 38.60],
+    ["M9", 115.44, 26.60], ["M9", 115.44, 32.60], ["M9", 115.44, 38.60],
+    ["M9", 165.44, 26.60], ["M9", 165.44, 32.60], ["M9", 165.44, 38.60],
+    ["M9", 215.44, 26.60], ["M9", 215.44, 32.60], ["M9", 215.44, 38.60],
+    ["M9", 265.44, 26.60], ["M9", 265.44, 32.60], ["M9", 265.44, 38.60],
+    ["M9", 315.44, 26.60], ["M9", 315.44, 32.60], ["M9", 315.44, 38.60],
+    ["M9", 365.44, 26.60], ["M9", 365.44, 32.60], ["M9", 365.44, 38.60],
+    ["M9", 415.44, 26.60], ["M9", 415.44, 32.60], ["M9", 415.44, 38.60],
+    ["M9", 465.44, 26.60], ["M9", 465.44, 32.60], ["M9", 465.44, 38.60],
+    ["M9", 515.44, 26.60], ["M9", 515.44, 32.60], ["M9", 515.44, 38.60],
+    ["M9", 565.44, 26.60], ["M9", 565.44, 32.60], ["M9", 565.44, 38.60],
+    ["M9", 615.44, 26.60], ["M9", 615.44, 32.60], ["M9", 615.44, 38.60],
+    ["M9", 665.44, 26.60], ["M9", 665.44, 32.60], ["M9", 665.44, 38.60],
+    ["M9", 715.44, 26.60], ["M9", 715.44, 32.60], ["M9", 715.44, 38.60],
+    ["M9", 765.44, 26.60], ["M9", 765.44, 32.60], ["M9", 765.44, 38.60],
+    ["M9", 815.44, 26.60], ["M9", 815.44, 32.60], ["M9", 815.44, 38.60],
+    ["M9", 865.44, 26.60], ["M9", 865.44, 32.60], ["M9", 865.44, 38.60],
+    ["M9", 915.44, 26.60], ["M9", 915.44, 32.60], ["M9", 915.44, 38.60],
+    ["M9", 965.44, 26.60], ["M9", 965.44, 32.60], ["M9", 965.44, 38.60],
+    ["M9", 1015.44, 26.60], ["M9", 1015.44, 32.60], ["M9", 1015.44, 38.60],
+]
+sources.VSS = [
+    ["M9", 12.24, 91.81], ["M9", 12.24, 97.81], ["M9", 12.24, 103.81],
+    ["M9", 62.24, 91.81], ["M9", 62.24, 97.81], ["M9", 62.24, 103.81],
+    ["M9", 112.24, 91.81], ["M9", 112.24, 97.81], ["M9", 112.24, 103.81],
+    ["M9", 162.24, 91.81], ["M9", 162.24, 97.81], ["M9", 162.24, 103.81],
+    ["M9", 212.24, 91.81], ["M9", 212.24, 97.81], ["M9", 212.24, 103.81],
+    ["M9", 262.24, 91.81], ["M9", 262.24, 97.81], ["M9", 262.24, 103.81],
+    ["M9", 312.24, 91.81], ["M9", 312.24, 97.81], ["M9", 312.24, 103.81],
+    ["M9", 362.24, 91.81], ["M9", 362.24, 97.81], ["M9", 362.24, 103.81],
+    ["M9", 412.24, 91.81], ["M9", 412.24, 97.81], ["M9", 412.24, 103.81],
+    ["M9", 462.24, 91.81], ["M9", 462.24, 97.81], ["M9", 462.24, 103.81],
+    ["M9", 512.24, 91.81], ["M9", 512.24, 97.81], ["M9", 512.24, 103.81],
+    ["M9", 562.24, 91.81], ["M9", 562.24, 97.81], ["M9", 562.24, 103.81],
+    ["M9", 612.24, 91.81], ["M9", 612.24, 97.81], ["M9", 612.24, 103.81],
+    ["M9", 662.24, 91.81], ["M9", 662.24, 97.81], ["M9", 662.24, 103.81],
+    ["M9", 712.24, 91.81], ["M9", 712.24, 97.81], ["M9", 712.24, 103.81],
+    ["M9", 762.24, 91.81], ["M9", 762.24, 97.81], ["M9", 762.24, 103.81],
+    ["M9", 812.24, 91.81], ["M9", 812.24, 97.81], ["M9", 812.24, 103.81],
+    ["M9", 862.24, 91.81], ["M9", 862.24, 97.81], ["M9", 862.24, 103.81],
+    ["M9", 912.24, 91.81], ["M9", 912.24, 97.81], ["M9", 912.24, 103.81],
+    ["M9", 962.24, 91.81], ["M9", 962.24, 97.81], ["M9", 962.24, 103.81],
+    ["M9", 1012.24, 91.81], ["M9", 1012.24, 97.81], ["M9", 1012.24, 103.81],
+]
 
 # ----------------------------------------------------------------------------
 # Port drivers, loads and scan budgets
