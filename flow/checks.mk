@@ -230,7 +230,7 @@ floorplan-targets-top:
 #   mkdir -p build/checks/bad && sed '/if (reset)/,+1d; s/else if (count/if (count/' \
 #       rtl/ec_fill_counter.sv > build/checks/bad/ec_fill_counter.sv
 #   make reset-x-rtl CHECK_RTL="rtl/ec_pkg.sv build/checks/bad/ec_fill_counter.sv \
-#       $(ls rtl/*.sv | grep -v -e ec_pkg -e ec_fill_counter)"
+#       $(ls rtl/*.sv | grep -v -e ec_pkg -e ec_fill_counter | tr '\n' ' ')"
 reset-x:
 	@status=0; \
 	$(MAKE) --no-print-directory reset-x-rtl || status=1; \

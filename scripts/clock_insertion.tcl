@@ -2,9 +2,10 @@
 # clock_insertion.tcl : compute clock insertion and skew through both levels
 # ============================================================================
 
-# Seen to fail on the placed netlists, which have no tree. With trees it can
-# be seen to fail with the limits cut in a scratch run:
-#   make clock-insertion CLOCK_INSERTION_LIMIT=300
+# Seen to fail on the placed netlists, which have no tree, and on the routed
+# ones with the insertion limit cut in a scratch run:
+#   make clock-insertion CHECK_STAGE=5_place_detail
+#   make clock-insertion CLOCK_INSERTION_LIMIT=500
 
 source [file dirname [info script]]/flat_design.tcl
 

@@ -2,10 +2,11 @@
 # flat_timing.tcl : setup and hold of the whole block, one mode and corner
 # ============================================================================
 
-# Seen to fail on the placed netlists with the clock period cut to 700 ps in
-# a scratch copy of the functional constraints:
-#   sed 's/-period 941/-period 700/' constraints/arvika_ec.func.sdc > build/checks/bad/func.sdc
-#   make flat-timing-func-SS FLAT_FUNC_SDC=build/checks/bad/func.sdc
+# Seen to fail on the placed netlists with the shift clock cut to 1.5 ns in a
+# scratch copy of the shift constraints:
+#   sed 's/-period 10000 \[get_ports clk\]/-period 1500 [get_ports clk]/' \
+#       constraints/arvika_ec.shift.sdc > build/checks/bad/shift.sdc
+#   make flat-timing-shift-SS FLAT_SHIFT_SDC=build/checks/bad/shift.sdc
 
 source [file dirname [info script]]/flat_design.tcl
 

@@ -2,9 +2,10 @@
 # floorplan_targets.tcl : utilization, channels, register file and SLVT
 # ============================================================================
 
-# Seen to fail on a scratch run with the tile's utilization tolerance cut to
-# a tenth of a point:
-#   make floorplan-targets-tile TILE_UTILIZATION_TOLERANCE=0.001
+# Seen to fail on the placed levels with the channel, SLVT and register file
+# limits cut in scratch runs:
+#   make floorplan-targets-top CHANNEL_LIMIT=4 SLVT_LIMIT=0.005
+#   make floorplan-targets-tile REGISTER_FILE_LIMIT=0.2
 
 source $::env(FLOW_DIR)/common/platform.tcl
 

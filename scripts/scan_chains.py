@@ -178,16 +178,19 @@ class Tracer:
                 continue
             kind = cell_kind(cell)
             if kind == "buffer":
-                net = pins["A"][0]
+                source = "A"
             elif kind == "inverter":
                 inversions += 1
-                net = pins["A"][0]
+                source = "A"
             elif kind == "scan flop" and pin == "QN":
                 flops += 1
                 inversions += 1
-                net = pins["SI"][0]
+                source = "SI"
             else:
                 raise NetlistError(f"chain {chain} passes {name} ({cell}) at {pin}")
+            if not pins.get(source):
+                raise NetlistError(f"chain {chain} is open at {name}/{source}")
+            net = pins[source][0]
         return flops, inversions % 2
 
     def scan_flops(self, module):
