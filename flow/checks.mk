@@ -7,25 +7,28 @@ CHECK_CPUS      ?= 12-13
 PYTHON          ?= python3
 
 # Final databases, netlists and parasitics of both levels, as the flow names
-# them. CHECK_STAGE names an earlier stage of both flows (5_place_detail,
-# say), whose parasitics are then estimated from the placement. The checks
-# never build these files, so that they cannot start a layout run.
+# them, with % for the corner in a SPEF name. CHECK_STAGE names an earlier
+# stage of both flows (5_place_detail, say), whose parasitics are then
+# estimated from the placement. The checks never build these files, so that
+# they cannot start a layout run.
 CHECK_STAGE     ?=
 ifeq ($(CHECK_STAGE),)
 CHECK_TILE_DB      ?= $(TILE_FINAL).odb
 CHECK_TOP_DB       ?= $(TOP_FINAL).odb
 CHECK_TILE_NETLIST ?= $(TILE_VIEWS)/ec_tile.v
 CHECK_TOP_NETLIST  ?= $(TOP_HANDOFF)/arvika_ec.v
-check_tile_spef     = $(TILE_VIEWS)/ec_tile_$(1).spef
-check_top_spef      = $(TOP_HANDOFF)/arvika_ec_$(1).spef
+CHECK_TILE_SPEF    ?= $(TILE_VIEWS)/ec_tile_%.spef
+CHECK_TOP_SPEF     ?= $(TOP_HANDOFF)/arvika_ec_%.spef
 else
 CHECK_TILE_DB      ?= $(BUILD)/ec_tile/$(CHECK_STAGE).odb
 CHECK_TOP_DB       ?= $(BUILD)/arvika_ec/$(CHECK_STAGE).odb
 CHECK_TILE_NETLIST ?= $(BUILD)/ec_tile/$(CHECK_STAGE).v
 CHECK_TOP_NETLIST  ?= $(BUILD)/arvika_ec/$(CHECK_STAGE).v
-check_tile_spef     = $(CHECKS)/parasitics/ec_tile.spef
-check_top_spef      = $(CHECKS)/parasitics/arvika_ec.spef
+CHECK_TILE_SPEF    := $(CHECKS)/parasitics/ec_tile.spef
+CHECK_TOP_SPEF     := $(CHECKS)/parasitics/arvika_ec.spef
 endif
+check_tile_spef  = $(subst %,$(1),$(CHECK_TILE_SPEF))
+check_top_spef   = $(subst %,$(1),$(CHECK_TOP_SPEF))
 
 CHECK_FUNC_SDC  ?= constraints/arvika_ec.func.sdc
 CHECK_SHIFT_SDC ?= constraints/arvika_ec.shift.sdc

@@ -47,7 +47,7 @@ with_output_to_variable paths {
 }
 foreach {side check} {max setup min hold} {
     with_output_to_variable worst_path {report_checks -path_delay $side -sort_by_slack -digits 1}
-    if {[regexp {Startpoint: (\S+).*Endpoint: (\S+)} $worst_path -> start end]} {
+    if {[regexp {Startpoint: (\S+)} $worst_path -> start] && [regexp {Endpoint: (\S+)} $worst_path -> end]} {
         puts "worst $check path: $start to $end"
     }
 }
