@@ -13,8 +13,16 @@ set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 set skew_limit      $::env(CLOCK_SKEW_LIMIT)
 set name            clock_insertion
 
-# Arrivals are taken with propagated clocks whether or not a tree is built,
-# so that a level without one shows its unbuffered net.
+# Without a tree the arrivals are those of one unbuffered net, which says
+# nothing of the clock budget.
+if {!$clock_tree} {
+    set missing [lmap {level built} [list $tile_cell $tile_tree $top_cell $top_tree] {
+        expr {$built ? [continue] : $level}
+    }]
+    puts "clock trees: none in [join $missing { and }]"
+    puts "FAIL $name: no clock tree in [join $missing { and }]"
+    exit 1
+}
 set_propagated_clock [all_clocks]
 
 # Mean of the early and late rising arrival, which takes out the derates
@@ -95,7 +103,7 @@ foreach tile $tiles {
 # ----------------------------------------------------------------------------
 
 set all_arrivals [concat {*}[dict values $tile_arrivals] $top_arrivals]
-puts "clock trees: [expr {$clock_tree ? {built on both levels} : {missing on at least one level}}]"
+puts "clock trees: built on both levels"
 segment "clk port to tile pins"      $pin_arrivals 330 40
 set tile_skew 0
 foreach tile $tiles {
@@ -116,9 +124,6 @@ lassign [segment "both levels" $all_arrivals $insertion_limit $skew_limit] inser
 puts [format "insertion %.1f ps (limit %d), skew %.1f ps (limit %d)" $insertion $insertion_limit $skew $skew_limit]
 
 set failures {}
-if {!$clock_tree} {
-    lappend failures "no clock tree on both levels"
-}
 if {$insertion > $insertion_limit} {
     lappend failures [format "insertion %.1f ps" $insertion]
 }

@@ -53,7 +53,9 @@ proc registers_on_net {net} {
 
 set tile_clock_net [get_nets [get_full_name [lindex $tiles 0]]/clk]
 set top_clock_net  [get_nets -of_objects [get_ports clk]]
-set clock_tree [expr {[registers_on_net $top_clock_net] == 0 && [registers_on_net $tile_clock_net] == 0}]
+set top_tree       [expr {[registers_on_net $top_clock_net] == 0}]
+set tile_tree      [expr {[registers_on_net $tile_clock_net] == 0}]
+set clock_tree     [expr {$top_tree && $tile_tree}]
 set ::clock_tree_built $clock_tree
 
 # ----------------------------------------------------------------------------
