@@ -234,6 +234,10 @@ floorplan-targets-top:
 #       rtl/ec_fill_counter.sv > build/checks/bad/ec_fill_counter.sv
 #   make reset-x-rtl CHECK_RTL="rtl/ec_pkg.sv build/checks/bad/ec_fill_counter.sv \
 #       $(ls rtl/*.sv | grep -v -e ec_pkg -e ec_fill_counter | tr '\n' ' ')"
+# and on a top netlist whose out_valid port buffer has its input cut:
+#   sed -z 's/\.A([^)]*),\s*\.Y(out_valid)/.A(), .Y(out_valid)/' build/checks/netlist/arvika_ec.v \
+#       > build/checks/bad/arvika_ec.v
+#   make reset-x-netlist SCAN_TOP_NETLIST=build/checks/bad/arvika_ec.v
 reset-x:
 	@status=0; \
 	$(MAKE) --no-print-directory reset-x-rtl || status=1; \

@@ -258,6 +258,9 @@ beside each check in its script or make target.
    * - reset test
      - RTL with the fill counter's reset removed
      - ``out_valid`` unknown at 1,259 of 1,406 samples, fail
+   * - reset test
+     - routed B top netlist with the ``out_valid`` port buffer's input cut
+     - ``out_valid`` unknown at 1,406 of 1,406 samples, fail
 
 7. Open points
 ==============
