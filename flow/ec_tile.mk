@@ -18,13 +18,13 @@ TILE_PARAMS     :=
 TILE_KEEP       :=
 TILE_COMMON     := $(wildcard flow/common/*.tcl) flow/ec_tile/settings.tcl $(wildcard tools/hooks/*.tcl)
 TILE_SCRIPTS    := floorplan scan_swap grid place_global place_detail cts route_global route_detail \
-                   route_repair fill
-TILE_STAGES     := $(join $(addsuffix _,1 2 3 4 5 6 7 8 9 10),$(TILE_SCRIPTS))
+                   route_repair route_hold eco fill
+TILE_STAGES     := $(join $(addsuffix _,$(shell seq $(words $(TILE_SCRIPTS)))),$(TILE_SCRIPTS))
 TILE_CPUS       := 0-7
 TILE_CORNERS    := SS TT FF
 TILE_FLAVOURS   := L R
 TILE_VIEWS      := $(TILE)/views
-TILE_FINAL      := $(TILE)/10_fill
+TILE_FINAL      := $(TILE)/12_fill
 
 tile_stage_script = $(word $(1),$(TILE_SCRIPTS))
 
@@ -32,7 +32,7 @@ export TILE_BUILD   = $(abspath $(TILE))
 export TILE_SDC_ABS = $(abspath $(TILE_SDC))
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-place-global tile-place \
-        tile-cts tile-route-global tile-route tile-gds tile-views tile-signoff \
+        tile-cts tile-route-global tile-route tile-gds tile-views tile-picture tile-signoff \
         tile-images tile-check-setup tile-lec tile-check-floorplan tile-ci
 
 tile-synth:        $(TILE)/synth.v
@@ -115,6 +115,18 @@ $(TILE_VIEWS)/ec_tile.lef $(TILE_VIEWS)/ec_tile.v: $(TILE_VIEWS)/ec_tile_SS.lib
 $(TILE_VIEWS)/ec_tile.%.sdc: constraints/ec_tile.%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Picture of the routed tile for the documents, reduced to 64 colours to
+# stay small
+TILE_PICTURE    := doc/images/ec_tile_routed.png
+
+tile-picture: $(TILE_PICTURE)
+
+$(TILE_PICTURE): $(TILE_FINAL).odb
+	@mkdir -p $(@D)
+	IMAGE_DEF=$(abspath $(TILE_FINAL)).def IMAGE_FILE=$(abspath $(TILE))/picture.png IMAGE_WIDTH=600 \
+	$(call picture_run,flow/common/image.tcl,$(TILE)/picture.log)
+	convert $(TILE)/picture.png -colors 64 PNG8:$@
 
 # ----------------------------------------------------------------------------
 # Sign-off

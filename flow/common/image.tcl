@@ -10,4 +10,8 @@ foreach lef $cell_lefs {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width 900 $::env(IMAGE_FILE)
+set width 900
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE_FILE)

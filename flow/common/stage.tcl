@@ -70,12 +70,20 @@ proc run_hook {name} {
     return 0
 }
 
-# Extraction of the routed wires, handed to the timer through SPEF
-proc extract_routed {spef} {
+# Extraction of the routed wires, handed to the timer through SPEF. Given
+# the constraints, they are read again afterwards, because the port budgets
+# take the register nearest the mean clock arrival as their reference, and
+# that register moves by 15 ps and more once the wires count. Sign-off
+# chooses it on extracted wires too.
+proc extract_routed {spef {sdc ""}} {
     global platform_dir
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
+    if {$sdc ne ""} {
+        read_constraints $sdc
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # Parasitics are estimated from the placement, or from the global routes, or

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/ec_tile/settings.tcl
 
-load_stage 5_place_detail $repair_corners
+load_stage 5_place_detail $setup_corner
 
 # ----------------------------------------------------------------------------
 # Tree

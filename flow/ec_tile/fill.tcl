@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/ec_tile/settings.tcl
 
 set ::clock_tree_built 1
-load_stage 9_route_repair $repair_corners
+load_stage 11_eco $setup_corner
 set_propagated_clock [all_clocks]
 set_thread_count $threads
 
@@ -29,11 +29,11 @@ check_power_grid -net VSS
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_routed $build_dir/10_fill.spef
+extract_routed $build_dir/12_fill.spef
 report_clock_latency
 report_clock_skew
-report_stage_timing 10_fill extracted
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/10_fill.timing.rpt
+report_stage_timing 12_fill extracted
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/12_fill.timing.rpt
 
-save_stage 10_fill
-write_verilog -remove_cells $filler_cells $build_dir/10_fill.v
+save_stage 12_fill
+write_verilog -remove_cells $filler_cells $build_dir/12_fill.v

@@ -6,6 +6,10 @@ source $::env(FLOW_DIR)/ec_tile/settings.tcl
 
 load_stage 4_place_global
 
+# Every port gets its own buffer, so that no port drives logic or is loaded
+# by it directly, and later repairs keep these buffers.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

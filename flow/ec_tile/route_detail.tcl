@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/ec_tile/settings.tcl
 
 set ::clock_tree_built 1
-load_stage 7_route_global $repair_corners
+load_stage 7_route_global $setup_corner
 set_propagated_clock [all_clocks]
 set_thread_count $threads
 

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/ec_tile/settings.tcl
 
 set ::clock_tree_built 1
-load_stage 6_cts $repair_corners
+load_stage 6_cts $setup_corner
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_layer
 

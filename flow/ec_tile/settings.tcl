@@ -51,7 +51,10 @@ set clock_port      clk
 
 set rail_width      0.018
 set strap_layer     M5
-set strap_width     0.120
+
+# The straps are wide because the top feeds each one only where its M8 straps
+# cross, 21.6 um apart, and the current runs along the M5 between.
+set strap_width     0.216
 set strap_spacing   0.072
 set strap_pitch     5.400
 set strap_offset    1.200
@@ -67,14 +70,21 @@ set scan_out        scan_out
 set scan_chains     8
 set scan_band       2.16
 set setup_margin    0
+set port_buffer     BUFx2_ASAP7_75t_$vt_primary
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Hold is repaired at both corners. The margin covers the few picoseconds
+# The stages time the slow corner alone, as sign-off does, because the port
+# budgets count from a register near the mean clock arrival, and with two
+# corners loaded that register lies about 20 ps from the slow corner's mean.
+# Setup and hold are repaired at SS, and after routing hold is repaired once
+# more with both corners loaded, so that fast-corner hold cells stay off
+# paths that need their setup slack. The margin covers the few picoseconds
 # that hold inside the tile loses in flat timing of the whole block.
-set repair_corners  {SS FF}
+set setup_corner    SS
+set hold_corner     FF
 set hold_margin     6
 
 # Hold repair may use the delay cells, which the platform keeps out of
@@ -94,6 +104,20 @@ set clock_max_skew  30
 set route_adjustment {M2 0.50 M3 0.30 M4 0.20 M5 0.15}
 set route_iterations 100
 set route_detail_iterations 64
+
+# Sign-off extracts the wires afresh and picks its own reference register,
+# which moved port paths by about 3 ps either way, so the routed repair aims
+# beyond zero.
+set route_setup_margin 4
+
+# ----------------------------------------------------------------------------
+# Routed changes
+# ----------------------------------------------------------------------------
+
+# Outgoing setup slack that a register must keep to take a later clock
+set eco_skew_buffer BUFx2_ASAP7_75t_$vt_primary
+set eco_skew_room   40
+set eco_scan_delay  HB2xp67_ASAP7_75t_$vt_primary
 
 # ----------------------------------------------------------------------------
 # Fill

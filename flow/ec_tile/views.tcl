@@ -30,7 +30,7 @@ close $sink
 foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
-read_db $build_dir/10_fill.odb
+read_db $build_dir/12_fill.odb
 set ::clock_tree_built 1
 read_constraints $view_sdc
 set_propagated_clock [all_clocks]
@@ -38,7 +38,7 @@ set_thread_count $threads
 
 # The kit has one set of extraction rules, so the files of the three corners
 # hold the same parasitics.
-extract_routed $views_dir/${design}_$corner.spef
+extract_routed $views_dir/${design}_$corner.spef $view_sdc
 report_clock_latency
 report_worst_slack -max
 report_worst_slack -min

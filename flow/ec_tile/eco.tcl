@@ -1,0 +1,95 @@
+# ============================================================================
+# eco.tcl : clock delay for late port registers on the routed tile
+# ============================================================================
+
+source $::env(FLOW_DIR)/ec_tile/settings.tcl
+
+set ::clock_tree_built 1
+load_stage 10_route_hold $setup_corner
+set_propagated_clock [all_clocks]
+set_thread_count $threads
+
+extract_routed $build_dir/11_eco.before.spef
+report_worst_slack -max
+
+# ----------------------------------------------------------------------------
+# Late registers
+# ----------------------------------------------------------------------------
+
+# A register whose input misses the routed margin while its outputs have
+# ample slack gets a later clock. The error inputs reach the adaptation read
+# registers through the address compare and the 32-to-1 select, which the
+# repairs cannot shorten further, and these registers sit early in the tree.
+set moves {}
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $route_setup_margin] {
+    set pin [get_property $end endpoint]
+    if {[catch {get_cells -of_objects $pin} inst] || [llength $inst] == 0} {
+        continue
+    }
+    set clock_pin [get_pins -of_objects $inst -filter "name == CLK"]
+    if {[llength $clock_pin] == 0} {
+        continue
+    }
+    set room 1e9
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        set room [expr {min($room, [get_property $output slack_max])}]
+    }
+    if {$room < $eco_skew_room} {
+        puts "eco: [get_full_name $inst] has [format %.1f $room] ps behind it, left as it is"
+        continue
+    }
+    dict lappend moves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+}
+
+# ----------------------------------------------------------------------------
+# Edit
+# ----------------------------------------------------------------------------
+
+# Each net that loses pins to a new cell is routed anew.
+proc reroute_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# One delay buffer per clock leaf net drives that net's late registers.
+global_route -start_incremental
+set count 0
+dict for {net pins} $moves {
+    insert_buffer -buffer_cell $eco_skew_buffer -load_pins $pins \
+        -buffer_name eco_skew_$count -net_name eco_skew_$count
+    reroute_net $net
+    incr count
+}
+puts "eco: $count clock nets, [llength [concat {*}[dict values $moves]]] registers delayed"
+
+# The later clock takes hold slack from the scan path into each of these
+# registers, which has no logic, so a delay cell goes in front of its scan
+# input. The functional inputs keep over 40 ps of hold slack.
+set count 0
+foreach clock_pin [concat {*}[dict values $moves]] {
+    set scan_pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "name == SI"]
+    set net [get_full_name [get_nets -of_objects $scan_pin]]
+    insert_buffer -buffer_cell $eco_scan_delay -load_pins $scan_pin \
+        -buffer_name eco_scan_$count -net_name eco_scan_$count
+    reroute_net $net
+    incr count
+}
+puts "eco: $count scan inputs delayed"
+
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_layer -top_routing_layer $top_layer \
+    -droute_end_iter $route_detail_iterations -verbose 0
+global_connect
+
+if {![run_hook route_check]} {
+    error "eco: no check of the routed wires for this router"
+}
+
+extract_routed $build_dir/11_eco.spef
+report_clock_latency
+report_stage_timing 11_eco extracted
+save_stage 11_eco
