@@ -813,6 +813,46 @@ module arvika_ec_tb;
   endtask
 
   // ==========================================================================
+  // Coefficient registers of every tile
+  // ==========================================================================
+
+  // Offsets of the accumulators and power estimates, in address order
+  function automatic int coefficient_offset(input int index);
+    return ACC_A + 16 * (index / TAPS) + 4 * (index % TAPS);
+  endfunction
+
+  // Distinct values for every register and round. The a accumulators take
+  // the whole range, and b and c are near full scale with a sign that
+  // changes every two tiles and every round. Power estimates take every
+  // leading-one position.
+  function automatic logic [31:0] sweep_value(input int tile, input int index, input int round);
+    int unsigned mixed;
+    int          coefficient;
+    mixed = 32'(tile * 3 * TAPS + index + 197 * round + 1) * 32'h9e37_79b1;
+    if (index < TAPS)
+      return 32'(mixed >> 8);
+    if (index < 3 * TAPS) begin
+      coefficient = 1536 + int'(mixed >> 23);
+      if ((tile / 2 + round) % 2 == 1)
+        coefficient = -coefficient;
+      return {8'h00, 12'(coefficient), 12'(mixed)};
+    end
+    return 32'((mixed >> 16) >> ((tile + index + round) % 16)) | 32'd1;
+  endfunction
+
+  task automatic wait_transfers();
+    while (queued.size() > 0 || address_id >= 0 || data_id >= 0)
+      @(posedge hclk);
+  endtask
+
+  task automatic read_every_coefficient();
+    for (int t = 0; t < TILES; t++)
+      for (int index = 0; index < 6 * TAPS; index++)
+        void'(submit(1'b0, tile_address(t, coefficient_offset(index)), 32'd0, OKAY));
+    wait_transfers();
+  endtask
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -965,13 +1005,9 @@ module arvika_ec_tb;
     if (last_errors != 0)
       fail($sformatf("%0d wrong decisions in the last window", last_errors));
 
-    // adapted state
+    // adapted state of every tile
     write_register(CTRL, 32'd0);
-    for (int t = 0; t < TILES; t += 3)
-      for (int k = 0; k < TAPS; k++) begin
-        read_back(tile_address(t, ACC_A + 4 * k));
-        read_back(tile_address(t, POW_C + 4 * k));
-      end
+    read_every_coefficient();
   endtask
 
   // ==========================================================================
@@ -1108,6 +1144,16 @@ module arvika_ec_tb;
     read_register(tile_address(3, STEP), data, ERROR);
     compute_reset_end();
     wait_flag_release(1);
+
+    // Every tile register is read at its reset value before adaptation runs.
+    // The last command on the configuration bus before the reset was the
+    // CTRL write, which tile 0 decodes as a DELAY write, so a tile access
+    // left valid through the reset shows in tile 0's delay.
+    for (int t = 0; t < TILES; t++) begin
+      void'(submit(1'b0, tile_address(t, DELAY), 32'd0, OKAY));
+      void'(submit(1'b0, tile_address(t, STEP), 32'd0, OKAY));
+    end
+    read_every_coefficient();
     id = submit(1'b1, CTRL, 32'd1, OKAY);
     void'(submit(1'b0, STATUS, 32'd0, OKAY));
     read_id = submit(1'b0, CTRL, 32'd0, OKAY);
@@ -1248,6 +1294,8 @@ module arvika_ec_tb;
     unmapped = '{16'h000c, 16'h0010, 16'h0100, 16'h0ffc,
                  16'h1008, 16'h100c, 16'h1070, 16'h10fc, 16'h1b0c, 16'h1bf0,
                  16'h1c00, 16'h1c04, 16'h1d10, 16'h2000, 16'h8000, 16'hfffc};
+    // A tap 3 address is refused here and never reaches a tile, so a tile
+    // decode of the highest tap that also matched tap 3 could not be seen.
     if (TAPS < 4)
       unmapped.push_back(tile_address(7, ACC_B + 4 * TAPS));
     foreach (unmapped[a])
@@ -1291,6 +1339,11 @@ module arvika_ec_tb;
     if (data !== 32'd1)
       fail($sformatf("STATUS is %h with the outputs valid", data));
 
+    // If the command registers also loaded in ready cycles without a
+    // transfer, no port would show it. The compute side takes the command
+    // only while its synchronized request is high, and such a load comes one
+    // hclk cycle or more after the request falls, when that request has
+    // already left the synchronizer.
     $display("errors: idle and busy transfers, and a stretched bus ready");
     idle_noise = 1'b1;
     for (int n = 0; n < 8; n++) begin
@@ -1389,6 +1442,60 @@ module arvika_ec_tb;
         read_back(tile_address(t, ACC_C + 4 * k));
     write_register(CTRL, 32'd1);
     wait_clk(200);
+    write_register(CTRL, 32'd0);
+    read_every_coefficient();
+  endtask
+
+  // ==========================================================================
+  // Run: coefficient registers and saturation
+  // ==========================================================================
+
+  task automatic run_registers();
+    set_workload_echo();
+    start_up();
+    configure_tiles();
+    wait_valid();
+
+    // Ascending address order shows a write that also lands on a lower tap.
+    $display("registers: every accumulator and power estimate written and read back");
+    for (int t = 0; t < TILES; t++)
+      for (int index = 0; index < 6 * TAPS; index++)
+        void'(submit(1'b1, tile_address(t, coefficient_offset(index)), sweep_value(t, index, 0), OKAY));
+    read_every_coefficient();
+
+    // Pairs of tiles with full-scale b and c of one sign drive the partial
+    // sums into a rail, and the next pair drives them into the other. The
+    // second round swaps the signs, with its writes in descending order,
+    // which shows a write that also lands on a higher tap.
+    //
+    // A local P sum is at most 3 x 24,573 and an incoming one 32,768 in
+    // magnitude, so the top two bits of the 19-bit total are always equal,
+    // and a fault that removes the top bit from the overflow test cannot be
+    // seen. Tile 11 cannot saturate Q, because its input is zero and its
+    // local Q sum is at most 3 x 3 x 2,048.
+    $display("registers: partial sums at both rails");
+    wait_clk(200);
+    for (int t = TILES - 1; t >= 0; t--)
+      for (int index = 3 * TAPS - 1; index >= TAPS; index--)
+        void'(submit(1'b1, tile_address(t, coefficient_offset(index)), sweep_value(t, index, 1), OKAY));
+    wait_transfers();
+    wait_clk(200);
+    for (int t = 0; t < TILES; t++)
+      for (int index = TAPS; index < 3 * TAPS; index++)
+        void'(submit(1'b0, tile_address(t, coefficient_offset(index)), 32'd0, OKAY));
+    wait_transfers();
+
+    // The estimates below 64 are outside the adapted range, where only a
+    // write can put them, and give normalization shifts of 0 to 5.
+    $display("registers: adaptation from power estimates below 64");
+    for (int t = TILES - 1; t >= 0; t--)
+      for (int index = 6 * TAPS - 1; index >= 3 * TAPS; index--)
+        void'(submit(1'b1, tile_address(t, coefficient_offset(index)),
+                     sweep_value(t, index, 2) & 32'h3f, OKAY));
+    write_register(CTRL, 32'd1);
+    wait_clk(60);
+    write_register(CTRL, 32'd0);
+    read_every_coefficient();
   endtask
 
   // ==========================================================================
@@ -1400,7 +1507,7 @@ module arvika_ec_tb;
   initial begin
     #(0.001);
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
-      watchdog_ns = 40000.0;
+      watchdog_ns = 60000.0;
     fork
       begin
         #(watchdog_ns);
@@ -1416,6 +1523,7 @@ module arvika_ec_tb;
       "resets":     run_resets();
       "errors":     run_errors();
       "collisions": run_collisions();
+      "registers":  run_registers();
       default:      fail($sformatf("unknown run %s", test));
     endcase
 
