@@ -58,13 +58,14 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=windows",
       "+test=resets",
       "+test=errors",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -46,10 +46,15 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 2,
+    "seconds": 15,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=windows",
+      "+test=resets",
+      "+test=errors",
+      "+test=collisions",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
