@@ -124,8 +124,34 @@ trunk_group clock_trunk $tile_pins $feed
 # early, which leaves room for the tree that the tree builder makes below
 # each tap's register root.
 set trunk_taps [lsort -real -index 0 $trunk_taps]
+
+# The registers that feed every tile stand at the middle of the row and hang
+# on the trunk's middle buffer, clocked ahead of the tile registers (see the
+# register delay below).
+set middle_tap [list $middle [$block findNet clock_trunk_net]]
+proc broadcast_register {inst} {
+    global broadcast_cells
+    foreach pattern $broadcast_cells {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc tap_place {tap} {
+    global trunk_taps middle_tap
+    if {$tap eq "broadcast"} {
+        return $middle_tap
+    }
+    lindex $trunk_taps $tap
+}
+
 set register_groups {}
 foreach iterm $register_pins {
+    if {[broadcast_register [$iterm getInst]]} {
+        dict lappend register_groups broadcast $iterm
+        continue
+    }
     set x [expr {double([lindex [[$iterm getInst] getLocation] 0]) / $dbu}]
     set nearest 0
     set tap 0
@@ -139,14 +165,14 @@ foreach iterm $register_pins {
 }
 set register_roots {}
 dict for {tap pins} $register_groups {
-    lassign [lindex $trunk_taps $tap] x net
+    lassign [tap_place $tap] x net
     set root_net [trunk_buffer clock_registers_$tap $trunk_cell $x [expr {$trunk_y - $row_height}] $net]
     foreach iterm $pins {
         $iterm disconnect
         $iterm connect $root_net
     }
     lappend register_roots [$root_net getName]
-    puts [format "trunk: %d registers on clock_registers_%d at %.3f um" [llength $pins] $tap $x]
+    puts [format "trunk: %d registers on clock_registers_%s at %.3f um" [llength $pins] $tap $x]
 }
 puts "trunk: [llength $trunk_cells] buffers, [llength $trunk_taps] taps"
 
@@ -211,15 +237,24 @@ set target [expr {$tile_arrival + [tile_latency SS $tile_slew]}]
 puts [format "clock: tile pins at %.1f ps with a slew of %.1f ps, tile latency %.1f ps, target %.1f ps" \
     $tile_arrival $tile_slew [tile_latency SS $tile_slew] $target]
 
+# The broadcast registers are clocked early by the broadcast advance. Their
+# inputs come from the east block, about half a row away, and end at a
+# register, while their outputs cross up to half a row to the tile pins and
+# then need the tile's own input path. The advance moves slack from the first
+# of these to the second.
 dict for {tap iterms} $register_groups {
     set pins [pin_names $iterms]
     set register_input [[$block findInst clock_registers_$tap] findITerm A]
-    lassign [lindex $trunk_taps $tap] tap_x
+    lassign [tap_place $tap] tap_x
+    set group_target $target
+    if {$tap eq "broadcast"} {
+        set group_target [expr {$target - $broadcast_advance}]
+    }
     set delay_count 0
     set arrival [mean_arrival $pins]
-    while {$arrival < $target} {
+    while {$arrival < $group_target} {
         if {$delay_count > 40} {
-            error "clock: registers of tap $tap still [expr {$target - $arrival}] ps early"
+            error "clock: registers of tap $tap still [expr {$group_target - $arrival}] ps early"
         }
         incr delay_count
         set name clock_registers_${tap}_delay_$delay_count
@@ -229,11 +264,11 @@ dict for {tap iterms} $register_groups {
         $register_input disconnect
         $register_input connect $output
         estimate_parasitics -placement
-        set short [expr {$target - $arrival}]
+        set short [expr {$group_target - $arrival}]
         set arrival [mean_arrival $pins]
 
         # A buffer that overshoots by more than the gap it closes is taken out
-        if {$arrival - $target > $short} {
+        if {$arrival - $group_target > $short} {
             $register_input disconnect
             $register_input connect $source
             odb::dbInst_destroy [$block findInst $name]
@@ -246,7 +281,7 @@ dict for {tap iterms} $register_groups {
             break
         }
     }
-    puts [format "clock: registers of tap %d at %.1f ps behind %d delay buffers" $tap $arrival $delay_count]
+    puts [format "clock: registers of tap %s at %.1f ps behind %d delay buffers" $tap $arrival $delay_count]
 }
 detailed_placement
 

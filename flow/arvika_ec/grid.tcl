@@ -30,12 +30,12 @@ add_pdn_stripe -grid top -layer $link_layer -width $link_width \
     -spacing $link_spacing -pitch $link_pitch -offset $link_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width \
     -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid top -layer M9 -width $mesh_width \
-    -spacing $mesh_spacing -pitch $pin_pitch -offset $pin_offset
+add_pdn_stripe -grid top -layer M9 -width $pin_width \
+    -spacing $pin_spacing -pitch $pin_pitch -offset $pin_offset
 
 add_pdn_connect -grid top -layers [list M1 M2]
 add_pdn_connect -grid top -layers [list M2 $link_layer]
-add_pdn_connect -grid top -layers [list $link_layer M8] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid top -layers [list $link_layer M8] -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 add_pdn_connect -grid top -layers [list M8 M9] -cut_pitch $mesh_cut_pitch
 
 # ----------------------------------------------------------------------------
@@ -44,7 +44,7 @@ add_pdn_connect -grid top -layers [list M8 M9] -cut_pitch $mesh_cut_pitch
 
 # Each crossing of an M8 strap with a tile's M5 supply pin gets a stacked via.
 define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
-add_pdn_connect -grid tiles -layers [list $link_layer M8] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid tiles -layers [list $link_layer M8] -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 
 pdngen
 

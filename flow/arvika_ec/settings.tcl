@@ -78,8 +78,8 @@ set link_offset     0.600
 set mesh_width      1.600
 set mesh_spacing    1.600
 set mesh_pitch      21.600
-# M8 straps cross each tile with VDD 2.26 um and VSS 5.46 um above its south
-# edge, where the tile's own sign-off feeds its M5 straps.
+# M8 straps cross each tile with VSS 2.0 um and VDD 5.2 um above its south
+# edge.
 set mesh_offset     3.620
 
 # The M9 straps lie at half the 50 um bump pitch, so that every bump of
@@ -88,9 +88,19 @@ set bump_pitch      50.0
 set pin_pitch       [expr {$bump_pitch / 2}]
 set pin_offset      11.700
 
+# Current reaches the far rows up to 100 um along the M9 straps from the bump
+# rows, so these are wide. At 1.6 um the east block dropped 3.6%.
+set pin_width       6.000
+set pin_spacing     1.600
+
 # Via arrays at the deck's cut spacing, which pdngen's defaults break
 set stack_cut_pitch {0.078 0.078}
 set mesh_cut_pitch  {0.114 0.114}
+
+# The stacks from M5 to M8 leave pads on M6 and M7 as tall as their cut
+# array, and M6 may be at most 0.64 um wide across its direction, so the
+# arrays keep to six rows.
+set stack_rows      6
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 proc set_mesh_rc {} {
@@ -135,6 +145,7 @@ set clock_layer     M5
 set clock_root      BUFx12f_ASAP7_75t_$vt_primary
 set clock_buffers   [lmap drive {4 6f 8 12f} {string cat BUFx$drive _ASAP7_75t_$vt_primary}]
 set clock_max_skew  25
+set broadcast_advance 100
 
 # Libraries of every repair corner, the tile's views among them
 proc load_top_stage {name} {
