@@ -188,9 +188,9 @@ begin. The supply pins are the M9 straps of the block's grid.
 ----------------
 
 The block is fed from bumps of 16 um, one row for each rail, each bump
-50 um from the next along the row. The M9 straps lie 25 um apart for each
-rail, at half the bump pitch, so that every bump stands over exactly one
-strap of its own rail. The positions below are in the block's coordinates
+50 um from the next along the row. The M9 straps are 6 um wide and lie
+25 um apart for each rail, at half the bump pitch, so that every bump stands
+over exactly one strap of its own rail. The positions below are in the block's coordinates
 (die 1032.588 um x 130.410 um).
 
 .. list-table:: Bump rows
@@ -202,7 +202,7 @@ strap of its own rail. The positions below are in the block's coordinates
      - Bumps
    * - ``VDD``
      - 32.60 um
-     - 15.44 + 50 k um, k = 0 to 20
+     - 19.84 + 50 k um, k = 0 to 20
      - 21
    * - ``VSS``
      - 97.81 um

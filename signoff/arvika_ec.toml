@@ -38,31 +38,34 @@ report = "build/signoff-tile/full/report.json"
 
 # Bumps of 16 um, VDD in a row at y = 32.6 um and VSS in a row at y = 97.81 um,
 # each 50 um apart along the row. Every bump stands over one M9 strap of its
-# rail (VDD straps at x = 15.44 + 25 k um, VSS at 12.24 + 25 k um), and is
+# rail (VDD straps at x = 19.84 + 25 k um, VSS at 12.24 + 25 k um), and is
 # fed through three points on that strap, 6 um apart under the bump.
 [power]
+# Each tile draws what its own sign-off run measured (20.24 mW at TT), which
+# the top's drop must carry to the tile's M5 straps.
+macro_mw.ec_tile = 20.24
 sources.VDD = [
-    ["M9", 15.44, 26.60], ["M9", 15.44, 32.60], ["M9", 15.44, 38.60],
-    ["M9", 65.44, 26.60], ["M9", 65.44, 32.60], ["M9", 65.44, 38.60],
-    ["M9", 115.44, 26.60], ["M9", 115.44, 32.60], ["M9", 115.44, 38.60],
-    ["M9", 165.44, 26.60], ["M9", 165.44, 32.60], ["M9", 165.44, 38.60],
-    ["M9", 215.44, 26.60], ["M9", 215.44, 32.60], ["M9", 215.44, 38.60],
-    ["M9", 265.44, 26.60], ["M9", 265.44, 32.60], ["M9", 265.44, 38.60],
-    ["M9", 315.44, 26.60], ["M9", 315.44, 32.60], ["M9", 315.44, 38.60],
-    ["M9", 365.44, 26.60], ["M9", 365.44, 32.60], ["M9", 365.44, 38.60],
-    ["M9", 415.44, 26.60], ["M9", 415.44, 32.60], ["M9", 415.44, 38.60],
-    ["M9", 465.44, 26.60], ["M9", 465.44, 32.60], ["M9", 465.44, 38.60],
-    ["M9", 515.44, 26.60], ["M9", 515.44, 32.60], ["M9", 515.44, 38.60],
-    ["M9", 565.44, 26.60], ["M9", 565.44, 32.60], ["M9", 565.44, 38.60],
-    ["M9", 615.44, 26.60], ["M9", 615.44, 32.60], ["M9", 615.44, 38.60],
-    ["M9", 665.44, 26.60], ["M9", 665.44, 32.60], ["M9", 665.44, 38.60],
-    ["M9", 715.44, 26.60], ["M9", 715.44, 32.60], ["M9", 715.44, 38.60],
-    ["M9", 765.44, 26.60], ["M9", 765.44, 32.60], ["M9", 765.44, 38.60],
-    ["M9", 815.44, 26.60], ["M9", 815.44, 32.60], ["M9", 815.44, 38.60],
-    ["M9", 865.44, 26.60], ["M9", 865.44, 32.60], ["M9", 865.44, 38.60],
-    ["M9", 915.44, 26.60], ["M9", 915.44, 32.60], ["M9", 915.44, 38.60],
-    ["M9", 965.44, 26.60], ["M9", 965.44, 32.60], ["M9", 965.44, 38.60],
-    ["M9", 1015.44, 26.60], ["M9", 1015.44, 32.60], ["M9", 1015.44, 38.60],
+    ["M9", 19.84, 26.60], ["M9", 19.84, 32.60], ["M9", 19.84, 38.60],
+    ["M9", 69.84, 26.60], ["M9", 69.84, 32.60], ["M9", 69.84, 38.60],
+    ["M9", 119.84, 26.60], ["M9", 119.84, 32.60], ["M9", 119.84, 38.60],
+    ["M9", 169.84, 26.60], ["M9", 169.84, 32.60], ["M9", 169.84, 38.60],
+    ["M9", 219.84, 26.60], ["M9", 219.84, 32.60], ["M9", 219.84, 38.60],
+    ["M9", 269.84, 26.60], ["M9", 269.84, 32.60], ["M9", 269.84, 38.60],
+    ["M9", 319.84, 26.60], ["M9", 319.84, 32.60], ["M9", 319.84, 38.60],
+    ["M9", 369.84, 26.60], ["M9", 369.84, 32.60], ["M9", 369.84, 38.60],
+    ["M9", 419.84, 26.60], ["M9", 419.84, 32.60], ["M9", 419.84, 38.60],
+    ["M9", 469.84, 26.60], ["M9", 469.84, 32.60], ["M9", 469.84, 38.60],
+    ["M9", 519.84, 26.60], ["M9", 519.84, 32.60], ["M9", 519.84, 38.60],
+    ["M9", 569.84, 26.60], ["M9", 569.84, 32.60], ["M9", 569.84, 38.60],
+    ["M9", 619.84, 26.60], ["M9", 619.84, 32.60], ["M9", 619.84, 38.60],
+    ["M9", 669.84, 26.60], ["M9", 669.84, 32.60], ["M9", 669.84, 38.60],
+    ["M9", 719.84, 26.60], ["M9", 719.84, 32.60], ["M9", 719.84, 38.60],
+    ["M9", 769.84, 26.60], ["M9", 769.84, 32.60], ["M9", 769.84, 38.60],
+    ["M9", 819.84, 26.60], ["M9", 819.84, 32.60], ["M9", 819.84, 38.60],
+    ["M9", 869.84, 26.60], ["M9", 869.84, 32.60], ["M9", 869.84, 38.60],
+    ["M9", 919.84, 26.60], ["M9", 919.84, 32.60], ["M9", 919.84, 38.60],
+    ["M9", 969.84, 26.60], ["M9", 969.84, 32.60], ["M9", 969.84, 38.60],
+    ["M9", 1019.84, 26.60], ["M9", 1019.84, 32.60], ["M9", 1019.84, 38.60],
 ]
 sources.VSS = [
     ["M9", 12.24, 91.81], ["M9", 12.24, 97.81], ["M9", 12.24, 103.81],
