@@ -9,7 +9,7 @@ load_stage 10_route_hold $setup_corner
 set_propagated_clock [all_clocks]
 set_thread_count $threads
 
-extract_routed $build_dir/11_eco.before.spef
+extract_routed $build_dir/11_eco.before.spef $sdc_file
 report_worst_slack -max
 
 # ----------------------------------------------------------------------------
@@ -37,6 +37,24 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_
     }
     if {$room < $eco_skew_room} {
         puts "eco: [get_full_name $inst] has [format %.1f $room] ps behind it, left as it is"
+        continue
+    }
+
+    # Hold at the fast corner is out of view here and runs about 35 ps below
+    # the slow corner's on input paths, so the functional input must keep
+    # ample hold slack.
+    set hold_room 1e9
+    foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_property $input is_register_clock] || [get_property $input name] in {SI SE}} {
+            continue
+        }
+        set slack [get_property $input slack_min]
+        if {$slack ne "" && $slack < $hold_room} {
+            set hold_room $slack
+        }
+    }
+    if {$hold_room < $eco_hold_room} {
+        puts "eco: [get_full_name $inst] has [format %.1f $hold_room] ps of hold, left as it is"
         continue
     }
     dict lappend moves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin

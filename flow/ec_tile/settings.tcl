@@ -114,9 +114,11 @@ set route_setup_margin 4
 # Routed changes
 # ----------------------------------------------------------------------------
 
-# Outgoing setup slack that a register must keep to take a later clock
+# Outgoing setup and incoming hold slack that a register must keep to take a
+# later clock
 set eco_skew_buffer BUFx2_ASAP7_75t_$vt_primary
 set eco_skew_room   40
+set eco_hold_room   72
 set eco_scan_delay  HB2xp67_ASAP7_75t_$vt_primary
 
 # ----------------------------------------------------------------------------
