@@ -1219,6 +1219,13 @@ module arvika_ec_tb;
         @(posedge hclk);
       fabric_reset(cycles);
       wait_done(id);
+
+      // A pulse in the decode cycle holds the request back until the
+      // synchronized hresetn is high again.
+      id = submit(1'b0, tile_address(10, STEP), 32'd0, OKAY);
+      wait_address_phase(id);
+      fabric_reset(cycles);
+      wait_done(id);
       wait_clk(20);
       fabric_reset(cycles);
       void'(submit(1'b1, tile_address(8, STEP), 32'h00030303 + cycles, OKAY));
@@ -1249,6 +1256,26 @@ module arvika_ec_tb;
     wait_done(id);
     wait_flag_release(0);
     read_back(tile_address(5, STEP));
+
+    // The last command stays on the configuration bus through a compute
+    // reset, and each tile must not perform it again as the reset ends.
+    $display("resets: compute reset after a write to each tile");
+    for (int t = 0; t < TILES; t++) begin
+      write_register(tile_address(t, STEP), 32'h00010203 + 32'(t), OKAY);
+      compute_reset(40.0);
+      wait_flag_release(0);
+      read_back(tile_address(t, STEP));
+    end
+    wait_valid();
+
+    // The reset flag rises while the write waits to raise its request.
+    $display("resets: compute reset as a tile 2 write is decoded");
+    id = submit(1'b1, tile_address(2, STEP), 32'h00090909, ERROR);
+    wait_address_phase(id);
+    compute_reset(40.0);
+    wait_done(id);
+    wait_flag_release(0);
+    read_back(tile_address(2, STEP));
     write_register(CTRL, 32'd1);
     wait_valid();
     wait_clk(200);
