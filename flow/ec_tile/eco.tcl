@@ -20,6 +20,12 @@ report_worst_slack -max
 # ample slack gets a later clock. The error inputs reach the adaptation read
 # registers through the address compare and the 32-to-1 select, which the
 # repairs cannot shorten further, and these registers sit early in the tree.
+# Sign-off holds every port register within a share of the period of the
+# mean clock arrival, so a register that would pass that bound with the
+# added buffer keeps its clock.
+set mean [mean_clock_arrival clk]
+set latest [expr {$mean + $eco_port_skew - $eco_skew_delay}]
+
 set moves {}
 foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                  -slack_max $route_setup_margin] {
@@ -31,6 +37,12 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_
     if {[llength $clock_pin] == 0} {
         continue
     }
+    set arrival [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2}]
+    if {$arrival > $latest} {
+        puts "eco: [get_full_name $inst] is clocked at [format %.1f $arrival] ps, left as it is"
+        continue
+    }
+
     set room 1e9
     foreach output [get_pins -of_objects $inst -filter "direction == output"] {
         set room [expr {min($room, [get_property $output slack_max])}]

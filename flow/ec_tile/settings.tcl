@@ -118,7 +118,12 @@ set route_setup_margin 4
 # later clock
 set eco_skew_buffer BUFx2_ASAP7_75t_$vt_primary
 set eco_skew_room   40
-set eco_hold_room   72
+set eco_hold_room   64
+
+# Port registers must stay within 47 ps (5% of the period) of the mean
+# arrival, and the added buffer delays a clock by up to 30 ps at SS.
+set eco_port_skew   42
+set eco_skew_delay  30
 set eco_scan_delay  HB2xp67_ASAP7_75t_$vt_primary
 
 # ----------------------------------------------------------------------------
