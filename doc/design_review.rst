@@ -168,3 +168,42 @@ The cases of the second review are listed below.
        (specification 4.1)
      - ``test=resets``: a short ``rst_n`` pulse during an access ends it with
        ERROR
+
+3. Findings of verification
+===========================
+
+The testbench and the mutant draws left the points below, which no test can
+show at the specification's clock ratio and formats. Each was shown by
+reasoning and checked by simulating the change by hand on a copy of the RTL
+(every run still passes). They are listed so that a later change of the
+design or of its clocks reopens them.
+
+.. list-table:: Points that no test can reach
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Reason
+   * - bit 18 of a tile's P sum before saturation (mutant 24 of the top's
+       draw)
+     - a tile's total is at most 3 x 24,573 + 32,768 = 106,487, below 2^17,
+       so bits 18 and 17 are always equal
+   * - the compare of the third tap's power-estimate write select (mutant 29)
+     - a stuck address bit only adds tap 3, which the fabric side refuses
+       with ERROR before the configuration bus
+   * - the fabric's address capture on a ready cycle without a transfer
+     (mutant 93)
+     - the command registers change only one hclk cycle or more after
+       ``req`` falls, when the compute side's synchronizer has already
+       dropped the request; this holds while ``clk`` is at least 1.5 times
+       as fast as ``hclk``
+   * - Q saturation in tile 11
+     - its input is zero and its own sum is at most 18,432, so it never
+       saturates
+   * - an abandoned access to a top register
+     - ``req`` stays high for at least 4.25 ``clk`` cycles, longer than the
+       access, so the compute side never sees it fall during one
+   * - a step size of 0
+     - does not stop adaptation: the gradient's right shift rounds down, so
+       an idle tile's coefficients settle near the noise that it sees
+       (specification, section 1.5)
