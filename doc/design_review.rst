@@ -1,6 +1,6 @@
-===========================
+=============================
 Arvika-EC Design Review Table
-===========================
+=============================
 
 The plan of Arvika-EC was reviewed before design work by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets
@@ -192,7 +192,7 @@ design or of its clocks reopens them.
      - a stuck address bit only adds tap 3, which the fabric side refuses
        with ERROR before the configuration bus
    * - the fabric's address capture on a ready cycle without a transfer
-     (mutant 93)
+       (mutant 93)
      - the command registers change only one hclk cycle or more after
        ``req`` falls, when the compute side's synchronizer has already
        dropped the request; this holds while ``clk`` is at least 1.5 times

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Arvika-EC Echo Canceller Specification
-=====================================
+======================================
 
 Arvika-EC is the decision-directed backreflection echo canceller of one lane
 of a 50G single-wavelength bidirectional PAM4 optical DSP. Every cycle of the

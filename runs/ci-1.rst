@@ -1,6 +1,6 @@
-==================================
+=======================================
 CI 1: first whole CI from a clean clone
-==================================
+=======================================
 
 The CI ran from a fresh clone of commit fd8ef45, with an empty home folder,
 on the 15-core machine. Every step passed in 9 minutes 35 seconds.

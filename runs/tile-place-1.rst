@@ -1,6 +1,6 @@
-=========================================
+===============================================
 Tile placement 1: first floorplan and placement
-=========================================
+===============================================
 
 The first pass of the tile through detailed placement, at TAPS = 3, with the
 functional constraints (SS 0.63 V 100 C, 5% derates, 28 ps setup and 8 ps

@@ -1,6 +1,6 @@
-=================================================
+============================================================
 Tile placement 2: adaptation read address ahead of the phase
-=================================================
+============================================================
 
 The first placement of the tile (Tile placement 1) met the goal of -47 ps
 with a worst slack of -5.8 ps, and all nine failing endpoints were bits of

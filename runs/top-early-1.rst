@@ -1,6 +1,6 @@
-======================================================
+========================================================
 Early checks 1: constraints of both levels and crossings
-======================================================
+========================================================
 
 The early check judges each level's constraints, exceptions and taps in
 every mode and corner on a placed layout, with ideal clocks. It ran on the

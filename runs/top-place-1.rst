@@ -1,6 +1,6 @@
-===========================================
+==============================================
 Top placement 1: floorplan and first placement
-===========================================
+==============================================
 
 The first passes of the top through detailed placement, with the tile as a
 macro described by its abstract from the tile's placed database (TAPS = 3).
