@@ -77,20 +77,20 @@ set link_pitch      2.700
 set link_offset     0.600
 set mesh_width      1.600
 set mesh_spacing    1.600
-set mesh_pitch      21.600
+set mesh_pitch      10.800
 # M8 straps cross each tile with VSS 2.0 um and VDD 5.2 um above its south
-# edge.
+# edge and then every 10.8 um, so that no point of a tile's M5 straps lies
+# more than 5.4 um from a feed.
 set mesh_offset     3.620
 
-# The M9 straps lie at half the 50 um bump pitch, so that every bump of
-# either rail stands over exactly one strap of its own rail.
+# The M9 straps lie at a quarter of the 50 um bump pitch, so that every bump
+# of either rail stands over exactly one strap of its own rail. They are
+# nearly as wide as M9 allows (2 um), since straps of 1.6 um at half the
+# bump pitch dropped 3.6% in the east block.
 set bump_pitch      50.0
-set pin_pitch       [expr {$bump_pitch / 2}]
+set pin_pitch       [expr {$bump_pitch / 4}]
 set pin_offset      11.700
-
-# Current reaches the far rows up to 100 um along the M9 straps from the bump
-# rows, so these are wide. At 1.6 um the east block dropped 3.6%.
-set pin_width       6.000
+set pin_width       1.800
 set pin_spacing     1.600
 
 # Via arrays at the deck's cut spacing, which pdngen's defaults break
