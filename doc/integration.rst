@@ -41,14 +41,17 @@ SS.
      - Arrival from the ``clk`` port
      - Spread over the top's registers
    * - SS, 0.63 V, 100 C
-     - 501 ps
-     - 489 to 533 ps
+     - 537 ps
+     - 477 to 557 ps
    * - TT
-     - 398 ps
-     - 389 to 420 ps
+     - 424 ps
+     - 366 to 437 ps
    * - FF
-     - 342 ps
-     - 333 to 358 ps
+     - 362 ps
+     - 303 to 370 ps
+
+The low end of each range is the registers in the north channel that feed
+every tile, which are clocked about 60 ps ahead of the others on purpose.
 
 The fabric clock ``hclk`` reaches only the east block's registers through a
 short tree. Its AHB-Lite budgets count from that tree's mean arrival in the
@@ -187,31 +190,29 @@ begin. The supply pins are the M9 straps of the block's grid.
 2.7 Supply bumps
 ----------------
 
-The block is fed from bumps of 16 um, one row for each rail, each bump
-50 um from the next along the row. The M9 straps are 6 um wide and lie
-25 um apart for each rail, at half the bump pitch, so that every bump stands
-over exactly one strap of its own rail. The positions below are in the block's coordinates
-(die 1032.588 um x 130.410 um).
+The block is fed from bumps of 16 um in two rows across its height. Each
+row holds a bump of each rail every 50 um, so the bumps of the two rails
+alternate along the row. The M9 straps are 1.8 um wide and lie 12.5 um
+apart for each rail, at a quarter of the bump pitch, so that every bump
+stands over exactly one strap of its own rail. The positions below are in the block's
+coordinates (die 1032.588 um x 130.410 um).
 
 .. list-table:: Bump rows
    :header-rows: 1
 
-   * - Rail
-     - Row height
-     - Bump centres along the row
-     - Bumps
-   * - ``VDD``
-     - 32.60 um
-     - 19.84 + 50 k um, k = 0 to 20
-     - 21
-   * - ``VSS``
-     - 97.81 um
+   * - Row height
+     - ``VDD`` bump centres
+     - ``VSS`` bump centres
+   * - 32.60 um
+     - 15.84 + 50 k um, k = 0 to 20
+     - 37.24 + 50 k um, k = 0 to 19
+   * - 97.81 um
+     - 40.84 + 50 k um, k = 0 to 19
      - 12.24 + 50 k um, k = 0 to 20
-     - 21
 
 With a strap pitch of 21.6 um, as first planned, a bump 50 um from the last
-could fall between two straps of its rail, so the rows as the specification
-states them could not be fed.
+could fall between two straps of its rail, so the rows could not be fed as
+the specification states them.
 
 3. Tile port budgets
 ====================

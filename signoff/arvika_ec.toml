@@ -36,38 +36,79 @@ report = "build/signoff-tile/full/report.json"
 # Supply
 # ----------------------------------------------------------------------------
 
-# Bumps of 16 um, VDD in a row at y = 32.6 um and VSS in a row at y = 97.81 um,
-# each 50 um apart along the row. Every bump stands over one M9 strap of its
-# rail (VDD straps at x = 19.84 + 25 k um, VSS at 12.24 + 25 k um), and is
-# fed through three points on that strap, 6 um apart under the bump.
+# Bumps of 16 um in two rows, at y = 32.6 um and y = 97.81 um, each row
+# holding a bump of each rail every 50 um. VDD bumps stand at
+# x = 15.84 + 50 k um in the south row and 40.84 + 50 k um in the north row,
+# VSS bumps at 37.24 + 50 k um and 12.24 + 50 k um, each over an M9 strap of
+# its rail, and each is fed through three points on that strap, 6 um apart.
 [power]
 # Each tile draws what its own sign-off run measured (20.24 mW at TT), which
 # the top's drop must carry to the tile's M5 straps.
 macro_mw.ec_tile = 20.24
 sources.VDD = [
-    ["M9", 19.84, 26.60], ["M9", 19.84, 32.60], ["M9", 19.84, 38.60],
-    ["M9", 69.84, 26.60], ["M9", 69.84, 32.60], ["M9", 69.84, 38.60],
-    ["M9", 119.84, 26.60], ["M9", 119.84, 32.60], ["M9", 119.84, 38.60],
-    ["M9", 169.84, 26.60], ["M9", 169.84, 32.60], ["M9", 169.84, 38.60],
-    ["M9", 219.84, 26.60], ["M9", 219.84, 32.60], ["M9", 219.84, 38.60],
-    ["M9", 269.84, 26.60], ["M9", 269.84, 32.60], ["M9", 269.84, 38.60],
-    ["M9", 319.84, 26.60], ["M9", 319.84, 32.60], ["M9", 319.84, 38.60],
-    ["M9", 369.84, 26.60], ["M9", 369.84, 32.60], ["M9", 369.84, 38.60],
-    ["M9", 419.84, 26.60], ["M9", 419.84, 32.60], ["M9", 419.84, 38.60],
-    ["M9", 469.84, 26.60], ["M9", 469.84, 32.60], ["M9", 469.84, 38.60],
-    ["M9", 519.84, 26.60], ["M9", 519.84, 32.60], ["M9", 519.84, 38.60],
-    ["M9", 569.84, 26.60], ["M9", 569.84, 32.60], ["M9", 569.84, 38.60],
-    ["M9", 619.84, 26.60], ["M9", 619.84, 32.60], ["M9", 619.84, 38.60],
-    ["M9", 669.84, 26.60], ["M9", 669.84, 32.60], ["M9", 669.84, 38.60],
-    ["M9", 719.84, 26.60], ["M9", 719.84, 32.60], ["M9", 719.84, 38.60],
-    ["M9", 769.84, 26.60], ["M9", 769.84, 32.60], ["M9", 769.84, 38.60],
-    ["M9", 819.84, 26.60], ["M9", 819.84, 32.60], ["M9", 819.84, 38.60],
-    ["M9", 869.84, 26.60], ["M9", 869.84, 32.60], ["M9", 869.84, 38.60],
-    ["M9", 919.84, 26.60], ["M9", 919.84, 32.60], ["M9", 919.84, 38.60],
-    ["M9", 969.84, 26.60], ["M9", 969.84, 32.60], ["M9", 969.84, 38.60],
-    ["M9", 1019.84, 26.60], ["M9", 1019.84, 32.60], ["M9", 1019.84, 38.60],
+    ["M9", 15.84, 26.60], ["M9", 15.84, 32.60], ["M9", 15.84, 38.60],
+    ["M9", 65.84, 26.60], ["M9", 65.84, 32.60], ["M9", 65.84, 38.60],
+    ["M9", 115.84, 26.60], ["M9", 115.84, 32.60], ["M9", 115.84, 38.60],
+    ["M9", 165.84, 26.60], ["M9", 165.84, 32.60], ["M9", 165.84, 38.60],
+    ["M9", 215.84, 26.60], ["M9", 215.84, 32.60], ["M9", 215.84, 38.60],
+    ["M9", 265.84, 26.60], ["M9", 265.84, 32.60], ["M9", 265.84, 38.60],
+    ["M9", 315.84, 26.60], ["M9", 315.84, 32.60], ["M9", 315.84, 38.60],
+    ["M9", 365.84, 26.60], ["M9", 365.84, 32.60], ["M9", 365.84, 38.60],
+    ["M9", 415.84, 26.60], ["M9", 415.84, 32.60], ["M9", 415.84, 38.60],
+    ["M9", 465.84, 26.60], ["M9", 465.84, 32.60], ["M9", 465.84, 38.60],
+    ["M9", 515.84, 26.60], ["M9", 515.84, 32.60], ["M9", 515.84, 38.60],
+    ["M9", 565.84, 26.60], ["M9", 565.84, 32.60], ["M9", 565.84, 38.60],
+    ["M9", 615.84, 26.60], ["M9", 615.84, 32.60], ["M9", 615.84, 38.60],
+    ["M9", 665.84, 26.60], ["M9", 665.84, 32.60], ["M9", 665.84, 38.60],
+    ["M9", 715.84, 26.60], ["M9", 715.84, 32.60], ["M9", 715.84, 38.60],
+    ["M9", 765.84, 26.60], ["M9", 765.84, 32.60], ["M9", 765.84, 38.60],
+    ["M9", 815.84, 26.60], ["M9", 815.84, 32.60], ["M9", 815.84, 38.60],
+    ["M9", 865.84, 26.60], ["M9", 865.84, 32.60], ["M9", 865.84, 38.60],
+    ["M9", 915.84, 26.60], ["M9", 915.84, 32.60], ["M9", 915.84, 38.60],
+    ["M9", 965.84, 26.60], ["M9", 965.84, 32.60], ["M9", 965.84, 38.60],
+    ["M9", 1015.84, 26.60], ["M9", 1015.84, 32.60], ["M9", 1015.84, 38.60],
+    ["M9", 40.84, 91.81], ["M9", 40.84, 97.81], ["M9", 40.84, 103.81],
+    ["M9", 90.84, 91.81], ["M9", 90.84, 97.81], ["M9", 90.84, 103.81],
+    ["M9", 140.84, 91.81], ["M9", 140.84, 97.81], ["M9", 140.84, 103.81],
+    ["M9", 190.84, 91.81], ["M9", 190.84, 97.81], ["M9", 190.84, 103.81],
+    ["M9", 240.84, 91.81], ["M9", 240.84, 97.81], ["M9", 240.84, 103.81],
+    ["M9", 290.84, 91.81], ["M9", 290.84, 97.81], ["M9", 290.84, 103.81],
+    ["M9", 340.84, 91.81], ["M9", 340.84, 97.81], ["M9", 340.84, 103.81],
+    ["M9", 390.84, 91.81], ["M9", 390.84, 97.81], ["M9", 390.84, 103.81],
+    ["M9", 440.84, 91.81], ["M9", 440.84, 97.81], ["M9", 440.84, 103.81],
+    ["M9", 490.84, 91.81], ["M9", 490.84, 97.81], ["M9", 490.84, 103.81],
+    ["M9", 540.84, 91.81], ["M9", 540.84, 97.81], ["M9", 540.84, 103.81],
+    ["M9", 590.84, 91.81], ["M9", 590.84, 97.81], ["M9", 590.84, 103.81],
+    ["M9", 640.84, 91.81], ["M9", 640.84, 97.81], ["M9", 640.84, 103.81],
+    ["M9", 690.84, 91.81], ["M9", 690.84, 97.81], ["M9", 690.84, 103.81],
+    ["M9", 740.84, 91.81], ["M9", 740.84, 97.81], ["M9", 740.84, 103.81],
+    ["M9", 790.84, 91.81], ["M9", 790.84, 97.81], ["M9", 790.84, 103.81],
+    ["M9", 840.84, 91.81], ["M9", 840.84, 97.81], ["M9", 840.84, 103.81],
+    ["M9", 890.84, 91.81], ["M9", 890.84, 97.81], ["M9", 890.84, 103.81],
+    ["M9", 940.84, 91.81], ["M9", 940.84, 97.81], ["M9", 940.84, 103.81],
+    ["M9", 990.84, 91.81], ["M9", 990.84, 97.81], ["M9", 990.84, 103.81],
 ]
 sources.VSS = [
+    ["M9", 37.24, 26.60], ["M9", 37.24, 32.60], ["M9", 37.24, 38.60],
+    ["M9", 87.24, 26.60], ["M9", 87.24, 32.60], ["M9", 87.24, 38.60],
+    ["M9", 137.24, 26.60], ["M9", 137.24, 32.60], ["M9", 137.24, 38.60],
+    ["M9", 187.24, 26.60], ["M9", 187.24, 32.60], ["M9", 187.24, 38.60],
+    ["M9", 237.24, 26.60], ["M9", 237.24, 32.60], ["M9", 237.24, 38.60],
+    ["M9", 287.24, 26.60], ["M9", 287.24, 32.60], ["M9", 287.24, 38.60],
+    ["M9", 337.24, 26.60], ["M9", 337.24, 32.60], ["M9", 337.24, 38.60],
+    ["M9", 387.24, 26.60], ["M9", 387.24, 32.60], ["M9", 387.24, 38.60],
+    ["M9", 437.24, 26.60], ["M9", 437.24, 32.60], ["M9", 437.24, 38.60],
+    ["M9", 487.24, 26.60], ["M9", 487.24, 32.60], ["M9", 487.24, 38.60],
+    ["M9", 537.24, 26.60], ["M9", 537.24, 32.60], ["M9", 537.24, 38.60],
+    ["M9", 587.24, 26.60], ["M9", 587.24, 32.60], ["M9", 587.24, 38.60],
+    ["M9", 637.24, 26.60], ["M9", 637.24, 32.60], ["M9", 637.24, 38.60],
+    ["M9", 687.24, 26.60], ["M9", 687.24, 32.60], ["M9", 687.24, 38.60],
+    ["M9", 737.24, 26.60], ["M9", 737.24, 32.60], ["M9", 737.24, 38.60],
+    ["M9", 787.24, 26.60], ["M9", 787.24, 32.60], ["M9", 787.24, 38.60],
+    ["M9", 837.24, 26.60], ["M9", 837.24, 32.60], ["M9", 837.24, 38.60],
+    ["M9", 887.24, 26.60], ["M9", 887.24, 32.60], ["M9", 887.24, 38.60],
+    ["M9", 937.24, 26.60], ["M9", 937.24, 32.60], ["M9", 937.24, 38.60],
+    ["M9", 987.24, 26.60], ["M9", 987.24, 32.60], ["M9", 987.24, 38.60],
     ["M9", 12.24, 91.81], ["M9", 12.24, 97.81], ["M9", 12.24, 103.81],
     ["M9", 62.24, 91.81], ["M9", 62.24, 97.81], ["M9", 62.24, 103.81],
     ["M9", 112.24, 91.81], ["M9", 112.24, 97.81], ["M9", 112.24, 103.81],
