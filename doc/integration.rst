@@ -41,14 +41,14 @@ SS.
      - Arrival from the ``clk`` port
      - Spread over the top's registers
    * - SS, 0.63 V, 100 C
-     - 537 ps
-     - 477 to 557 ps
+     - 539 ps
+     - 477 to 554 ps
    * - TT
-     - 424 ps
-     - 366 to 437 ps
+     - 426 ps
+     - 367 to 436 ps
    * - FF
-     - 362 ps
-     - 303 to 370 ps
+     - 364 ps
+     - 305 to 371 ps
 
 The low end of each range is the registers in the north channel that feed
 every tile, which are clocked about 60 ps ahead of the others on purpose.

@@ -19,3 +19,26 @@ top-route-1-d,arvika_ec,global route,-259.6,-51958,6.4,,,,runs/top-route-1.rst
 top-route-1-e,arvika_ec,global route,-7.1,-12,6.4,0,,,runs/top-route-1.rst
 top-route-1-e,arvika_ec,detailed route,-4.8,-5,6.4,0,0,,runs/top-route-1.rst
 top-route-1-e,arvika_ec,fill,9.4,0,7.9,0,0,3650,runs/top-route-1.rst
+top-route-1-f,arvika_ec,global route,-235.4,-14066,6.6,0,,,runs/top-route-1.rst
+top-route-1-g,arvika_ec,clock tree,13.3,0,6.1,,,,runs/top-route-1.rst
+top-route-1-g,arvika_ec,global route,14.3,0,6.5,0,,,runs/top-route-1.rst
+top-route-1-g,arvika_ec,fill,10.5,0,6.1,0,0,3726,runs/top-route-1.rst
+tile-route-1,ec_tile,clock tree,0.2,0,1.2,,,5208,runs/tile-route-1.rst
+tile-route-1,ec_tile,global route,-0.9,-0.9,6.3,0,,5223,runs/tile-route-1.rst
+tile-route-1,ec_tile,detailed route,5.3,0,1.0,0,0,5223,runs/tile-route-1.rst
+tile-route-1,ec_tile,sign-off,6.9,0,6.8,0,0,5206,runs/tile-route-1.rst
+tile-route-2-a,ec_tile,sign-off,-10.0,-105.6,,0,,,runs/tile-route-2.rst
+tile-route-2-c,ec_tile,sign-off,-2.5,-17.2,,0,,,runs/tile-route-2.rst
+tile-route-2-d,ec_tile,sign-off,-2.2,-6.4,,0,,,runs/tile-route-2.rst
+tile-route-2-e,ec_tile,sign-off,,,-6.8,0,,,runs/tile-route-2.rst
+tile-route-2-f,ec_tile,sign-off,,,-0.2,0,,,runs/tile-route-2.rst
+tile-route-2-g,ec_tile,sign-off,-1.1,-1.1,,0,,,runs/tile-route-2.rst
+tile-route-2-h,ec_tile,sign-off,2.0,0,1.7,0,,,runs/tile-route-2.rst
+tile-route-2-i,ec_tile,sign-off,-0.04,-0.04,,0,,,runs/tile-route-2.rst
+tile-route-2-j,ec_tile,clock tree,-24.3,-1481,8.6,,,5210,runs/tile-route-2.rst
+tile-route-2-j,ec_tile,global route,-18.4,-1742,15.1,0,,5228,runs/tile-route-2.rst
+tile-route-2-j,ec_tile,detailed route,-20.8,-1411,16.1,0,0,5228,runs/tile-route-2.rst
+tile-route-2-j,ec_tile,routed repair,-3.4,-36,16.9,0,0,5266,runs/tile-route-2.rst
+tile-route-2-j,ec_tile,hold repair,-3.1,-23,6.1,0,0,5311,runs/tile-route-2.rst
+tile-route-2-j,ec_tile,routed change,-2.8,-4.1,15.6,0,0,5314,runs/tile-route-2.rst
+tile-route-2-j,ec_tile,fill,-3.3,-6.7,15.6,0,0,5314,runs/tile-route-2.rst

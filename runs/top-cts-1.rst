@@ -95,8 +95,10 @@ taken out again.
 3. Result
 =========
 
-On extracted parasitics of the routed top (see *Top route 1*) the trunk is
-faster than its estimate, by about the same share as the register trees:
+The broadcast registers later got a root of their own on the middle buffer,
+100 ps ahead of the tile registers (see *Top route 1*). On extracted
+parasitics of the last routed top, with the tile's newest views, the clock
+arrives as below.
 
 .. list-table:: Clock arrival of the routed top, extracted
    :header-rows: 1
@@ -105,31 +107,40 @@ faster than its estimate, by about the same share as the register trees:
      - Tile pins (ps)
      - Tile latency (ps)
      - Top registers, mean and range (ps)
+     - Broadcast registers (ps)
    * - SS
-     - 320 to 332
-     - 207
-     - 501 (489 to 533)
+     - 322 to 332
+     - 242
+     - 540 (528 to 554)
+     - 477
    * - TT
-     - 261 to 272
-     - 157
-     - 398 (389 to 420)
+     - 263 to 274
+     - 180
+     - 427 (418 to 436)
+     - 367
    * - FF
-     - 231 to 242
-     - 131
-     - 342 (333 to 358)
+     - 233 to 243
+     - 145
+     - 365 (357 to 371)
+     - 305
 
-At SS the tile registers come to about 534 ps and the top's registers to
-501 ps, both under 595 ps, and the tile pins meet their 330 ps budget. The
-balance between the levels was set on placement estimates, which read the
-clock 13% slow against extraction, while the tile's latency is a fixed
-figure from its view. The top's registers therefore stand 33 ps ahead of
-the tile registers. Their own spread of 44 ps at SS is 4 ps over the
-40 ps budget of the specification.
+At SS the tile registers come to 570 ps on average and at most about
+575 ps, and the top's registers to 540 ps, all under 595 ps. The tile pins
+meet their 330 ps budget on average (skew 10.7 ps), and the top's registers
+other than the broadcast registers spread over 26 ps. The balance between
+the levels was set on placement estimates, which read the clock 13% slow
+against extraction, while the tile's latency is a fixed figure from its
+view, so the top's registers stand 30 ps ahead of the tile registers. With
+the broadcast registers, arrivals at SS span 477 to about 575 ps, 98 ps
+before the tile's own spread is added, which leaves no room under the
+specification's 100 ps through both levels.
 
 4. Not checked
 ==============
 
 The insertion and skew through both levels rest on the tile's timing view
-and have not been checked by flat timing. Balancing the levels on extracted
+and have not been checked by flat timing. The tile's views changed three
+times during these runs (latency 218, 206, 235 and 242 ps at SS), and each
+change moves the balance. Balancing the levels on extracted
 wires, by an ECO that moves delay buffers ahead of the register roots, has
 not been done.

@@ -74,8 +74,33 @@ placed the repeaters for the upper layers' resistance:
      - -3.3
      - -259.6
 
-Both variants were taken back. The routed repair now runs with rounds for
-any gain and 8 ps of setup in hand, which it met.
+Both variants were taken back. The broadcast registers instead got a
+register root of their own on the trunk's middle buffer, and are clocked
+100 ps ahead of the tile registers. Their inputs come from the error
+register and the configuration bus in the east block, half a row away, and
+end at a register, while their outputs cross up to half a row and then need
+the tile's own input path (268 to 295 ps of setup at the pin), so the
+advance moves slack from the first hop to the second. The same run picked
+up the tile's newer views, whose latency is 235 ps.
+
+.. code-block:: text
+
+   trunk: 55 registers on clock_registers_broadcast at 498.339 um
+   clock: tile pins at 375.6 ps with a slew of 14.7 ps, tile latency 235.4 ps, target 611.0 ps
+   clock: registers of tap broadcast at 515.1 ps behind 9 delay buffers
+
+.. list-table:: Broadcast clocked ahead, worst setup slack (ps)
+   :header-rows: 1
+
+   * - Variant
+     - After the tree
+     - After global route
+   * - broadcast registers on the nearest tap
+     - -110.9
+     - -235.4
+   * - broadcast registers 100 ps ahead of the tiles
+     - +13.3
+     - +14.3
 
 3. Result
 =========
@@ -91,37 +116,38 @@ The figures of the last run are given below by stage.
      - Hold (ps)
      - Routing
    * - clock tree (estimates)
-     - -74.3
-     - -678
-     - +6.3
+     - +13.3
+     - 0
+     - +6.1
      -
    * - global route
-     - -7.1
-     - -12
-     - +6.4
+     - +14.3
+     - 0
+     - +6.5
      - 2 gcell edges over the adjusted capacity, with free tracks
    * - detailed route (extracted)
-     - -4.8
-     - -5
-     - +6.4
+     - +10.6
+     - 0
+     - +6.1
      - 0 violations, 0 antenna violations
    * - repair on extracted wires
-     - +9.5
+     - +10.6
      - 0
-     - +7.9
+     - +6.1
      - 0 violations
    * - fill
-     - +9.4
+     - +10.5
      - 0
-     - +7.9
+     - +6.1
      - 0 markers, 0 wiring faults
 
-The routed top holds 3,450 hold and repair buffers among its cells and
-routes 366 mm of signal wire. Each stage takes 10 to 35 s on four threads.
+The routed top routes 364 mm of signal wire. Each stage takes 10 to 35 s on
+four threads.
 
 4. Not checked
 ==============
 
-The broadcast to the far tiles has little margin and moves with every new
-route. A broadcast with repeaters placed by the flow along M6, or a copy of
-the broadcast registers for each half of the row, was not tried.
+The broadcast registers' advance was set by hand from the two hops' slack
+and not swept. Hold into the tiles nearest the middle, where the early
+broadcast lands after a short wire, rests on the hold repair. A copy of the
+broadcast registers for each half of the row was not tried.
