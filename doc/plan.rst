@@ -697,8 +697,8 @@ netlist in the same way, on the rows and sites of the kit.
      - 8,853 um2
    * - core width x height
      - 76.788 um x 115.290 um (427 rows)
-   * - die (core with a 0.54 um margin)
-     - 77.868 um x 116.370 um
+   * - die (core with its margins, on the top's track grid)
+     - 78.570 um x 117.450 um
    * - register file region
      - 27.3 um high, 23.7% of the core
    * - routing layers
@@ -745,7 +745,7 @@ gives it.
    * - east block (decision pipeline, AHB-Lite slave)
      - 40.01 um wide, full height
    * - die
-     - 1032.534 um x 128.790 um
+     - 1032.588 um x 130.410 um
 
 Received samples, transmit symbols and the outputs use the east edge, with
 ``clk`` at the northeast corner, and the AHB-Lite and scan ports use the north
@@ -812,3 +812,31 @@ channel, with a share of its own ``clk`` flip-flops, into its own chain ``j``
 and about 400 of the top), and one load takes about 86 us at the 100 MHz
 shift clock. The ``hclk`` flip-flops of the
 AHB-Lite slave form the top's chain 8 alone.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit 8654d22. The changes before it came from the
+first synthesis (three taps), the first placement (the adaptation read
+address formed ahead of the late error phase), the scan plan (a ninth chain
+for ``hclk``) and the testbench (the configuration bus loaded at the edge
+that leaves BUS). At freeze the testbench covers 98.5% of the lines and 97.3%
+of the branches of the top's RTL and every line and branch of the tile's,
+and it catches 28 of 30 and 19 of 20 of the top's drawn mutants and all of the
+tile's. From freeze on, every RTL change needs a reason from a report, a
+review or a failing test, stated in its commit and its run record.
+
+The outlines at freeze follow from the tile's 52% sizing (section 6).
+
+.. list-table:: Outlines at freeze
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Area
+   * - ``ec_tile``
+     - 78.57 um x 117.45 um
+     - 9,228 um2
+   * - ``arvika_ec``
+     - 1032.588 um x 130.410 um
+     - 134,660 um2

@@ -45,9 +45,9 @@ signoff_step() {
 step model-selftest  tests/model/run.sh
 step unit-tests      make --no-print-directory unit-tests
 step top-function    signoff_step "$out/top-function" signoff/arvika_ec.toml \
-                     --only lock,design,bench,mutants -j 8 --out "$out/top-function"
+                     --only lock,design,bench,mutants,coverage -j 8 --out "$out/top-function"
 step tile-function   signoff_step "$out/tile-function" signoff/ec_tile.toml \
-                     --only lock,design,bench,mutants -j 8 --out "$out/tile-function"
+                     --only lock,design,bench,mutants,coverage -j 8 --out "$out/tile-function"
 
 # ----------------------------------------------------------------------------
 # Tile flow through global placement, checks and equivalence
