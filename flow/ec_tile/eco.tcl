@@ -109,17 +109,97 @@ foreach clock_pin [concat {*}[dict values $moves]] {
 }
 puts "eco: $count scan inputs delayed"
 
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $top_layer \
-    -droute_end_iter $route_detail_iterations -verbose 0
-global_connect
-
-if {![run_hook route_check]} {
-    error "eco: no check of the routed wires for this router"
+proc route_changes {} {
+    global min_layer top_layer route_detail_iterations
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_layer -top_routing_layer $top_layer \
+        -droute_end_iter $route_detail_iterations -verbose 0
+    global_connect
+    if {![run_hook route_check]} {
+        error "eco: no check of the routed wires for this router"
+    }
 }
 
-extract_routed $build_dir/11_eco.spef
+route_changes
+
+# ----------------------------------------------------------------------------
+# Read back
+# ----------------------------------------------------------------------------
+
+# The selection counts 30 ps for each buffer, but the delay follows the loads
+# and the wire, and a BUFx2 on a leaf of seven registers took 49 ps at SS.
+# Each buffer is therefore timed on its extracted wires. One whose latest
+# register passes the bound becomes the weakest stronger buffer that brings it
+# back, and where none does, the registers past the bound return to their
+# leaf net.
+set stronger [lmap drive {3 4 4f 5 6f 8} {string cat BUFx$drive _ASAP7_75t_$vt_primary}]
+
+proc latest_load {buffer} {
+    set latest 0
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
+}
+
+set block [ord::get_db_block]
+set round 0
+while 1 {
+    extract_routed $build_dir/11_eco.spef $sdc_file
+    incr round
+    set bound [expr {[mean_clock_arrival clk] + $eco_port_skew}]
+    set late {}
+    foreach buffer [get_cells eco_skew_*] {
+        if {[latest_load $buffer] > $bound} {
+            lappend late $buffer
+        }
+    }
+    puts "eco: round $round, bound [format %.1f $bound] ps, [llength $late] buffers past it"
+    if {[llength $late] == 0 || $round > 3} {
+        break
+    }
+
+    global_route -start_incremental
+    foreach buffer $late {
+        set name [get_full_name $buffer]
+        set instance [$block findInst $name]
+        set input_net [[$instance findITerm A] getNet]
+        set output_net [[$instance findITerm Y] getNet]
+
+        set master [get_property [get_lib_cells -of_objects $buffer] name]
+        foreach candidate [lrange $stronger [expr {[lsearch $stronger $master] + 1}] end] {
+            replace_cell $buffer $candidate
+            if {[latest_load $buffer] <= $bound} {
+                break
+            }
+        }
+        set master [get_property [get_lib_cells -of_objects $buffer] name]
+        puts "eco: $name is $master, latest register at [format %.1f [latest_load $buffer]] ps"
+
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] -filter "direction == input"] {
+            set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+            if {$arrival > $bound} {
+                set load [$block findITerm [get_full_name $pin]]
+                $load disconnect
+                $load connect $input_net
+                puts "eco: [get_full_name $pin] back on [$input_net getName]"
+            }
+        }
+        reroute_net [$input_net getName]
+        if {[llength [$output_net getITerms]] == 1} {
+            odb::dbInst_destroy $instance
+            odb::dbNet_destroy $output_net
+            puts "eco: $name removed"
+        } else {
+            reroute_net [$output_net getName]
+        }
+    }
+    route_changes
+}
+
 report_clock_latency
 report_stage_timing 11_eco extracted
 save_stage 11_eco
