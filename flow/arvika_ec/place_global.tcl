@@ -9,7 +9,11 @@ load_stage 3_grid
 set_mesh_rc
 run_hook placement
 
-global_placement -timing_driven -density $place_density
+# The placer's own repairs stay virtual: buffers that it kept at an overflow of
+# 0.3 were carried away by the later spreading, and one on the tile reset
+# net ended 300 um from its loads. Detailed placement buffers the final
+# placement instead.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
