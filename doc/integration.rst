@@ -190,11 +190,14 @@ begin. The supply pins are the M9 straps of the block's grid.
 2.7 Supply bumps
 ----------------
 
-The block is fed from bumps of 16 um in two rows across its height. Each
-row holds a bump of each rail every 50 um, so the bumps of the two rails
-alternate along the row. The M9 straps are 1.8 um wide and lie 12.5 um
-apart for each rail, at a quarter of the bump pitch, so that every bump
-stands over exactly one strap of its own rail. The positions below are in the block's
+The block is fed from bumps of 16 um in three rows across its height: one
+row over the middle of the tiles and one near each long edge. Each row
+holds a bump of each rail every 50 um, so the bumps of the two rails
+alternate along the row, and the middle row is offset from the outer rows
+by 25 um. The M9 straps are 1.8 um wide and lie 6.25 um apart for each
+rail, at an eighth of the bump pitch, so that three straps of its own rail
+stand under every bump: ``VSS`` straps at 12.24 + 6.25 k um and ``VDD``
+straps at 15.64 + 6.25 k um. The positions below are in the block's
 coordinates (die 1032.588 um x 130.410 um).
 
 .. list-table:: Bump rows
@@ -203,12 +206,20 @@ coordinates (die 1032.588 um x 130.410 um).
    * - Row height
      - ``VDD`` bump centres
      - ``VSS`` bump centres
-   * - 32.60 um
+   * - 21.74 um
      - 15.84 + 50 k um, k = 0 to 20
      - 37.24 + 50 k um, k = 0 to 19
-   * - 97.81 um
+   * - 65.21 um
      - 40.84 + 50 k um, k = 0 to 19
      - 12.24 + 50 k um, k = 0 to 20
+   * - 108.68 um
+     - 15.84 + 50 k um, k = 0 to 20
+     - 37.24 + 50 k um, k = 0 to 19
+
+With two rows, at 32.60 um and 97.81 um, the middle of each tile lay about
+32 um from the nearest bump, and the drop across the thin M9 straps alone
+took the top past its share of 2.0% (run record *Top sign-off 1*,
+section 2). The middle row feeds the tiles' centres directly.
 
 With a strap pitch of 21.6 um, as first planned, a bump 50 um from the last
 could fall between two straps of its rail, so the rows could not be fed as

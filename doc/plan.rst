@@ -796,8 +796,9 @@ levels, because their drops add: 1.0% inside the tile, fed at its M5 straps,
 and 2.0% at the top, from the feed points to the tile pins. The top's grid is
 on M8 and M9 and joins the tiles' M5 straps through stacked vias. The feed
 points that integration must provide are bumps of 16 um, one row of each rail
-every 50 um along the row, two rows across the height of the die, with the
-source points on the M9 straps under each bump.
+every 50 um along the row, three rows across the height of the die (one
+over the middle of the tiles and one near each long edge), with the source
+points on the M9 straps under each bump.
 
 9. Scan
 =======

@@ -86,7 +86,9 @@ set mesh_offset     3.620
 # The M9 straps lie at a quarter of the 50 um bump pitch, so that every bump
 # of either rail stands over exactly one strap of its own rail. They are
 # nearly as wide as M9 allows (2 um), since straps of 1.6 um at half the
-# bump pitch dropped 3.6% in the east block.
+# bump pitch dropped 3.6% in the east block. The fill stage adds a strap of
+# each rail halfway between these, so that three straps of its own rail
+# stand under each bump.
 set bump_pitch      50.0
 set pin_pitch       [expr {$bump_pitch / 4}]
 set pin_offset      11.700
