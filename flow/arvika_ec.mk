@@ -116,6 +116,19 @@ $(TOP_HANDOFF)/arvika_ec.%.sdc: constraints/arvika_ec.%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Picture of the routed top for the documents, reduced to 64 colours to
+# stay small
+TOP_PICTURE     := doc/images/arvika_ec_routed.png
+
+.PHONY: top-picture
+top-picture: $(TOP_PICTURE)
+
+$(TOP_PICTURE): $(TOP_FINAL).odb
+	@mkdir -p $(@D)
+	$(top_env) IMAGE_DEF=$(abspath $(TOP_FINAL)).def IMAGE_FILE=$(abspath $(TOP))/picture.png \
+	$(call picture_run,flow/arvika_ec/image.tcl,$(TOP)/picture.log)
+	convert $(TOP)/picture.png -colors 64 PNG8:$@
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
