@@ -12,9 +12,9 @@ TOP_CORNERS     := SS TT FF
 TOP_COMMON      := $(wildcard flow/common/*.tcl) flow/arvika_ec/settings.tcl $(wildcard tools/hooks/*.tcl)
 TOP_CPUS        := 8-11
 TOP_SCRIPTS     := floorplan scan_swap grid place_global place_detail cts route_global route_detail \
-                   route_repair fill
-TOP_STAGES      := $(join $(addsuffix _,1 2 3 4 5 6 7 8 9 10),$(TOP_SCRIPTS))
-TOP_FINAL       := $(TOP)/10_fill
+                   route_repair fill eco
+TOP_STAGES      := $(join $(addsuffix _,$(shell seq $(words $(TOP_SCRIPTS)))),$(TOP_SCRIPTS))
+TOP_FINAL       := $(TOP)/11_eco
 TOP_HANDOFF     := $(TOP)/final
 TOP_FLAVOURS    := L R SL
 

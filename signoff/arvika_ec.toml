@@ -22,7 +22,7 @@ sdc  = ["constraints/arvika_ec.shift.sdc"]
 
 [files]
 synth = "build/arvika_ec/synth.v"
-def   = "build/arvika_ec/10_fill.def"
+def   = "build/arvika_ec/11_eco.def"
 gds   = "build/arvika_ec/final/arvika_ec.gds"
 
 [[macro]]
