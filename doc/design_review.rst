@@ -83,15 +83,18 @@ The findings of the first review are listed below.
      - serious
      - top registers delayed to the tile registers' arrival (specification,
        clock distribution)
-     - own insertion and skew script and flat timing (not run yet: they need
-       the clock tree)
+     - own insertion and skew script and flat timing of both levels on the
+       final layouts: insertion 556.2 ps, skew 80.9 ps, flat hold +6.1 ps at
+       FF (run record *Own checks 2*)
    * - 8
      - Partial-sum pins cannot fit at their band's height
      - 416 pins per side on 238 slots of the lower band
      - serious
      - 850 pins per side spread over the whole edge in phase order on M4 and
        M2
-     - floorplan check script in CI; global route of the tile (not run yet)
+     - floorplan check script in CI; the tile routed with no overflow and no
+       routing violation, and its sign-off routing check passed (run record
+       *Tile route 3*)
    * - 9
      - The tap arithmetic does not fit 12,500 cells
      - selects and adders of 25 phases x 4 taps need 15,400 to 21,800 cells
@@ -104,7 +107,10 @@ The findings of the first review are listed below.
      - minor
      - trunk and long buses on M6 with a double-width, double-spacing rule,
        M7 for drops
-     - clock tree run record (not run yet)
+     - the top's trunk runs on M6 under that rule (run records *Top clock
+       tree 1* and *Top route 1*); keeping the long buses on M6 and M7 was
+       tried and taken back, as it lost time once routed (*Top route 1*);
+       the top's sign-off routing check passed (*Top sign-off 2*)
 
 2. Second review
 ================
@@ -130,8 +136,10 @@ The cases of the second review are listed below.
      - port budgets count from the mean clock arrival at the block's
        registers; the neighbours' port registers must be clocked at that
        arrival, per corner, as an integration requirement
-     - the constraints (``at_mean_arrival``); sign-off timing checks the port
-       budgets and the port registers' spread (not run yet at routed level)
+     - the constraints (``at_mean_arrival``); sign-off timing of the routed
+       levels checks the port budgets and the port registers' spread (tile:
+       38.9 ps of 47.05 ps, run record *Tile route 3*; top: *Top sign-off
+       2*)
    * - R2
      - ``hresetn`` may assert asynchronously
      - a fall just before an edge clears some data flip-flops while the

@@ -42,3 +42,22 @@ tile-route-2-j,ec_tile,routed repair,-3.4,-36,16.9,0,0,5266,runs/tile-route-2.rs
 tile-route-2-j,ec_tile,hold repair,-3.1,-23,6.1,0,0,5311,runs/tile-route-2.rst
 tile-route-2-j,ec_tile,routed change,-2.8,-4.1,15.6,0,0,5314,runs/tile-route-2.rst
 tile-route-2-j,ec_tile,fill,-3.3,-6.7,15.6,0,0,5314,runs/tile-route-2.rst
+tile-route-3,ec_tile,routed change,-1.1,-2.7,23.2,0,0,,runs/tile-route-3.rst
+tile-route-3,ec_tile,fill,-1.5,-4.9,23.2,0,0,,runs/tile-route-3.rst
+tile-route-3-s,ec_tile,sign-off,0.2,0,2.6,0,0,5270,runs/tile-route-3.rst
+top-route-2-a,arvika_ec,detailed placement,-100.1,-3003,20.7,,,,runs/top-route-2.rst
+top-route-2-a,arvika_ec,clock tree,-157.0,-12056,6.2,,,,runs/top-route-2.rst
+top-route-2-a,arvika_ec,global route,-284.6,-38317,7.0,0,,,runs/top-route-2.rst
+top-route-2-a,arvika_ec,fill,-168.1,-18629,8.0,0,0,,runs/top-route-2.rst
+top-route-2-b,arvika_ec,detailed placement,-16.0,-76,20.4,,,,runs/top-route-2.rst
+top-route-2-b,arvika_ec,clock tree,13.0,0,6.3,,,,runs/top-route-2.rst
+top-route-2-b,arvika_ec,global route,18.5,0,7.5,1,,,runs/top-route-2.rst
+top-route-2-b,arvika_ec,detailed route,8.8,0,7.3,0,0,,runs/top-route-2.rst
+top-route-2-b,arvika_ec,fill,8.7,0,9.4,0,0,,runs/top-route-2.rst
+top-route-2-c,arvika_ec,clock tree,13.5,0,6.3,,,,runs/top-route-2.rst
+top-route-2-c,arvika_ec,global route,-246.4,,7.4,,,,runs/top-route-2.rst
+top-route-2-c,arvika_ec,fill,-147.7,,9.3,0,0,,runs/top-route-2.rst
+top-route-2-d,arvika_ec,fill,8.0,0,9.4,0,0,,runs/top-route-2.rst
+top-route-2-e,arvika_ec,routed change,8.0,0,9.4,0,0,,runs/top-signoff-2.rst
+top-signoff-2-a,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/top-signoff-2.rst
+top-signoff-2-b,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/top-signoff-2.rst

@@ -1,15 +1,30 @@
 name,figure,value
+arvika_ec,bench_cycles,17308
+arvika_ec,bench_symbols_per_cycle,25
+arvika_ec,cell_area_um2,3397.37
+arvika_ec,core_area_um2,133405
+arvika_ec,die_area_um2,134660
+arvika_ec,excepted_endpoints,292
+arvika_ec,exceptions,14
+arvika_ec,hold_slack_ns,0.009453
+arvika_ec,max_delays_ns,0.941
+arvika_ec,period_ns,0.941
+arvika_ec,power_mw,289.053
+arvika_ec,setup_slack_ns,0.008224
+arvika_ec,synth_cells,13050
+arvika_ec,timed_endpoints,34000
+arvika_ec,wire_length_um,334573
 ec_tile,bench_cycles,17308
 ec_tile,bench_symbols_per_cycle,25
-ec_tile,cell_area_um2,5269.77
+ec_tile,cell_area_um2,5269.85
 ec_tile,core_area_um2,9017.51
 ec_tile,die_area_um2,9228.05
 ec_tile,excepted_endpoints,0
 ec_tile,exceptions,2
-ec_tile,hold_slack_ns,0.001723
+ec_tile,hold_slack_ns,0.002649
 ec_tile,period_ns,0.941
-ec_tile,power_mw,22.5895
-ec_tile,setup_slack_ns,0.002433
+ec_tile,power_mw,22.5933
+ec_tile,setup_slack_ns,0.00022
 ec_tile,synth_cells,28127
 ec_tile,timed_endpoints,23640
-ec_tile,wire_length_um,248104
+ec_tile,wire_length_um,248108
