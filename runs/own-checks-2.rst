@@ -4,8 +4,10 @@ Own checks 2: the final layouts of both levels
 
 ``make own-checks`` on the final results of both levels: the tile of *Tile
 route 3* (the layout that commit 5271c7a builds) and the top of *Top route
-2*, run d (commit b966ac4), each built from synthesis on a clean build
-folder. Routed parasitics are the flow's own extraction, one file for every
+2*, each built from synthesis on a clean build folder. The checks ran on
+the top of run d (commit b966ac4) and again on the top with its routed
+change (commit 3420cbe, *Top sign-off 2*), with the same figures in every
+row below. Routed parasitics are the flow's own extraction, one file for every
 corner because the kit has one set of extraction rules. The checks, their
 limits and their failing cases are those of *Own checks 1*; none of the
 scripts changed.
