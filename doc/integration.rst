@@ -217,9 +217,11 @@ coordinates (die 1032.588 um x 130.410 um).
      - 37.24 + 50 k um, k = 0 to 19
 
 With two rows, at 32.60 um and 97.81 um, the middle of each tile lay about
-32 um from the nearest bump, and the drop across the thin M9 straps alone
-took the top past its share of 2.0% (run record *Top sign-off 1*,
-section 2). The middle row feeds the tiles' centres directly.
+32 um from the nearest bump, and the top dropped 2.50% on ``VDD`` and
+3.10% on ``VSS``, past its share of 2.0% (run record *Top sign-off 1*,
+section 2). The middle row feeds the tiles' centres directly, and with
+three straps under each bump the top drops 1.10% and 1.97% (run record
+*Top sign-off 2*).
 
 With a strap pitch of 21.6 um, as first planned, a bump 50 um from the last
 could fall between two straps of its rail, so the rows could not be fed as
