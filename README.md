@@ -10,7 +10,7 @@ decision pipeline and an AHB-Lite slave at the east end.
 
 ![Arvika-EC, routed top with its twelve tiles](doc/images/arvika_ec_routed.png)
 
-Both levels are signed off: the machine's `signoff` command gave
+Both levels are signed off: the sign-off command `signoff` gave
 SIGNOFF PASS on the tile (run tile-route-3-s) and on the top with its twelve
 tiles (run top-signoff-2-b), on the layouts that commits 5271c7a (tile) and
 3420cbe (top) build. One own check, the tile's utilization, is missed and
@@ -22,7 +22,7 @@ The RTL is frozen at commit 8654d22 (specification, section 10).
 
 Each target of the specification against the figure measured on the final
 layouts, with the run that measured it and the commit whose files build
-that layout. The sign-off runs are the machine's `signoff` command, whole;
+that layout. The sign-off runs are whole runs of `signoff`;
 their figures are also in `runs/signoff.csv`. Run records are in `runs/`.
 The tile's layout is built by commit 5271c7a and the top's by commit
 3420cbe (same tile).
