@@ -61,3 +61,5 @@ top-route-2-d,arvika_ec,fill,8.0,0,9.4,0,0,,runs/top-route-2.rst
 top-route-2-e,arvika_ec,routed change,8.0,0,9.4,0,0,,runs/top-signoff-2.rst
 top-signoff-2-a,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/top-signoff-2.rst
 top-signoff-2-b,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/top-signoff-2.rst
+make-signoff-1,ec_tile,sign-off,0.2,0,2.6,0,0,5270,runs/make-signoff-1.rst
+make-signoff-1,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/make-signoff-1.rst

@@ -113,7 +113,9 @@ the ASAP7 kit comes from the installed flow.
 Closed: the specification, the reference model, the full RTL of both levels
 (frozen), the testbench, the constraints of both modes, both levels routed
 to GDS with their hand-off views, the tile's whole sign-off (SIGNOFF PASS),
-the top's whole sign-off (SIGNOFF PASS), and the own checks but one.
+the top's whole sign-off (SIGNOFF PASS), and the own checks but one. One
+`make signoff` from a clean clone of commit 645cc49 rebuilt both levels
+with the same sign-off figures (run record *Make signoff 1*).
 
 Open and weak points:
 
