@@ -43,13 +43,16 @@ ci:
 ci-flow: $(CI_TARGETS)
 
 # Every level from synthesis to GDS, then the sign-off command on each level
-# and the project's own checks. All of them run, and any failure fails.
+# and the project's own checks. All of them run, and any failure fails,
+# an own check that cannot be made included.
+SIGNOFF_LEVELS  ?= tile-signoff top-signoff
+
 signoff:
 	status=0; \
-	$(MAKE) tile-signoff || status=1; \
-	$(MAKE) top-signoff || status=1; \
-	$(MAKE) -q own-checks > /dev/null 2>&1; \
-	if [ $$? -ne 2 ]; then $(MAKE) own-checks || status=1; fi; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    $(MAKE) $$level || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
