@@ -42,11 +42,10 @@ CLOCK_INSERTION_LIMIT      ?= 595
 CLOCK_SKEW_LIMIT           ?= 100
 SLVT_LIMIT                 ?= 0.32
 TILE_UTILIZATION           ?= 0.52
-# The outline is snapped to whole rows and sites, which moves the figure by
-# less than 0.3 points. The rest of the band is for the port, tree and repair
-# buffers that the flow adds once the outline is fixed. Beyond 3 points the
-# outline no longer fits the cells that the plan sized it for.
-TILE_UTILIZATION_TOLERANCE ?= 0.03
+# Final cell area over core area on the routed tile. The outline is sized
+# from the synthesized cells and the expected growth, so a figure outside the
+# point either way means the growth no longer matches the layout.
+TILE_UTILIZATION_TOLERANCE ?= 0.01
 REGISTER_FILE_CELLS        ?= ^(u_history\.|u_read_)
 REGISTER_FILE_LIMIT        ?= 0.50
 CHANNEL_LIMIT              ?= 10

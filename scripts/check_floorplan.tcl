@@ -57,14 +57,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set placed_utilization [expr {$cell_area / $core_area}]
+set placed_target [expr {$target_utilization / $area_growth}]
 set aspect [expr {double([$core dy]) / [$core dx]}]
-puts [format "utilization %.3f (setting %.2f, target %.2f), aspect %.3f" \
-    $placed_utilization $utilization $target_utilization $aspect]
+puts [format "utilization %.3f (setting %.2f, target %.2f, %.3f before the layout's own cells), aspect %.3f" \
+    $placed_utilization $utilization $target_utilization $placed_target $aspect]
 if {$utilization != $target_utilization} {
     fault "utilization setting $utilization is not the target $target_utilization"
 }
-if {abs($placed_utilization - $target_utilization) > 0.03} {
-    fault [format "utilization %.3f is more than 3 points from %.2f" $placed_utilization $target_utilization]
+
+# The placed tile holds the synthesized cells and the placer's first repairs,
+# but not yet the port, hold, clock and later repair cells, so it must lie
+# between the synthesized share of the core and the final target.
+if {$placed_utilization < $placed_target - 0.01 || $placed_utilization > $target_utilization} {
+    fault [format "utilization %.3f is outside %.3f to %.2f" $placed_utilization \
+        [expr {$placed_target - 0.01}] $target_utilization]
 }
 if {abs($aspect - $target_aspect) > 0.01} {
     fault [format "aspect %.3f is not %.1f" $aspect $target_aspect]

@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [scan_area $inst]}]
 }
 
-set core_area   [expr {$cell_area / $utilization}]
+set core_area   [expr {$cell_area * $area_growth / $utilization}]
 set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
 set sites       [expr {int(ceil($core_width / $site_width))}]
 set rows        [expr {int(ceil($core_width * $aspect_ratio / $row_height))}]

@@ -16,8 +16,12 @@ set netlist         $::env(TILE_NETLIST)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Cell area with scan flops over core area, and core height over width
+# Final cell area over core area, and core height over width. The outline
+# is sized from the synthesized cells with scan flops, grown by the share that
+# port buffers, hold buffers, the clock tree and timing repair add on the
+# routed tile (5,248 um2 against 4,683 um2 in Tile route 4).
 set utilization     0.52
+set area_growth     1.121
 set aspect_ratio    1.5
 set core_margin     0.540
 
@@ -31,7 +35,7 @@ set tap_distance    20
 # register file at this density.
 set fence_name      history
 set fence_center    0.46
-set fence_density   0.52
+set fence_density   [expr {$utilization / $area_growth}]
 set fence_cells     {u_history.* u_read_* u_window.*}
 
 # ----------------------------------------------------------------------------
