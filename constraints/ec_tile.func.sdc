@@ -41,7 +41,7 @@ set_input_delay {*}$reference -min -32 $west_inputs
 
 # North inputs from the top's channel registers
 set north_inputs [get_ports {rst_n tile_id* err_* cfg_valid cfg_write cfg_addr* cfg_wdata* scan_in*}]
-set_input_delay {*}$reference -max 450 $north_inputs
+set_input_delay {*}$reference -max 420 $north_inputs
 set_input_delay {*}$reference -min -32 $north_inputs
 
 # Every output leaves a register of the tile

@@ -46,7 +46,7 @@ set_input_delay {*}$reference -max 230 $west_inputs
 set_input_delay {*}$reference -min -32 $west_inputs
 
 set north_inputs [get_ports {rst_n tile_id* err_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
-set_input_delay {*}$reference -max 450 $north_inputs
+set_input_delay {*}$reference -max 420 $north_inputs
 set_input_delay {*}$reference -min -32 $north_inputs
 
 set outputs [get_ports {ft_out* psl_out* psx_out* cfg_rvalid cfg_rdata*}]

@@ -66,7 +66,7 @@ input_ns  = [-0.032, 0.230]
 
 [[timing.port]]
 name      = ["rst_n", "tile_id*", "err_*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
-input_ns  = [-0.032, 0.450]
+input_ns  = [-0.032, 0.420]
 
 [[timing.port]]
 name      = ["ft_out*", "psl_out*", "psx_out*", "cfg_rvalid", "cfg_rdata*"]
@@ -75,7 +75,7 @@ output_ns = [0.0, 0.741]
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [-0.032, 0.450]
+input_ns  = [-0.032, 0.420]
 
 [[timing.port]]
 name      = ["scan_out*"]
