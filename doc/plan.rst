@@ -679,32 +679,74 @@ also at FF.
 6.1 Tile
 --------
 
-The tile is upright with a height of 1.5 times its width, and its core is
-sized so that the synthesized cells, with every flip-flop counted as its scan
-twin, fill 52% of it. The synthesis that keeps every register of the RTL
-gives 26,990 cells with 5,464 flip-flops and 4,593 um2 of cells with scan, so
-the outline is derived as below. The flow computes the outline from the
-netlist in the same way, on the rows and sites of the kit.
+The tile is upright with a height of 1.5 times its width. Its core is sized
+so that the cells of the finished, routed tile fill 52% of it, within one
+point either way. Tap, fill and decap cells are not counted. The flow sizes
+the core from the synthesized cells, with every flip-flop counted as its scan
+twin, grown by the share that the layout adds: port buffers, hold buffers,
+the clock tree and timing repair. On the routed tile of run record *Tile
+route 4* these added 11.4% to the synthesized area, and the flow uses a
+growth of 1.121. The outline follows from the synthesis that keeps every
+register of the RTL as below, on the rows and sites of the kit.
 
 .. list-table:: Tile outline
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - cell area with scan flip-flops
-     - 4,593 um2
+   * - synthesized cell area with scan flip-flops
+     - 4,672 um2
+   * - expected final cell area (growth 1.121)
+     - 5,237 um2
    * - core area at 52% utilization
-     - 8,853 um2
+     - 10,092 um2
    * - core width x height
-     - 76.788 um x 115.290 um (427 rows)
-   * - die (core with its margins, on the top's track grid)
-     - 78.570 um x 117.450 um
+     - 81.972 um x 123.120 um (456 rows)
+   * - die (core with its margins)
+     - 83.052 um x 124.200 um (10,315 um2)
+   * - final cell area and utilization (*Tile route 4*)
+     - 5,206 um2, 51.6%
    * - register file region
-     - 27.3 um high, 23.7% of the core
+     - 30.5 um high (rows 153 to 265), 24.8% of the core
    * - routing layers
      - M1 to M5
    * - power
-     - M1 and M2 rails, M5 straps (the tile's power pins)
+     - M1 and M2 rails, 15 M5 straps of each net at a pitch of 5.4 um (the
+       tile's power pins)
+
+The final cell area of *Tile route 4* is made up as below.
+
+.. list-table:: Final cell area of the tile by origin
+   :header-rows: 1
+
+   * - Origin
+     - Cells
+     - Area (um2)
+     - Share of the core
+   * - synthesized, scan flip-flops included
+     - 27,841
+     - 4,665
+     - 46.2%
+   * - port buffers (one at each port)
+     - 1,808
+     - 150
+     - 1.5%
+   * - hold buffers
+     - 1,411
+     - 88
+     - 0.9%
+   * - clock tree
+     - 273
+     - 58
+     - 0.6%
+   * - timing repair (added buffers and resizing)
+     - 1,932
+     - 244
+     - 2.4%
+   * - routed changes and tie cells
+     - 35
+     - 2
+     - 0.0%
 
 From north to south the tile contains the north band (north-edge pins,
 configuration, error input, adaptation and term registers), the tap
@@ -712,8 +754,9 @@ arithmetic of phases 13 to 24, the history with its read ports and shifter,
 and the tap arithmetic of phases 0 to 12. The history, its read ports, the
 window shifter and the logic that feeds them lie in one fenced region, so the
 read ports feed both arithmetic bands from the middle. The region holds about
-1,080 um2 of cells and is sized to them at the tile's utilization, which gives
-23.7% of the tile against the limit of 50%. A band of 38% was tried first, but
+1,160 um2 of synthesized cells and is sized to them at the synthesized share
+of the core (52% divided by the growth), which gives 24.8% of the tile against
+the limit of 50%. A band of 38% was tried first, but
 the placer keeps all other cells out of a fence, so it was filled to 25% while
 the rest of the core rose to 68%. The feedthrough pins lie at the history's
 height. The 850 partial-sum pins of each side are spread over the whole west
@@ -827,7 +870,14 @@ and it catches 28 of 30 and 19 of 20 of the top's drawn mutants and all of the
 tile's. From freeze on, every RTL change needs a reason from a report, a
 review or a failing test, stated in its commit and its run record.
 
-The outlines at freeze follow from the tile's 52% sizing (section 6).
+The outlines at freeze follow from the tile's final cell area at 52%
+utilization (section 6.1), which gives goals of at most 10,800 um2 for the
+tile's die and 156,000 um2 for the top's. The tile's die of *Tile route 4*
+is 10,315 um2. The RTL did not change for the larger outline, and neither
+did the tile's port list. The north input budget moved 30 ps from the top to
+the tile (*Arvika-EC Integration Notes*, section 3.2), because the error
+phase path of the larger tile ended within a few picoseconds of zero at the
+old split in five builds.
 
 .. list-table:: Outlines at freeze
    :header-rows: 1

@@ -63,3 +63,10 @@ top-signoff-2-a,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/top-signoff-2.rst
 top-signoff-2-b,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/top-signoff-2.rst
 make-signoff-1,ec_tile,sign-off,0.2,0,2.6,0,0,5270,runs/make-signoff-1.rst
 make-signoff-1,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/make-signoff-1.rst
+tile-route-4-first,ec_tile,fill,-8.2,-34.5,20.3,0,0,5248,runs/tile-route-4.rst
+tile-route-4-a,ec_tile,fill,-0.6,-0.6,21.0,0,0,5246,runs/tile-route-4.rst
+tile-route-4-b,ec_tile,fill,-5.6,-5.6,20.4,0,0,5203,runs/tile-route-4.rst
+tile-route-4-c,ec_tile,fill,-10.5,-19.8,21.5,0,0,5207,runs/tile-route-4.rst
+tile-route-4-d,ec_tile,fill,-3.6,-8.1,22.2,0,0,5225,runs/tile-route-4.rst
+tile-route-4,ec_tile,fill,-0.1,-0.1,20.2,0,0,5206,runs/tile-route-4.rst
+tile-route-4-s,ec_tile,sign-off,4.8,0,5.0,0,0,5213,runs/tile-route-4.rst
