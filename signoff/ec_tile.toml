@@ -30,25 +30,37 @@ gds   = "build/ec_tile/views/ec_tile.gds"
 # ----------------------------------------------------------------------------
 
 # The top feeds each M5 strap through a stacked via where one of its M8 straps
-# of the same net crosses it. These straps are 21.6 um apart, VDD centred
-# 2.26 um and VSS 5.46 um above the tile's south edge, so one point stands at
-# each such crossing. The x values are the strap centres of the floorplan.
+# of the same net crosses it, so one point stands at each such crossing. Each
+# rail's M8 straps are 10.8 um apart, VSS 2.0 um and VDD 5.2 um above the
+# tile's south edge. The lists below are generated from the routed tile and
+# the top by scripts/tile_feed_points.py.
 [power]
 sources.VDD = [
-    ["M5", 2.028, 2.26], ["M5", 7.428, 2.26], ["M5", 12.828, 2.26], ["M5", 18.228, 2.26], ["M5", 23.628, 2.26], ["M5", 29.028, 2.26], ["M5", 34.428, 2.26], ["M5", 39.828, 2.26], ["M5", 45.228, 2.26], ["M5", 50.628, 2.26], ["M5", 56.028, 2.26], ["M5", 61.428, 2.26], ["M5", 66.828, 2.26], ["M5", 72.228, 2.26], ["M5", 77.628, 2.26],
-    ["M5", 2.028, 23.86], ["M5", 7.428, 23.86], ["M5", 12.828, 23.86], ["M5", 18.228, 23.86], ["M5", 23.628, 23.86], ["M5", 29.028, 23.86], ["M5", 34.428, 23.86], ["M5", 39.828, 23.86], ["M5", 45.228, 23.86], ["M5", 50.628, 23.86], ["M5", 56.028, 23.86], ["M5", 61.428, 23.86], ["M5", 66.828, 23.86], ["M5", 72.228, 23.86], ["M5", 77.628, 23.86],
-    ["M5", 2.028, 45.46], ["M5", 7.428, 45.46], ["M5", 12.828, 45.46], ["M5", 18.228, 45.46], ["M5", 23.628, 45.46], ["M5", 29.028, 45.46], ["M5", 34.428, 45.46], ["M5", 39.828, 45.46], ["M5", 45.228, 45.46], ["M5", 50.628, 45.46], ["M5", 56.028, 45.46], ["M5", 61.428, 45.46], ["M5", 66.828, 45.46], ["M5", 72.228, 45.46], ["M5", 77.628, 45.46],
-    ["M5", 2.028, 67.06], ["M5", 7.428, 67.06], ["M5", 12.828, 67.06], ["M5", 18.228, 67.06], ["M5", 23.628, 67.06], ["M5", 29.028, 67.06], ["M5", 34.428, 67.06], ["M5", 39.828, 67.06], ["M5", 45.228, 67.06], ["M5", 50.628, 67.06], ["M5", 56.028, 67.06], ["M5", 61.428, 67.06], ["M5", 66.828, 67.06], ["M5", 72.228, 67.06], ["M5", 77.628, 67.06],
-    ["M5", 2.028, 88.66], ["M5", 7.428, 88.66], ["M5", 12.828, 88.66], ["M5", 18.228, 88.66], ["M5", 23.628, 88.66], ["M5", 29.028, 88.66], ["M5", 34.428, 88.66], ["M5", 39.828, 88.66], ["M5", 45.228, 88.66], ["M5", 50.628, 88.66], ["M5", 56.028, 88.66], ["M5", 61.428, 88.66], ["M5", 66.828, 88.66], ["M5", 72.228, 88.66], ["M5", 77.628, 88.66],
-    ["M5", 2.028, 110.26], ["M5", 7.428, 110.26], ["M5", 12.828, 110.26], ["M5", 18.228, 110.26], ["M5", 23.628, 110.26], ["M5", 29.028, 110.26], ["M5", 34.428, 110.26], ["M5", 39.828, 110.26], ["M5", 45.228, 110.26], ["M5", 50.628, 110.26], ["M5", 56.028, 110.26], ["M5", 61.428, 110.26], ["M5", 66.828, 110.26], ["M5", 72.228, 110.26], ["M5", 77.628, 110.26],
+    ["M5", 2.028, 5.200], ["M5", 7.428, 5.200], ["M5", 12.828, 5.200], ["M5", 18.228, 5.200], ["M5", 23.628, 5.200], ["M5", 29.028, 5.200], ["M5", 34.428, 5.200], ["M5", 39.828, 5.200], ["M5", 45.228, 5.200], ["M5", 50.628, 5.200], ["M5", 56.028, 5.200], ["M5", 61.428, 5.200], ["M5", 66.828, 5.200], ["M5", 72.228, 5.200], ["M5", 77.628, 5.200],
+    ["M5", 2.028, 16.000], ["M5", 7.428, 16.000], ["M5", 12.828, 16.000], ["M5", 18.228, 16.000], ["M5", 23.628, 16.000], ["M5", 29.028, 16.000], ["M5", 34.428, 16.000], ["M5", 39.828, 16.000], ["M5", 45.228, 16.000], ["M5", 50.628, 16.000], ["M5", 56.028, 16.000], ["M5", 61.428, 16.000], ["M5", 66.828, 16.000], ["M5", 72.228, 16.000], ["M5", 77.628, 16.000],
+    ["M5", 2.028, 26.800], ["M5", 7.428, 26.800], ["M5", 12.828, 26.800], ["M5", 18.228, 26.800], ["M5", 23.628, 26.800], ["M5", 29.028, 26.800], ["M5", 34.428, 26.800], ["M5", 39.828, 26.800], ["M5", 45.228, 26.800], ["M5", 50.628, 26.800], ["M5", 56.028, 26.800], ["M5", 61.428, 26.800], ["M5", 66.828, 26.800], ["M5", 72.228, 26.800], ["M5", 77.628, 26.800],
+    ["M5", 2.028, 37.600], ["M5", 7.428, 37.600], ["M5", 12.828, 37.600], ["M5", 18.228, 37.600], ["M5", 23.628, 37.600], ["M5", 29.028, 37.600], ["M5", 34.428, 37.600], ["M5", 39.828, 37.600], ["M5", 45.228, 37.600], ["M5", 50.628, 37.600], ["M5", 56.028, 37.600], ["M5", 61.428, 37.600], ["M5", 66.828, 37.600], ["M5", 72.228, 37.600], ["M5", 77.628, 37.600],
+    ["M5", 2.028, 48.400], ["M5", 7.428, 48.400], ["M5", 12.828, 48.400], ["M5", 18.228, 48.400], ["M5", 23.628, 48.400], ["M5", 29.028, 48.400], ["M5", 34.428, 48.400], ["M5", 39.828, 48.400], ["M5", 45.228, 48.400], ["M5", 50.628, 48.400], ["M5", 56.028, 48.400], ["M5", 61.428, 48.400], ["M5", 66.828, 48.400], ["M5", 72.228, 48.400], ["M5", 77.628, 48.400],
+    ["M5", 2.028, 59.200], ["M5", 7.428, 59.200], ["M5", 12.828, 59.200], ["M5", 18.228, 59.200], ["M5", 23.628, 59.200], ["M5", 29.028, 59.200], ["M5", 34.428, 59.200], ["M5", 39.828, 59.200], ["M5", 45.228, 59.200], ["M5", 50.628, 59.200], ["M5", 56.028, 59.200], ["M5", 61.428, 59.200], ["M5", 66.828, 59.200], ["M5", 72.228, 59.200], ["M5", 77.628, 59.200],
+    ["M5", 2.028, 70.000], ["M5", 7.428, 70.000], ["M5", 12.828, 70.000], ["M5", 18.228, 70.000], ["M5", 23.628, 70.000], ["M5", 29.028, 70.000], ["M5", 34.428, 70.000], ["M5", 39.828, 70.000], ["M5", 45.228, 70.000], ["M5", 50.628, 70.000], ["M5", 56.028, 70.000], ["M5", 61.428, 70.000], ["M5", 66.828, 70.000], ["M5", 72.228, 70.000], ["M5", 77.628, 70.000],
+    ["M5", 2.028, 80.800], ["M5", 7.428, 80.800], ["M5", 12.828, 80.800], ["M5", 18.228, 80.800], ["M5", 23.628, 80.800], ["M5", 29.028, 80.800], ["M5", 34.428, 80.800], ["M5", 39.828, 80.800], ["M5", 45.228, 80.800], ["M5", 50.628, 80.800], ["M5", 56.028, 80.800], ["M5", 61.428, 80.800], ["M5", 66.828, 80.800], ["M5", 72.228, 80.800], ["M5", 77.628, 80.800],
+    ["M5", 2.028, 91.600], ["M5", 7.428, 91.600], ["M5", 12.828, 91.600], ["M5", 18.228, 91.600], ["M5", 23.628, 91.600], ["M5", 29.028, 91.600], ["M5", 34.428, 91.600], ["M5", 39.828, 91.600], ["M5", 45.228, 91.600], ["M5", 50.628, 91.600], ["M5", 56.028, 91.600], ["M5", 61.428, 91.600], ["M5", 66.828, 91.600], ["M5", 72.228, 91.600], ["M5", 77.628, 91.600],
+    ["M5", 2.028, 102.400], ["M5", 7.428, 102.400], ["M5", 12.828, 102.400], ["M5", 18.228, 102.400], ["M5", 23.628, 102.400], ["M5", 29.028, 102.400], ["M5", 34.428, 102.400], ["M5", 39.828, 102.400], ["M5", 45.228, 102.400], ["M5", 50.628, 102.400], ["M5", 56.028, 102.400], ["M5", 61.428, 102.400], ["M5", 66.828, 102.400], ["M5", 72.228, 102.400], ["M5", 77.628, 102.400],
+    ["M5", 2.028, 113.200], ["M5", 7.428, 113.200], ["M5", 12.828, 113.200], ["M5", 18.228, 113.200], ["M5", 23.628, 113.200], ["M5", 29.028, 113.200], ["M5", 34.428, 113.200], ["M5", 39.828, 113.200], ["M5", 45.228, 113.200], ["M5", 50.628, 113.200], ["M5", 56.028, 113.200], ["M5", 61.428, 113.200], ["M5", 66.828, 113.200], ["M5", 72.228, 113.200], ["M5", 77.628, 113.200],
 ]
 sources.VSS = [
-    ["M5", 1.740, 5.46], ["M5", 7.140, 5.46], ["M5", 12.540, 5.46], ["M5", 17.940, 5.46], ["M5", 23.340, 5.46], ["M5", 28.740, 5.46], ["M5", 34.140, 5.46], ["M5", 39.540, 5.46], ["M5", 44.940, 5.46], ["M5", 50.340, 5.46], ["M5", 55.740, 5.46], ["M5", 61.140, 5.46], ["M5", 66.540, 5.46], ["M5", 71.940, 5.46], ["M5", 77.340, 5.46],
-    ["M5", 1.740, 27.06], ["M5", 7.140, 27.06], ["M5", 12.540, 27.06], ["M5", 17.940, 27.06], ["M5", 23.340, 27.06], ["M5", 28.740, 27.06], ["M5", 34.140, 27.06], ["M5", 39.540, 27.06], ["M5", 44.940, 27.06], ["M5", 50.340, 27.06], ["M5", 55.740, 27.06], ["M5", 61.140, 27.06], ["M5", 66.540, 27.06], ["M5", 71.940, 27.06], ["M5", 77.340, 27.06],
-    ["M5", 1.740, 48.66], ["M5", 7.140, 48.66], ["M5", 12.540, 48.66], ["M5", 17.940, 48.66], ["M5", 23.340, 48.66], ["M5", 28.740, 48.66], ["M5", 34.140, 48.66], ["M5", 39.540, 48.66], ["M5", 44.940, 48.66], ["M5", 50.340, 48.66], ["M5", 55.740, 48.66], ["M5", 61.140, 48.66], ["M5", 66.540, 48.66], ["M5", 71.940, 48.66], ["M5", 77.340, 48.66],
-    ["M5", 1.740, 70.26], ["M5", 7.140, 70.26], ["M5", 12.540, 70.26], ["M5", 17.940, 70.26], ["M5", 23.340, 70.26], ["M5", 28.740, 70.26], ["M5", 34.140, 70.26], ["M5", 39.540, 70.26], ["M5", 44.940, 70.26], ["M5", 50.340, 70.26], ["M5", 55.740, 70.26], ["M5", 61.140, 70.26], ["M5", 66.540, 70.26], ["M5", 71.940, 70.26], ["M5", 77.340, 70.26],
-    ["M5", 1.740, 91.86], ["M5", 7.140, 91.86], ["M5", 12.540, 91.86], ["M5", 17.940, 91.86], ["M5", 23.340, 91.86], ["M5", 28.740, 91.86], ["M5", 34.140, 91.86], ["M5", 39.540, 91.86], ["M5", 44.940, 91.86], ["M5", 50.340, 91.86], ["M5", 55.740, 91.86], ["M5", 61.140, 91.86], ["M5", 66.540, 91.86], ["M5", 71.940, 91.86], ["M5", 77.340, 91.86],
-    ["M5", 1.740, 113.46], ["M5", 7.140, 113.46], ["M5", 12.540, 113.46], ["M5", 17.940, 113.46], ["M5", 23.340, 113.46], ["M5", 28.740, 113.46], ["M5", 34.140, 113.46], ["M5", 39.540, 113.46], ["M5", 44.940, 113.46], ["M5", 50.340, 113.46], ["M5", 55.740, 113.46], ["M5", 61.140, 113.46], ["M5", 66.540, 113.46], ["M5", 71.940, 113.46], ["M5", 77.340, 113.46],
+    ["M5", 1.740, 2.000], ["M5", 7.140, 2.000], ["M5", 12.540, 2.000], ["M5", 17.940, 2.000], ["M5", 23.340, 2.000], ["M5", 28.740, 2.000], ["M5", 34.140, 2.000], ["M5", 39.540, 2.000], ["M5", 44.940, 2.000], ["M5", 50.340, 2.000], ["M5", 55.740, 2.000], ["M5", 61.140, 2.000], ["M5", 66.540, 2.000], ["M5", 71.940, 2.000], ["M5", 77.340, 2.000],
+    ["M5", 1.740, 12.800], ["M5", 7.140, 12.800], ["M5", 12.540, 12.800], ["M5", 17.940, 12.800], ["M5", 23.340, 12.800], ["M5", 28.740, 12.800], ["M5", 34.140, 12.800], ["M5", 39.540, 12.800], ["M5", 44.940, 12.800], ["M5", 50.340, 12.800], ["M5", 55.740, 12.800], ["M5", 61.140, 12.800], ["M5", 66.540, 12.800], ["M5", 71.940, 12.800], ["M5", 77.340, 12.800],
+    ["M5", 1.740, 23.600], ["M5", 7.140, 23.600], ["M5", 12.540, 23.600], ["M5", 17.940, 23.600], ["M5", 23.340, 23.600], ["M5", 28.740, 23.600], ["M5", 34.140, 23.600], ["M5", 39.540, 23.600], ["M5", 44.940, 23.600], ["M5", 50.340, 23.600], ["M5", 55.740, 23.600], ["M5", 61.140, 23.600], ["M5", 66.540, 23.600], ["M5", 71.940, 23.600], ["M5", 77.340, 23.600],
+    ["M5", 1.740, 34.400], ["M5", 7.140, 34.400], ["M5", 12.540, 34.400], ["M5", 17.940, 34.400], ["M5", 23.340, 34.400], ["M5", 28.740, 34.400], ["M5", 34.140, 34.400], ["M5", 39.540, 34.400], ["M5", 44.940, 34.400], ["M5", 50.340, 34.400], ["M5", 55.740, 34.400], ["M5", 61.140, 34.400], ["M5", 66.540, 34.400], ["M5", 71.940, 34.400], ["M5", 77.340, 34.400],
+    ["M5", 1.740, 45.200], ["M5", 7.140, 45.200], ["M5", 12.540, 45.200], ["M5", 17.940, 45.200], ["M5", 23.340, 45.200], ["M5", 28.740, 45.200], ["M5", 34.140, 45.200], ["M5", 39.540, 45.200], ["M5", 44.940, 45.200], ["M5", 50.340, 45.200], ["M5", 55.740, 45.200], ["M5", 61.140, 45.200], ["M5", 66.540, 45.200], ["M5", 71.940, 45.200], ["M5", 77.340, 45.200],
+    ["M5", 1.740, 56.000], ["M5", 7.140, 56.000], ["M5", 12.540, 56.000], ["M5", 17.940, 56.000], ["M5", 23.340, 56.000], ["M5", 28.740, 56.000], ["M5", 34.140, 56.000], ["M5", 39.540, 56.000], ["M5", 44.940, 56.000], ["M5", 50.340, 56.000], ["M5", 55.740, 56.000], ["M5", 61.140, 56.000], ["M5", 66.540, 56.000], ["M5", 71.940, 56.000], ["M5", 77.340, 56.000],
+    ["M5", 1.740, 66.800], ["M5", 7.140, 66.800], ["M5", 12.540, 66.800], ["M5", 17.940, 66.800], ["M5", 23.340, 66.800], ["M5", 28.740, 66.800], ["M5", 34.140, 66.800], ["M5", 39.540, 66.800], ["M5", 44.940, 66.800], ["M5", 50.340, 66.800], ["M5", 55.740, 66.800], ["M5", 61.140, 66.800], ["M5", 66.540, 66.800], ["M5", 71.940, 66.800], ["M5", 77.340, 66.800],
+    ["M5", 1.740, 77.600], ["M5", 7.140, 77.600], ["M5", 12.540, 77.600], ["M5", 17.940, 77.600], ["M5", 23.340, 77.600], ["M5", 28.740, 77.600], ["M5", 34.140, 77.600], ["M5", 39.540, 77.600], ["M5", 44.940, 77.600], ["M5", 50.340, 77.600], ["M5", 55.740, 77.600], ["M5", 61.140, 77.600], ["M5", 66.540, 77.600], ["M5", 71.940, 77.600], ["M5", 77.340, 77.600],
+    ["M5", 1.740, 88.400], ["M5", 7.140, 88.400], ["M5", 12.540, 88.400], ["M5", 17.940, 88.400], ["M5", 23.340, 88.400], ["M5", 28.740, 88.400], ["M5", 34.140, 88.400], ["M5", 39.540, 88.400], ["M5", 44.940, 88.400], ["M5", 50.340, 88.400], ["M5", 55.740, 88.400], ["M5", 61.140, 88.400], ["M5", 66.540, 88.400], ["M5", 71.940, 88.400], ["M5", 77.340, 88.400],
+    ["M5", 1.740, 99.200], ["M5", 7.140, 99.200], ["M5", 12.540, 99.200], ["M5", 17.940, 99.200], ["M5", 23.340, 99.200], ["M5", 28.740, 99.200], ["M5", 34.140, 99.200], ["M5", 39.540, 99.200], ["M5", 44.940, 99.200], ["M5", 50.340, 99.200], ["M5", 55.740, 99.200], ["M5", 61.140, 99.200], ["M5", 66.540, 99.200], ["M5", 71.940, 99.200], ["M5", 77.340, 99.200],
+    ["M5", 1.740, 110.000], ["M5", 7.140, 110.000], ["M5", 12.540, 110.000], ["M5", 17.940, 110.000], ["M5", 23.340, 110.000], ["M5", 28.740, 110.000], ["M5", 34.140, 110.000], ["M5", 39.540, 110.000], ["M5", 44.940, 110.000], ["M5", 50.340, 110.000], ["M5", 55.740, 110.000], ["M5", 61.140, 110.000], ["M5", 66.540, 110.000], ["M5", 71.940, 110.000], ["M5", 77.340, 110.000],
+    ["M5", 1.740, 120.800], ["M5", 7.140, 120.800], ["M5", 12.540, 120.800], ["M5", 17.940, 120.800], ["M5", 23.340, 120.800], ["M5", 28.740, 120.800], ["M5", 34.140, 120.800], ["M5", 39.540, 120.800], ["M5", 44.940, 120.800], ["M5", 50.340, 120.800], ["M5", 55.740, 120.800], ["M5", 61.140, 120.800], ["M5", 66.540, 120.800], ["M5", 71.940, 120.800], ["M5", 77.340, 120.800],
 ]
 
 # ----------------------------------------------------------------------------
