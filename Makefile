@@ -45,7 +45,10 @@ ci-flow: $(CI_TARGETS)
 # Every level from synthesis to GDS, then the sign-off command on each level
 # and the project's own checks. All of them run, and any failure fails,
 # an own check that cannot be made included.
+# SIGNOFF_ARGS passes options to each sign-off run (--release, --record).
 SIGNOFF_LEVELS  ?= tile-signoff top-signoff
+SIGNOFF_ARGS    ?=
+export SIGNOFF_ARGS
 
 signoff:
 	status=0; \

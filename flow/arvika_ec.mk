@@ -136,4 +136,4 @@ $(TOP_PICTURE): $(TOP_FINAL).odb
 TOP_SIGNOFF     := $(BUILD)/signoff-top/full
 
 top-signoff: top-handoff
-	signoff run signoff/arvika_ec.toml --out $(TOP_SIGNOFF) 2>&1 | tee $(TOP)/signoff.log
+	signoff run signoff/arvika_ec.toml $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) 2>&1 | tee $(TOP)/signoff.log

@@ -135,7 +135,7 @@ $(TILE_PICTURE): $(TILE_FINAL).odb
 TILE_SIGNOFF    := $(BUILD)/signoff-tile/full
 
 tile-signoff: tile-views
-	signoff run signoff/ec_tile.toml --out $(TILE_SIGNOFF) 2>&1 | tee $(TILE)/signoff.log
+	signoff run signoff/ec_tile.toml $(SIGNOFF_ARGS) --out $(TILE_SIGNOFF) 2>&1 | tee $(TILE)/signoff.log
 
 # ----------------------------------------------------------------------------
 # Checks after global placement
