@@ -70,3 +70,4 @@ tile-route-4-c,ec_tile,fill,-10.5,-19.8,21.5,0,0,5207,runs/tile-route-4.rst
 tile-route-4-d,ec_tile,fill,-3.6,-8.1,22.2,0,0,5225,runs/tile-route-4.rst
 tile-route-4,ec_tile,fill,-0.1,-0.1,20.2,0,0,5206,runs/tile-route-4.rst
 tile-route-4-s,ec_tile,sign-off,4.8,0,5.0,0,0,5213,runs/tile-route-4.rst
+tile-route-4-r,ec_tile,sign-off,4.8,0,5.0,0,0,5213,runs/tile-route-4.rst

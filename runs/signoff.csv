@@ -16,15 +16,15 @@ arvika_ec,timed_endpoints,34000
 arvika_ec,wire_length_um,334573
 ec_tile,bench_cycles,17308
 ec_tile,bench_symbols_per_cycle,25
-ec_tile,cell_area_um2,5269.85
-ec_tile,core_area_um2,9017.51
-ec_tile,die_area_um2,9228.05
+ec_tile,cell_area_um2,5213.18
+ec_tile,core_area_um2,10092.4
+ec_tile,die_area_um2,10315.1
 ec_tile,excepted_endpoints,0
 ec_tile,exceptions,2
-ec_tile,hold_slack_ns,0.002649
+ec_tile,hold_slack_ns,0.005043
 ec_tile,period_ns,0.941
-ec_tile,power_mw,22.5933
-ec_tile,setup_slack_ns,0.00022
-ec_tile,synth_cells,28127
+ec_tile,power_mw,22.1644
+ec_tile,setup_slack_ns,0.004766
+ec_tile,synth_cells,27935
 ec_tile,timed_endpoints,23640
-ec_tile,wire_length_um,248108
+ec_tile,wire_length_um,252824

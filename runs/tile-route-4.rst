@@ -175,6 +175,13 @@ The whole sign-off of this tile (run tile-route-4-s) passed every check but
      - 22.16 mW
 
 The drop of this run still used the feed points of the smaller outline, six
-rows of crossings with the top's M8 straps 21.6 um apart. Setup and hold
+rows of crossings 21.6 um apart. The sign-off configuration now takes its
+feed points from ``scripts/tile_feed_points.py``, at every crossing of the
+top's M8 straps (10.8 um apart on each rail) with the tile's M5 straps: 165
+points on ``VDD`` and 180 on ``VSS``. With them the drop is 0.54% on ``VDD``
+and 0.65% on ``VSS``. The whole sign-off was then repeated with
+``--record`` (run tile-route-4-r, commit fe9aedf): SIGNOFF PASS with 27
+checks passed and the same timing, and its figures are in
+``runs/signoff.csv``. Setup and hold
 margins stay thin: the worst setup path is now a west input, and the output
 paths to ``scan_out`` and ``psl_out`` keep 2 to 25 ps.
