@@ -39,6 +39,23 @@ export FLOW_HOOKS
 picture_run      = QT_QPA_PLATFORM=offscreen $(PICTURE) -exit -no_init $(1) > $(2) 2>&1
 
 # ----------------------------------------------------------------------------
+# Hand-off extraction and timing
+# ----------------------------------------------------------------------------
+
+# The router's extractor leaves cut resistance out, and its choice of the
+# clock reference register differed from sign-off's, so the hand-off's
+# parasitics and constraints come from OpenROAD on the DEF, and their checks
+# from OpenSTA on the netlists.
+HANDOFF_LAYOUT  := openroad
+HANDOFF_TIMER   := sta
+
+# $(call handoff_layout_run,SCRIPT,LOG)
+handoff_layout_run = $(HANDOFF_LAYOUT) -exit -no_init -threads 3 $(1) > $(2) 2>&1
+
+# $(call handoff_timer_run,SCRIPT,LOG)
+handoff_timer_run  = $(HANDOFF_TIMER) -no_init -exit $(1) > $(2) 2>&1
+
+# ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 
