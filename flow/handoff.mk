@@ -1,0 +1,170 @@
+# ============================================================================
+# handoff.mk : hand-off views of both levels, manifest and checks
+# ============================================================================
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff-work
+HANDOFF_CPUS    ?= 12-14
+HANDOFF_RUN     ?= handoff
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LEVELS  := ec_tile arvika_ec
+
+# A stand-alone constraint file must give the same port slacks as sign-off
+# within this margin (ps), which covers the rounding of the written delays.
+HANDOFF_TOLERANCE := 0.05
+
+handoff_env = taskset -c $(HANDOFF_CPUS) env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR)
+
+.PHONY: handoff handoff-views handoff-sdc-check
+
+# ----------------------------------------------------------------------------
+# Level files
+# ----------------------------------------------------------------------------
+
+handoff_def_ec_tile     := $(TILE_FINAL).def
+handoff_db_ec_tile      := $(TILE_FINAL).odb
+handoff_lefs_ec_tile    :=
+handoff_libs_ec_tile     = 
+handoff_netlist_ec_tile := $(TILE_VIEWS)/ec_tile.v
+handoff_signoff_ec_tile := $(TILE_SIGNOFF)
+
+handoff_def_arvika_ec     := $(TOP_FINAL).def
+handoff_db_arvika_ec      := $(TOP_FINAL).odb
+handoff_lefs_arvika_ec    := $(TOP_VIEWS)/ec_tile.lef
+handoff_libs_arvika_ec     = $(TOP_VIEWS)/ec_tile_$(1).lib
+handoff_netlist_arvika_ec := $(TOP_HANDOFF)/arvika_ec.v
+handoff_signoff_arvika_ec := $(TOP_SIGNOFF)
+
+HANDOFF_TILE    := $(addprefix $(HANDOFF)/ec_tile/,ec_tile.gds ec_tile.lef ec_tile.v \
+                   $(foreach corner,$(HANDOFF_CORNERS),ec_tile_$(corner).lib))
+HANDOFF_TOP     := $(addprefix $(HANDOFF)/arvika_ec/,arvika_ec.gds arvika_ec.v)
+HANDOFF_SPEF    := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).spef)
+HANDOFF_SDC     := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+HANDOFF_MODEL   := $(addprefix $(HANDOFF)/model/,$(notdir $(wildcard model/*.sv)))
+HANDOFF_CHECKS  := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_$(level)_$(mode)_$(corner).log)))
+
+handoff-views: $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODEL)
+
+handoff: handoff-views handoff-sdc-check $(HANDOFF)/manifest.csv
+
+# ----------------------------------------------------------------------------
+# Layouts, netlists and timing views
+# ----------------------------------------------------------------------------
+
+$(HANDOFF)/ec_tile/%: $(TILE_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/arvika_ec/%: $(TOP_HANDOFF)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/model/%.sv: model/%.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# One file for each level serves every corner, because the kit has one set
+# of extraction rules.
+define handoff_spef
+$(HANDOFF)/$(1)/$(1).spef: $(handoff_db_$(1)) $(handoff_lefs_$(1)) scripts/handoff_spef.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	$(handoff_env) HANDOFF_DEF=$(abspath $(handoff_def_$(1))) HANDOFF_LEFS="$(abspath $(handoff_lefs_$(1)))" \
+	HANDOFF_SPEF=$$(abspath $$@).new \
+	$$(call handoff_layout_run,scripts/handoff_spef.tcl,$(HANDOFF_WORK)/spef_$(1).log) \
+	    || { tail -5 $(HANDOFF_WORK)/spef_$(1).log; exit 1; }
+	@mv $$@.new $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spef,$(level))))
+
+# ----------------------------------------------------------------------------
+# Stand-alone constraints
+# ----------------------------------------------------------------------------
+
+# Shift takes the clock references that func resolved (see the script).
+handoff_references = $(if $(filter func,$(2)),,$(HANDOFF)/$(1)/$(1)_func_$(3).sdc)
+
+# $(call handoff_sdc,LEVEL,MODE,CORNER)
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1).$(2).sdc $(HANDOFF)/$(1)/$(1).spef $(handoff_db_$(1)) \
+                                    $(call handoff_libs_$(1),$(3)) scripts/handoff_sdc.tcl $(call handoff_references,$(1),$(2),$(3))
+	@mkdir -p $(HANDOFF_WORK)
+	$(handoff_env) HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=$(abspath constraints/$(1).$(2).sdc) \
+	HANDOFF_REFERENCES=$(if $(call handoff_references,$(1),$(2),$(3)),$(abspath $(HANDOFF_WORK))/$(1)_func_$(3).sdc.references) \
+	HANDOFF_DEF=$(abspath $(handoff_def_$(1))) HANDOFF_LEFS="$(abspath $(handoff_lefs_$(1)))" \
+	HANDOFF_LIBS="$(abspath $(call handoff_libs_$(1),$(3)))" HANDOFF_SPEF=$(abspath $(HANDOFF)/$(1)/$(1).spef) \
+	HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/$(1)_$(2)_$(3).sdc \
+	$$(call handoff_layout_run,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).generate.log) \
+	    || { tail -5 $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).generate.log; exit 1; }
+	cp $(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# ----------------------------------------------------------------------------
+# Check of the stand-alone constraints
+# ----------------------------------------------------------------------------
+
+# Each stand-alone file is read in a fresh timer session with the hand-off
+# netlist, views and parasitics, and its port slacks, setup and hold, are
+# compared with those of the sign-off run of the same level, mode and corner.
+# In shift the timer passes no clock edge through a clock gate whose test
+# enable is held at 1, so the gated registers are untimed there. Shift is
+# then compared on the endpoints that the timer does time, and the others
+# are counted in the log. Their paths are the same in func.
+# Seen to fail on a copy of the top's func file at SS with the rx_sample
+# -max delay raised by 1 ps (200 ports 1.0 ps off):
+#   awk '/^set_input_delay .* -max -add_delay \[get_ports \{rx_sample/ {$2 += 1} 1' \
+#       build/handoff/arvika_ec/arvika_ec_func_SS.sdc > build/handoff-work/bad.sdc
+#   make build/handoff-work/sdc_arvika_ec_func_SS.log HANDOFF_CHECK_SDC=build/handoff-work/bad.sdc
+HANDOFF_CHECK_SDC ?=
+
+# Every check runs, and any failure fails the whole.
+handoff-sdc-check:
+	@$(MAKE) --no-print-directory -k $(HANDOFF_CHECKS); status=$$?; \
+	echo "== stand-alone constraints"; \
+	grep -h -E '^(PASS|FAIL) ' $(HANDOFF_CHECKS); \
+	exit $$status
+
+# $(call handoff_check,LEVEL,MODE,CORNER)
+define handoff_check
+$(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).log: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF)/$(1)/$(1).spef \
+        $(handoff_netlist_$(1)) $(call handoff_libs_$(1),$(3)) scripts/handoff_sdc_check.tcl scripts/handoff_sdc_compare.py FORCE
+	@mkdir -p $(HANDOFF_WORK)
+	@rm -f $$@
+	@table=$(handoff_signoff_$(1))/timing/$(2)/$(3)/sta.tsv; \
+	[ -s $$$$table ] || { echo "FAIL handoff_sdc $(1) $(2) $(3): no sign-off timing table $$$$table" | tee $$@; exit 1; }
+	$(handoff_env) CHECK_CORNER=$(3) CHECK_DESIGN=$(1) CHECK_NETLIST=$(abspath $(handoff_netlist_$(1))) \
+	CHECK_LIBS="$(abspath $(call handoff_libs_$(1),$(3)))" CHECK_SPEF=$(abspath $(HANDOFF)/$(1)/$(1).spef) \
+	CHECK_SDC=$(abspath $(or $(HANDOFF_CHECK_SDC),$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc)) \
+	CHECK_ROWS=$(abspath $(HANDOFF_WORK))/sdc_$(1)_$(2)_$(3).rows \
+	$$(call handoff_timer_run,scripts/handoff_sdc_check.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).timer.log) \
+	    || { echo "FAIL handoff_sdc $(1) $(2) $(3): timer session failed" | tee $$@; \
+	         tail -5 $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).timer.log; exit 1; }
+	$(PYTHON) scripts/handoff_sdc_compare.py --signoff $(handoff_signoff_$(1))/timing/$(2)/$(3)/sta.tsv \
+	    --rows $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).rows --name "handoff_sdc $(1) $(2) $(3)" \
+	    --tolerance $(HANDOFF_TOLERANCE) $(if $(filter shift,$(2)),--allow-untimed) \
+	    > $$@.new || { cat $$@.new; mv $$@.new $$@; exit 1; }
+	@mv $$@.new $$@
+	@tail -1 $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_check,$(level),$(mode),$(corner))))))
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+
+$(HANDOFF)/manifest.csv: handoff-views scripts/handoff_manifest.py FORCE
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --run $(HANDOFF_RUN) \
+	    --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with local changes')" \
+	    --csv $@ --table $(HANDOFF)/manifest.rst
