@@ -16,7 +16,7 @@ HANDOFF_TOLERANCE := 0.05
 
 handoff_env = taskset -c $(HANDOFF_CPUS) env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR)
 
-.PHONY: handoff handoff-views handoff-sdc-check
+.PHONY: handoff handoff-views handoff-sdc-check integration-tables
 
 # ----------------------------------------------------------------------------
 # Level files
@@ -166,5 +166,69 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 $(HANDOFF)/manifest.csv: handoff-views scripts/handoff_manifest.py FORCE
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --run $(HANDOFF_RUN) \
-	    --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with local changes')" \
+	    --commit "$$(git rev-parse --short HEAD)$$([ -z "$$(git status --porcelain)" ] || echo ' with local changes')" \
 	    --csv $@ --table $(HANDOFF)/manifest.rst
+
+# ----------------------------------------------------------------------------
+# Tile timing views against the routed tile
+# ----------------------------------------------------------------------------
+
+# Every port of the tile is timed twice at one corner, in the routed tile
+# with its parasitics and through the timing view as the top sees it, with
+# the same clock, derates, input slew and load. A difference that flatters
+# the view by more than the flat timing's margin at that corner (setup and
+# hold, Own checks 2) would hide a miss at the top.
+LIBERTY_CHECK   := $(BUILD)/liberty-check
+LIBERTY_CORNERS := SS FF
+LIBERTY_SLEW    ?= 20
+LIBERTY_DERATE  ?= 0.05
+LIBERTY_SPEF    ?= $(HANDOFF)/ec_tile/ec_tile.spef
+LIBERTY_MARGIN_SS := 7.5 23.2
+LIBERTY_MARGIN_FF := 243.8 6.1
+
+.PHONY: liberty-check
+
+liberty_env = $(handoff_env) LIBERTY_CORNER=$(1) LIBERTY_SIDE=$(2) LIBERTY_SLEW=$(LIBERTY_SLEW) \
+              LIBERTY_DERATE=$(LIBERTY_DERATE) \
+              LIBERTY_NETLIST=$(abspath $(HANDOFF)/ec_tile/ec_tile.v) LIBERTY_SPEF=$(abspath $(LIBERTY_SPEF)) \
+              LIBERTY_VIEW=$(abspath $(HANDOFF)/ec_tile/ec_tile_$(1).lib) \
+              LIBERTY_ROWS=$(abspath $(LIBERTY_CHECK))/$(1)_$(2).rows
+
+liberty-check:
+	@$(MAKE) --no-print-directory -k $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_CHECK)/$(corner).log); \
+	status=$$?; \
+	echo "== tile timing views"; \
+	grep -h -E '^(PASS|FAIL) ' $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_CHECK)/$(corner).log); \
+	exit $$status
+
+define liberty_side
+$(LIBERTY_CHECK)/$(1)_$(2).rows: $(HANDOFF)/ec_tile/ec_tile.v $(LIBERTY_SPEF) $(HANDOFF)/ec_tile/ec_tile_$(1).lib \
+                                 scripts/liberty_check.tcl
+	@mkdir -p $(LIBERTY_CHECK)
+	$(call liberty_env,$(1),$(2)) $$(call handoff_timer_run,scripts/liberty_check.tcl,$(LIBERTY_CHECK)/$(1)_$(2).log) \
+	    || { rm -f $$@; tail -5 $(LIBERTY_CHECK)/$(1)_$(2).log; exit 1; }
+endef
+
+define liberty_corner
+$(LIBERTY_CHECK)/$(1).log: $(LIBERTY_CHECK)/$(1)_tile.rows $(LIBERTY_CHECK)/$(1)_view.rows scripts/liberty_compare.py
+	$(PYTHON) scripts/liberty_compare.py --tile $(LIBERTY_CHECK)/$(1)_tile.rows --view $(LIBERTY_CHECK)/$(1)_view.rows \
+	    --name "liberty_check ec_tile $(1)" --setup-margin $(word 1,$(LIBERTY_MARGIN_$(1))) \
+	    --hold-margin $(word 2,$(LIBERTY_MARGIN_$(1))) > $$@.new || { cat $$@.new; mv $$@.new $$@; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
+endef
+
+$(foreach corner,$(LIBERTY_CORNERS),$(foreach side,tile view,$(eval $(call liberty_side,$(corner),$(side)))))
+$(foreach corner,$(LIBERTY_CORNERS),$(eval $(call liberty_corner,$(corner))))
+
+# ----------------------------------------------------------------------------
+# Layout tables of the integration notes
+# ----------------------------------------------------------------------------
+
+INTEGRATION_TABLES := doc/integration_layout.inc
+
+integration-tables: $(INTEGRATION_TABLES)
+
+$(INTEGRATION_TABLES): $(TOP_FINAL).odb $(TILE_FINAL).odb signoff/arvika_ec.toml scripts/layout_tables.py
+	$(PYTHON) scripts/layout_tables.py --def $(TOP_FINAL).def --tile-def $(TILE_FINAL).def \
+	    --power signoff/arvika_ec.toml --out $@
