@@ -63,3 +63,6 @@ top-signoff-2-a,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/top-signoff-2.rst
 top-signoff-2-b,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/top-signoff-2.rst
 make-signoff-1,ec_tile,sign-off,0.2,0,2.6,0,0,5270,runs/make-signoff-1.rst
 make-signoff-1,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/make-signoff-1.rst
+handoff-1,ec_tile,hand-off,0.2,0,2.6,,,,runs/handoff-1.rst
+handoff-1,arvika_ec,hand-off,8.2,0,9.5,,,,runs/handoff-1.rst
+liberty-check-1,ec_tile,timing view check,,,,,,,runs/liberty-check-1.rst
