@@ -2,9 +2,9 @@
 Hand-off 1: views, parasitics and stand-alone SDC
 ====================================================
 
-``make handoff`` on the signed-off layouts of *Tile route 3* (tile) and
-*Top sign-off 2*, run b (top), with their sign-off reports, in
-``build/handoff``. The layout stages were not run again. The GDS of both
+``make handoff HANDOFF_RUN=handoff-1`` at commit 8931511, on the
+signed-off layouts of *Tile route 3* (tile) and *Top sign-off 2*, run b
+(top), with their sign-off reports, in ``build/handoff``. The layout stages were not run again. The GDS of both
 levels was streamed again from the same DEFs, because the stream script is
 newer in a fresh checkout than the old GDS. The top's new GDS differs from
 the signed-off one only in the date fields of its library and structure
