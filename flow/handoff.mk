@@ -25,7 +25,7 @@ handoff_env = taskset -c $(HANDOFF_CPUS) env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(F
 handoff_def_ec_tile     := $(TILE_FINAL).def
 handoff_db_ec_tile      := $(TILE_FINAL).odb
 handoff_lefs_ec_tile    :=
-handoff_libs_ec_tile     = 
+handoff_libs_ec_tile     =
 handoff_netlist_ec_tile := $(TILE_VIEWS)/ec_tile.v
 handoff_signoff_ec_tile := $(TILE_SIGNOFF)
 
