@@ -95,21 +95,52 @@ the feedthrough and partial-sum inputs' hold by up to 10.2 ps at FF
 2. Cause
 ========
 
-The view's setup and hold constraints do not carry the on-chip variation.
-With the derates set to 0 in both sessions at SS, the view's constraints did
-not move at all, while the tile's setup constraints fell by up to 39.8 ps
-(``psx_in``) and its hold constraints by up to 21.9 ps (``psl_in``). The
-top's derates reach a view's delay arcs (its clock-to-output moved by up to
-16.4 ps), but never its check arcs, so the 5% that sign-off demands inside
-the tile is lost for every path that ends in a tile.
+The views were written from the flow's own parasitics, which leave out the
+via resistance (*Hand-off 1*), and this check times the tile on the hand-off
+parasitics, which are sign-off's. Two more SS sessions of the routed tile on
+the flow's parasitics (``LIBERTY_SPEF`` set to the view's own SPEF, and
+``LIBERTY_DERATE`` to 0 for the second) separate the two parts:
 
-Without derates on either side, the view still flatters ``psl_in[43]`` by
-11.2 ps at SS, and is pessimistic by up to 60 ps elsewhere. For
-``psl_in[75]`` the view's setup table implies a clock arrival at the
-capturing register of 193.5 ps, where that register's own arrival is
-175.5 ps (flow's SPEF, no derates). The writer thus appears not to follow each register's own clock
-arrival, which inside the tile spreads by 55.5 ps. This part was seen on
-one port only and is not yet explained.
+.. list-table:: View less tile at SS, by the tile's parasitics and derates
+   :header-rows: 1
+
+   * - Tile session
+     - feedthrough, setup / hold
+     - partial sums, setup / hold
+     - scan, setup / hold
+   * - hand-off SPEF, 5% derates (section 1)
+     - +30.6 / -18.3 ps
+     - -46.8 / -19.7 ps
+     - +9.4 / -5.6 ps
+   * - flow's SPEF, 5% derates
+     - +0.3 / -0.3 ps
+     - -53.9 / +15.6 ps
+     - +0.2 / -0.1 ps
+   * - flow's SPEF, no derates
+     - +26.7 / +21.8 ps
+     - +48.2 / +35.7 ps
+     - +18.4 / +18.6 ps
+
+On the parasitics and derates that they were written with, the views give
+the feedthrough, scan and error and configuration ports to within 0.3 ps
+(3.9 ps for one error input's setup), so the writer carries the derates
+into the check arcs. The view's check arcs do not move with the derates of
+the session that reads them, as expected for constraints.
+
+Two faults remain:
+
+- Parasitics. The via resistance moves the tile's clock and data arrivals,
+  so every group differs by up to 30.6 ps once the tile is timed on
+  sign-off's parasitics. The feedthrough and partial-sum hold faults at FF
+  are of this kind (at SS the feedthrough hold difference falls from
+  18.3 ps to 0.3 ps on the flow's parasitics; FF was not run again).
+- The partial-sum setup. Even on the view's own parasitics, 231 of the 800
+  partial-sum inputs are flattered by more than 7.5 ps, up to 53.9 ps
+  (``psl_in[75]``: 375.0 ps in the view, 428.9 ps in the tile, whose worst
+  path runs through the saturation of phase 4 to ``psl_out[0]``), while
+  1,015 of the 1,600 partial-sum figures agree within 0.5 ps. The flattered
+  pins are spread over every bit of a phase. The cause inside the writer
+  was not found.
 
 The top's sign-off (setup +8.2 ps at SS, hold +9.5 ps at FF) rests on these
 views. The flat timing of the whole block, which reads both netlists, still
@@ -120,16 +151,22 @@ passes on the hand-off parasitics (setup +14.4 ps at SS, hold +4.6 ps at FF,
 ======
 
 The views belong to the tile's flow (``flow/ec_tile/views.tcl``), which
-this run did not change. The fix proposed is to write each corner's view
-and then raise every input's setup and hold tables by the amount by which
+this run did not change. Two changes are proposed. First, the views should
+be written on parasitics with the kit's via resistance, as
+``scripts/handoff_spef.tcl`` extracts them, which removes the parasitic
+part. Second, until the writer's fault on the partial-sum paths is found,
+each input's setup and hold tables should be raised by the amount by which
 that pin's view flatters the derated routed tile at the same corner, as
-this check measures it. The views are then at worst exact for the ports, and the top's
-sign-off and this check are run again. Until then, the flat timing is the
-reference for paths between the levels.
+this check measures it. The top's sign-off and this check are then run
+again. Until then, the flat timing is the reference for paths between the
+levels.
 
 4. Not checked
 ==============
 
-The TT view was not compared. One input slew (20 ps) and one load (3 fF)
-were used, so the tables' other points were not checked. The check was
-seen to fail on the views themselves, so no separate bad input was made.
+The TT view was not compared, and FF was not run on the flow's
+parasitics. One input slew (20 ps) and one load (3 fF) were used, so the
+tables' other points were not checked. The check was seen to fail on the
+views themselves, so no separate bad input was made. It passed on the
+routed tile compared with itself, and on the view's own parasitics it
+agreed within 0.3 ps for three of the five groups (section 2).
