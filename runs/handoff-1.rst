@@ -64,9 +64,10 @@ parasitics, inside tile 0's history.
 
 Each of the 12 SDC files (two levels, two modes, three corners) was read in
 a fresh OpenSTA session with the hand-off netlist, the tile's Liberty view
-of the corner for the top, and the hand-off SPEF, with no helper loaded. The
-worst path to every endpoint was listed, and each port's worst slack was
-compared with the sign-off table of the same level, mode and corner:
+of the corner for the top, and the hand-off SPEF, without the sign-off
+procedures. The worst path to every endpoint was listed, and each port's
+worst slack was compared with the sign-off table of the same level, mode and
+corner:
 
 .. code-block:: text
 
@@ -122,7 +123,7 @@ Three faults were found and mended on the way:
   76.66 ps (the reference's late less early arrival at SS).
 - In shift, the tile's clock gates have their test enable held at 1, which
   the timer takes as a clock that never rises. The gated history drops out
-  of the mean, and the helper picked another reference register, 2.6 ps
+  of the mean, and another reference register was picked, 2.6 ps
   later. Shift now takes the func references of the same corner, as
   sign-off did (its shift and func references are the same register).
 - For the same reason, 6,634 of the tile's 23,640 endpoints are untimed in
@@ -132,7 +133,7 @@ Three faults were found and mended on the way:
 
 The check was seen to fail on a copy of the top's func SS file with the
 ``rx_sample`` ``-max`` delay raised by 1 ps (200 ports 1.0 ps off), and on
-the repository's own constraint file, which sources the helper:
+the repository's own constraint file, which sources the sign-off procedures:
 
 .. code-block:: text
 

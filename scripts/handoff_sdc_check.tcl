@@ -30,8 +30,8 @@ read_spef $::env(CHECK_SPEF)
 # Stand-alone constraints
 # ----------------------------------------------------------------------------
 
-# The file must stand without any helper, so it may source nothing and name
-# no clock reference pin.
+# The file must stand without the sign-off procedures, so it may source
+# nothing and name no clock reference pin.
 set file [open $sdc r]
 set text [read $file]
 close $file
