@@ -71,3 +71,6 @@ tile-route-4-d,ec_tile,fill,-3.6,-8.1,22.2,0,0,5225,runs/tile-route-4.rst
 tile-route-4,ec_tile,fill,-0.1,-0.1,20.2,0,0,5206,runs/tile-route-4.rst
 tile-route-4-s,ec_tile,sign-off,4.8,0,5.0,0,0,5213,runs/tile-route-4.rst
 tile-route-4-r,ec_tile,sign-off,4.8,0,5.0,0,0,5213,runs/tile-route-4.rst
+handoff-1,ec_tile,hand-off,0.2,0,2.6,,,,runs/handoff-1.rst
+handoff-1,arvika_ec,hand-off,8.2,0,9.5,,,,runs/handoff-1.rst
+liberty-check-1,ec_tile,timing view check,,,,,,,runs/liberty-check-1.rst
