@@ -101,16 +101,52 @@ $(TILE_VIEWS)/ec_tile.gds: $(TILE_FINAL).odb flow/common/gds.py
 	@mv $@.new $@
 	@tail -1 $(TILE)/gds.log
 
-# One session per corner. The SS session also writes the LEF and the netlist.
-$(TILE_VIEWS)/views.inputs: $(TILE_FINAL).odb FORCE
-	$(call content_stamp,$(TILE_FINAL).odb $(TILE_SDC) flow/ec_tile/views.tcl $(TILE_COMMON),views)
+# Parasitics with the kit's via resistance, which the router's own
+# extraction leaves out. Every corner shares them, since the kit has one set
+# of extraction rules.
+$(TILE_VIEWS)/ec_tile.spef: $(TILE_FINAL).odb scripts/handoff_spef.tcl
+	@mkdir -p $(@D)
+	taskset -c $(TILE_CPUS) env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) HANDOFF_DEF=$(abspath $(TILE_FINAL)).def \
+	HANDOFF_LEFS="" HANDOFF_SPEF=$(abspath $@).new \
+	$(call handoff_layout_run,scripts/handoff_spef.tcl,$(TILE_VIEWS)/spef.log) || { tail -5 $(TILE_VIEWS)/spef.log; exit 1; }
+	@mv $@.new $@
 
-$(TILE_VIEWS)/ec_tile_%.lib: $(TILE_VIEWS)/views.inputs
+# One session per corner. The SS session also writes the LEF and the netlist.
+$(TILE_VIEWS)/views.inputs: $(TILE_FINAL).odb $(TILE_VIEWS)/ec_tile.spef FORCE
+	$(call content_stamp,$(TILE_FINAL).odb $(TILE_VIEWS)/ec_tile.spef $(TILE_SDC) flow/ec_tile/views.tcl $(TILE_COMMON),views)
+
+TILE_WRITTEN    := $(TILE)/views_written
+
+$(TILE_WRITTEN)/ec_tile_%.lib: $(TILE_VIEWS)/views.inputs
 	VIEW_CORNER=$* TILE_SDC=$(TILE_SDC_ABS) TILE_NETLIST=$(abspath $(TILE))/synth.v taskset -c $(TILE_CPUS) \
 	$(call pnr_run,flow/ec_tile/views.tcl,$(TILE_VIEWS)/views_$*.log) \
 	    || { tail -20 $(TILE_VIEWS)/views_$*.log; exit 1; }
 
-$(TILE_VIEWS)/ec_tile.lef $(TILE_VIEWS)/ec_tile.v: $(TILE_VIEWS)/ec_tile_SS.lib
+$(TILE_VIEWS)/ec_tile.lef $(TILE_VIEWS)/ec_tile.v: $(TILE_WRITTEN)/ec_tile_SS.lib
+
+# The view writer gives some partial-sum inputs up to 50 ps less setup than
+# the routed tile needs. Every port is therefore timed in the routed tile and
+# through the written view, at one input slew and load with sign-off's
+# derates, and each input's setup and hold tables are raised by the amount
+# by which the view's slack exceeds the tile's.
+tile_view_rows = taskset -c $(TILE_CPUS) env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) \
+                 LIBERTY_CORNER=$(1) LIBERTY_SIDE=$(2) LIBERTY_SLEW=20 LIBERTY_DERATE=0.05 \
+                 LIBERTY_NETLIST=$(abspath $(TILE_VIEWS))/ec_tile.v LIBERTY_SPEF=$(abspath $(TILE_VIEWS))/ec_tile.spef \
+                 LIBERTY_VIEW=$(abspath $(TILE_WRITTEN))/ec_tile_$(1).lib LIBERTY_ROWS=$(abspath $(TILE_WRITTEN))/$(1)_$(2).rows
+
+$(TILE_WRITTEN)/%_tile.rows: $(TILE_VIEWS)/ec_tile.v $(TILE_VIEWS)/ec_tile.spef scripts/liberty_check.tcl
+	$(call tile_view_rows,$*,tile) $(call handoff_timer_run,scripts/liberty_check.tcl,$(TILE_WRITTEN)/$*_tile.log) \
+	    || { rm -f $@; tail -5 $(TILE_WRITTEN)/$*_tile.log; exit 1; }
+
+$(TILE_WRITTEN)/%_view.rows: $(TILE_WRITTEN)/ec_tile_%.lib $(TILE_VIEWS)/ec_tile.v scripts/liberty_check.tcl
+	$(call tile_view_rows,$*,view) $(call handoff_timer_run,scripts/liberty_check.tcl,$(TILE_WRITTEN)/$*_view.log) \
+	    || { rm -f $@; tail -5 $(TILE_WRITTEN)/$*_view.log; exit 1; }
+
+$(TILE_VIEWS)/ec_tile_%.lib: $(TILE_WRITTEN)/ec_tile_%.lib $(TILE_WRITTEN)/%_tile.rows $(TILE_WRITTEN)/%_view.rows \
+                             scripts/liberty_margin.py
+	$(PYTHON) scripts/liberty_margin.py $< $(TILE_WRITTEN)/$*_tile.rows $(TILE_WRITTEN)/$*_view.rows $@.new \
+	    | tee $(TILE_WRITTEN)/$*_margin.log
+	@mv $@.new $@
 
 $(TILE_VIEWS)/ec_tile.%.sdc: constraints/ec_tile.%.sdc
 	@mkdir -p $(@D)

@@ -36,14 +36,18 @@ read_constraints $view_sdc
 set_propagated_clock [all_clocks]
 set_thread_count $threads
 
-# The kit has one set of extraction rules, so the files of the three corners
-# hold the same parasitics.
-extract_routed $views_dir/${design}_$corner.spef $view_sdc
+# The parasitics come from an extraction with the kit's via resistance, so
+# that the views see the clock and data arrivals that sign-off sees.
+read_spef $views_dir/$design.spef
+read_constraints $view_sdc
+set_propagated_clock [all_clocks]
 report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+# The written view is raised to the routed tile's checks afterwards.
+file mkdir $build_dir/views_written
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views_written/${design}_$corner.lib
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
