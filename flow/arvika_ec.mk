@@ -9,7 +9,8 @@ TOP_TILE_PLACED ?= $(BUILD)/ec_tile/5_place_detail.odb
 TOP_ABSTRACT    := $(TOP)/ec_tile
 TOP_VIEWS       ?= $(BUILD)/ec_tile/views
 TOP_CORNERS     := SS TT FF
-TOP_COMMON      := $(wildcard flow/common/*.tcl) flow/arvika_ec/settings.tcl $(wildcard tools/hooks/*.tcl)
+TOP_COMMON      := $(wildcard flow/common/*.tcl) flow/arvika_ec/settings.tcl flow/arvika_ec/long_nets.tcl \
+                   $(wildcard tools/hooks/*.tcl)
 TOP_CPUS        := 8-11
 TOP_SCRIPTS     := floorplan scan_swap grid place_global place_detail cts route_global route_detail \
                    route_repair fill eco

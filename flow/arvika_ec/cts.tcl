@@ -324,4 +324,5 @@ foreach pin $tile_clock_pins {
     puts [format "clock: %s %.1f ps" $pin [clock_arrival $pin SS]]
 }
 report_stage_timing 6_cts
+report_long_nets 6_cts
 save_stage 6_cts

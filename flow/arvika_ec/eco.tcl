@@ -85,6 +85,7 @@ set_case_analysis 0 [get_ports $scan_enable]
 
 extract_routed $build_dir/11_eco.spef
 report_stage_timing 11_eco extracted
+report_long_nets 11_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/11_eco.timing.rpt
 
 save_stage 11_eco

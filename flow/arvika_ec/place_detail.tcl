@@ -21,5 +21,6 @@ global_connect
 
 check_placement -verbose
 report_stage_timing 5_place_detail
+report_long_nets 5_place_detail
 save_stage 5_place_detail
 write_verilog $build_dir/5_place_detail.v

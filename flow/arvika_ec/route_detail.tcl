@@ -42,4 +42,5 @@ if {![run_hook route_check]} {
 
 extract_routed $build_dir/8_route_detail.spef
 report_stage_timing 8_route_detail extracted
+report_long_nets 8_route_detail
 save_stage 8_route_detail

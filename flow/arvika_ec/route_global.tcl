@@ -20,6 +20,13 @@ dict for {layer share} $route_adjustment {
     set_global_routing_layer_adjustment $layer $share
 }
 
+# The long nets' repeater segments take their planned layers. The flow has
+# no such range of its own, so the router's is set through its hook.
+set ::net_layers [list [get_nets repeater_*_net] $long_net_layers]
+if {![run_hook net_layers]} {
+    error "route_global: no layer range for the long nets with this router"
+}
+
 global_route -congestion_iterations $route_iterations \
     -congestion_report_file $build_dir/7_route_global.congestion.rpt -verbose
 
@@ -43,5 +50,6 @@ global_connect
 
 check_placement -verbose
 report_stage_timing 7_route_global global_routing
+report_long_nets 7_route_global
 save_stage 7_route_global
 write_guides $build_dir/7_route_global.guide

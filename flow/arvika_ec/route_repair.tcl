@@ -32,4 +32,5 @@ if {![run_hook route_check]} {
 
 extract_routed $build_dir/9_route_repair.spef
 report_stage_timing 9_route_repair extracted
+report_long_nets 9_route_repair
 save_stage 9_route_repair

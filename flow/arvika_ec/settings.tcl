@@ -56,6 +56,24 @@ set east_port_cells {u_tx_bus.tx_word* u_decision.rx_word* u_decision.out_*}
 set east_port_width 8.0
 
 # ----------------------------------------------------------------------------
+# Long nets
+# ----------------------------------------------------------------------------
+
+# Tile inputs driven from the north channel registers, and the repeaters
+# of their chains, one above each tile's pin
+set long_net_pins   {err_* rst_n cfg_valid cfg_write cfg_addr* cfg_wdata*}
+set long_net_cell   BUFx12f_ASAP7_75t_$vt_primary
+set long_net_layers {M6 M7}
+set long_net_search 4.0
+set long_net_rule   {err_* link_reset_*}
+
+# Compute reset of the read-back links, one chain from the east end
+set link_reset_source   {u_reset_control.rq2$_DFF_P_}
+set link_register       {^u_readback_chain\.link_(valid|data)\\?\[([0-9]+)\\?\]}
+set link_bits           32
+set link_reset_tap_cell BUFx6f_ASAP7_75t_$vt_primary
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
@@ -147,7 +165,7 @@ set clock_layer     M5
 set clock_root      BUFx12f_ASAP7_75t_$vt_primary
 set clock_buffers   [lmap drive {4 6f 8 12f} {string cat BUFx$drive _ASAP7_75t_$vt_primary}]
 set clock_max_skew  25
-set broadcast_advance 100
+set broadcast_advance 140
 
 # Libraries of every repair corner, the tile's views among them
 proc load_top_stage {name} {
@@ -217,6 +235,35 @@ proc tile_latency {corner slew} {
     lassign [lrange $slews $index $index+1] slew0 slew1
     lassign [lrange $values $index $index+1] value0 value1
     expr {$value0 + ($value1 - $value0) * ($slew - $slew0) / ($slew1 - $slew0)}
+}
+
+# Worst setup slack of each group of long-net paths, as a report of the
+# stage; a group without a path stops the flow.
+set long_net_groups {
+    {error broadcast}      u_error_select.err_*  {}
+    {compute reset, tiles} u_reset_control.rq1*  {}
+    {compute reset, links} u_reset_control.rq2*  u_readback_chain.link_*
+    {configuration}        u_config_bus.cfg_*    {}
+}
+proc report_long_nets {name} {
+    global build_dir long_net_groups
+    set file [open $build_dir/$name.long_nets.rpt w]
+    foreach {group from to} $long_net_groups {
+        set ends [list -from [get_cells $from]]
+        if {$to ne ""} {
+            lappend ends -to [get_cells $to]
+        }
+        set path [find_timing_paths -path_delay max {*}$ends -group_path_count 1]
+        if {[llength $path] != 1} {
+            close $file
+            error "long nets: no path of the $group"
+        }
+        set line [format "%-22s %8.1f ps  %s to %s" $group [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        puts $file $line
+        puts "long nets: $line"
+    }
+    close $file
 }
 
 # ----------------------------------------------------------------------------

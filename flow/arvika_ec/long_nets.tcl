@@ -1,0 +1,293 @@
+# ============================================================================
+# long_nets.tcl : repeater chains of the broadcast and reset nets
+# ============================================================================
+
+# Sourced by the floorplan once the tiles, regions and taps are placed.
+
+set long_cell  [$db findMaster $long_net_cell]
+set tap_master [$db findMaster $link_reset_tap_cell]
+if {$long_cell eq "NULL" || $tap_master eq "NULL"} {
+    error "long nets: no master $long_net_cell or $link_reset_tap_cell"
+}
+set site_dbu [expr {round($site_width * $dbu)}]
+
+# ----------------------------------------------------------------------------
+# Free slots in the north channel
+# ----------------------------------------------------------------------------
+
+# Rows of the north channel, south to north, each with the spans that taps
+# and repeaters already take
+set north_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= round($north_y0 * $dbu)} {
+        lappend north_rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+    }
+}
+set north_rows [lsort -integer -index 0 $north_rows]
+if {[llength $north_rows] == 0} {
+    error "long nets: no rows in the north channel"
+}
+set taken {}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [$inst isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Places a cell in the lowest row of the channel with room for it within
+# the search width of x (in dbu), nearest x first.
+proc long_net_place {inst x} {
+    global north_rows taken site_dbu long_net_search dbu
+    set width [[$inst getMaster] getWidth]
+    set x [expr {($x - $width / 2) / $site_dbu * $site_dbu}]
+    set reach [expr {round($long_net_search * $dbu) / $site_dbu}]
+    foreach row $north_rows {
+        lassign $row y x_min x_max orient
+        set spans [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+        for {set step 0} {$step <= 2 * $reach} {incr step} {
+            set shift [expr {($step + 1) / 2 * ($step % 2 ? 1 : -1) * $site_dbu}]
+            set x0 [expr {$x + $shift}]
+            set x1 [expr {$x0 + $width}]
+            if {$x0 < $x_min || $x1 > $x_max} {
+                continue
+            }
+            set free 1
+            foreach span $spans {
+                if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                $inst setOrient $orient
+                $inst setLocation $x0 $y
+                dict lappend taken $y [list $x0 $x1]
+                return
+            }
+        }
+    }
+    error "long nets: no room for [$inst getName] near x [expr {double($x) / $dbu}] um"
+}
+
+# A repeater driven by a net, placed near x and fixed; returns its output
+# net. Repairs may change neither, once the chains are complete.
+set long_net_cells {}
+proc long_net_repeater {name master x input} {
+    global block long_net_cells
+    set inst [odb::dbInst_create $block $master $name]
+    long_net_place $inst $x
+    $inst setPlacementStatus LOCKED
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    lappend long_net_cells $inst
+    return $output
+}
+
+# Tiles west and east of the row's middle, nearest the middle first
+set west_tiles {}
+set east_tiles {}
+dict for {number inst} $tiles {
+    set x [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
+    if {$x < $row_middle} {
+        lappend west_tiles [list $x $inst $number]
+    } else {
+        lappend east_tiles [list $x $inst $number]
+    }
+}
+set west_tiles [lmap entry [lsort -real -decreasing -index 0 $west_tiles] {lrange $entry 1 2}]
+set east_tiles [lmap entry [lsort -real -index 0 $east_tiles] {lrange $entry 1 2}]
+
+proc pin_x {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        error "long nets: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    return $x
+}
+
+# ----------------------------------------------------------------------------
+# Broadcast chains
+# ----------------------------------------------------------------------------
+
+# Every tile input that all twelve tiles share and whose name matches a
+# broadcast pattern gets a root repeater at the row's middle, beside its
+# register, and from there two chains, one west and one east, with one
+# repeater above each tile's pin. Each repeater drives its tile's pin and
+# the next repeater, one tile pitch away. The end tiles take their pin from
+# the last segment, which saves a buffer's delay on the longest path.
+set tile_pins {}
+foreach mterm [[$db findMaster $tile_master] getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach pattern $long_net_pins {
+        if {[string match $pattern [$mterm getName]]} {
+            lappend tile_pins [$mterm getName]
+            break
+        }
+    }
+}
+foreach pattern $long_net_pins {
+    if {[lsearch -glob $tile_pins $pattern] < 0} {
+        error "long nets: no tile input matches $pattern"
+    }
+}
+
+set chain_count 0
+set repeater_count 0
+foreach pin_name [lsort -dictionary $tile_pins] {
+    set source [[lindex $west_tiles 0 0] findITerm $pin_name]
+    set net [$source getNet]
+    dict for {number inst} $tiles {
+        if {[[$inst findITerm $pin_name] getNet] ne $net || $net eq "NULL"} {
+            error "long nets: $pin_name is not one net shared by every tile"
+        }
+    }
+    set label [string map {[ _ ] {}} $pin_name]
+    set root [long_net_repeater repeater_${label}_root $long_cell [expr {round($row_middle * $dbu)}] $net]
+    incr repeater_count
+    foreach side [list $west_tiles $east_tiles] {
+        set input $root
+        foreach entry [lrange $side 0 end-1] {
+            lassign $entry inst number
+            set iterm [$inst findITerm $pin_name]
+            set input [long_net_repeater repeater_${label}_$number $long_cell [pin_x $iterm] $input]
+            $iterm disconnect
+            $iterm connect $input
+            incr repeater_count
+        }
+        set iterm [[lindex $side end 0] findITerm $pin_name]
+        $iterm disconnect
+        $iterm connect $input
+        incr chain_count
+    }
+}
+puts "long nets: [llength $tile_pins] tile inputs, $chain_count chains, $repeater_count repeaters"
+
+# ----------------------------------------------------------------------------
+# Read-back link reset
+# ----------------------------------------------------------------------------
+
+# The compute reset of the read-back links runs west from the east end of
+# the row in one chain. The repeater above each tile feeds a tap buffer,
+# fixed beside it, that drives the reset input of each of that tile's link
+# registers. The west end tile's tap hangs on the last segment.
+set reset_flop [$block findInst $link_reset_source]
+if {$reset_flop eq "NULL"} {
+    error "long nets: no register $link_reset_source"
+}
+set reset_net [[$reset_flop findITerm QN] getNet]
+
+# Nets of the same polarity as the register's output, through pairs of
+# inverters or through buffers
+proc reset_nets {net} {
+    set polarity [dict create [$net getName] 0]
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inverted
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || ![regexp {^(INV|BUF)} [$cell getName] -> kind]} {
+                continue
+            }
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {$output eq "NULL" || [dict exists $polarity [$output getName]]} {
+                continue
+            }
+            set flipped [expr {$kind eq "INV" ? !$inverted : $inverted}]
+            dict set polarity [$output getName] $flipped
+            lappend queue [list $output $flipped]
+        }
+    }
+    return $polarity
+}
+set reset_polarity [reset_nets $reset_net]
+
+# Link registers by the tile that feeds them
+set links {}
+dict for {number inst} $tiles {
+    dict set links $number {}
+}
+foreach inst [$block getInsts] {
+    if {[regexp $link_register [$inst getName] -> kind index]} {
+        set number [expr {$kind eq "valid" ? $index : $index / $link_bits}]
+        dict lappend links $number $inst
+    }
+}
+
+set input $reset_net
+set moved 0
+foreach entry [concat [lreverse $east_tiles] $west_tiles] {
+    lassign $entry inst number
+    set x 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[string match cfg_r* [[$iterm getMTerm] getName]]} {
+            incr x [pin_x $iterm]
+            incr count
+        }
+    }
+    set x [expr {$x / $count}]
+    if {$number != [lindex $west_tiles end 1]} {
+        set input [long_net_repeater repeater_link_reset_$number $long_cell $x $input]
+    }
+
+    set tap_net [long_net_repeater link_reset_tap_$number $tap_master $x $input]
+
+    # The links of this tile, and on each the one input of its data gate
+    # that carries the reset
+    if {[llength [dict get $links $number]] != $link_bits + 1} {
+        error "long nets: tile $number has [llength [dict get $links $number]] link registers"
+    }
+    foreach flop [dict get $links $number] {
+        set gate [[[$flop findITerm D] getNet] getFirstOutput]
+        set found {}
+        foreach iterm [[$gate getInst] getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $reset_polarity [$net getName]]} {
+                lappend found [list $iterm [dict get $reset_polarity [$net getName]]]
+            }
+        }
+        if {[llength $found] != 1 || [lindex $found 0 1] != 0} {
+            error "long nets: the data gate of [$flop getName] takes the reset [llength $found] times or inverted"
+        }
+        set iterm [lindex $found 0 0]
+        $iterm disconnect
+        $iterm connect $tap_net
+        incr moved
+    }
+}
+puts "long nets: link reset chain over [dict size $tiles] tiles, $moved link registers"
+
+# ----------------------------------------------------------------------------
+# Rule and protection
+# ----------------------------------------------------------------------------
+
+# The chains with the least slack take double width and spacing on their
+# layers, which cuts the coupling to the dense north channel by about a
+# third and the wire resistance by half.
+set rule {}
+foreach layer $long_net_layers {
+    lappend rule $layer *2
+}
+create_ndr -name long_net -width $rule -spacing $rule
+set ruled 0
+foreach inst $long_net_cells {
+    set net [[$inst findITerm Y] getNet]
+    foreach pattern $long_net_rule {
+        if {[string match repeater_${pattern}_net [$net getName]]} {
+            assign_ndr -ndr long_net -net [$net getName]
+            incr ruled
+            break
+        }
+    }
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+}
+puts "long nets: [llength $long_net_cells] repeaters fixed, $ruled of their nets on the double rule"
