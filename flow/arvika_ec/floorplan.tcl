@@ -49,7 +49,9 @@ set west       [snap $west_margin $site_width]
 set channel    [snap $channel_width $site_width]
 set east       [snap $east_block $site_width]
 set north      [snap $north_channel $row_height]
-set pitch      [expr {[snap $tile_width $site_width] + $channel}]
+# The pitch is a whole number of origin steps, or every other tile's pins
+# fall between the top's M3 tracks and can not be reached.
+set pitch      [snap [expr {$tile_width + $channel}] $tile_step_x]
 set row_span   [snap $tile_height $row_height]
 
 # Tile origins on the top's tracks of the tile's signal pin layers and on its
@@ -60,6 +62,7 @@ set west   [expr {$row_x0 - $core_margin}]
 set south  [expr {$row_y0 - $core_margin}]
 
 set core_width  [expr {$west + ($tile_count - 1) * $pitch + [snap $tile_width $site_width] + $east}]
+set channel     [expr {$pitch - $tile_width}]
 set core_height [expr {$south + $row_span + $north}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
