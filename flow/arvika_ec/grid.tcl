@@ -22,6 +22,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # block to the mesh. Their pitch is under the channel width, so every channel
 # holds a full pair; over the tiles they stop at the tiles' obstructions.
 # The M9 straps are the block's supply pins, under the package's bumps.
+# The link straps take a pitch that divides the tile pitch, with a pair in
+# the middle of every channel. On a fixed pitch some channel gets a strap
+# at a tile's edge, whose via pads block the tile's M4 pins.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set tile_x {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+        lappend tile_x [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
+        set tile_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    }
+}
+set tile_x [lsort -real $tile_x]
+set tile_pitch  [expr {[lindex $tile_x 1] - [lindex $tile_x 0]}]
+set link_pitch  [expr {$tile_pitch / round($tile_pitch / $link_pitch)}]
+set core_x0     [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set pair_middle [expr {[lindex $tile_x 0] + ($tile_pitch + $tile_width) / 2}]
+set link_offset [expr {fmod($pair_middle - $core_x0 - $link_width - $link_spacing / 2, $link_pitch)}]
+puts [format "grid: link straps every %.4f um from %.4f um" $link_pitch $link_offset]
+
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins

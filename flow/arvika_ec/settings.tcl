@@ -92,7 +92,7 @@ set link_layer      M5
 set link_width      0.120
 set link_spacing    0.072
 set link_pitch      2.700
-set link_offset     0.600
+# Rounded so that it divides the tile pitch, see the grid
 set mesh_width      1.600
 set mesh_spacing    1.600
 set mesh_pitch      10.800
