@@ -101,17 +101,16 @@ set mesh_pitch      10.800
 # more than 5.4 um from a feed.
 set mesh_offset     3.620
 
-# The M9 straps lie at a quarter of the 50 um bump pitch, so that every bump
-# of either rail stands over exactly one strap of its own rail. They are
-# nearly as wide as M9 allows (2 um), since straps of 1.6 um at half the
-# bump pitch dropped 3.6% in the east block. The fill stage adds a strap of
-# each rail halfway between these, so that three straps of its own rail
-# stand under each bump.
+# The M9 straps are the block's supply pins, under the package's bumps. Each
+# rail has a strap every eighth of the 50 um bump pitch, so that three
+# straps of its own rail stand under every 16 um bump, with the straps of
+# the two rails evenly spaced. They are nearly as wide as M9 allows (2 um).
+# All of them are drawn with the grid, before placement.
 set bump_pitch      50.0
-set pin_pitch       [expr {$bump_pitch / 4}]
+set pin_pitch       [expr {$bump_pitch / 8}]
 set pin_offset      11.700
 set pin_width       1.800
-set pin_spacing     1.600
+set pin_spacing     [expr {$pin_pitch / 2 - $pin_width}]
 
 # Via arrays at the deck's cut spacing, which pdngen's defaults break
 set stack_cut_pitch {0.078 0.078}
