@@ -5,9 +5,10 @@
 # Sourced by the floorplan once the tiles, regions and taps are placed.
 
 set long_cell  [$db findMaster $long_net_cell]
-set tap_master [$db findMaster $link_reset_tap_cell]
-if {$long_cell eq "NULL" || $tap_master eq "NULL"} {
-    error "long nets: no master $long_net_cell or $link_reset_tap_cell"
+set tap_master  [$db findMaster $link_reset_tap_cell]
+set hold_master [$db findMaster $long_net_hold_cell]
+if {$long_cell eq "NULL" || $tap_master eq "NULL" || $hold_master eq "NULL"} {
+    error "long nets: no master $long_net_cell, $link_reset_tap_cell or $long_net_hold_cell"
 }
 set site_dbu [expr {round($site_width * $dbu)}]
 
@@ -118,8 +119,12 @@ proc pin_x {iterm} {
 # broadcast pattern gets a root repeater at the row's middle, beside its
 # register, and from there two chains, one west and one east, with one
 # repeater above each tile's pin. Each repeater drives its tile's pin and
-# the next repeater, one tile pitch away. The end tiles take their pin from
-# the last segment, which saves a buffer's delay on the longest path.
+# the next repeater, one tile pitch away. The end tiles keep a repeater of
+# their own too, because the tile's setup time at these pins grows with the
+# slew that a whole segment would give them. The two tiles next to the
+# middle take their pin through a small buffer as well: their data arrives
+# one segment after the early-clocked register, and without it the hold
+# repair delays the root, and so every tile.
 set tile_pins {}
 foreach mterm [[$db findMaster $tile_master] getMTerms] {
     if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
@@ -153,17 +158,19 @@ foreach pin_name [lsort -dictionary $tile_pins] {
     incr repeater_count
     foreach side [list $west_tiles $east_tiles] {
         set input $root
-        foreach entry [lrange $side 0 end-1] {
+        foreach entry $side {
             lassign $entry inst number
             set iterm [$inst findITerm $pin_name]
-            set input [long_net_repeater repeater_${label}_$number $long_cell [pin_x $iterm] $input]
+            set x [pin_x $iterm]
+            set input [long_net_repeater repeater_${label}_$number $long_cell $x $input]
+            set feed $input
+            if {$entry eq [lindex $side 0]} {
+                set feed [long_net_repeater repeater_${label}_${number}_hold $hold_master $x $input]
+            }
             $iterm disconnect
-            $iterm connect $input
+            $iterm connect $feed
             incr repeater_count
         }
-        set iterm [[lindex $side end 0] findITerm $pin_name]
-        $iterm disconnect
-        $iterm connect $input
         incr chain_count
     }
 }

@@ -64,6 +64,7 @@ set east_port_width 8.0
 set long_net_pins   {err_* rst_n cfg_valid cfg_write cfg_addr* cfg_wdata*}
 set long_net_cell   BUFx12f_ASAP7_75t_$vt_primary
 set long_net_layers {M6 M7}
+set long_net_hold_cell HB2xp67_ASAP7_75t_[lindex $vt_list 1]
 set long_net_search 4.0
 set long_net_rule   {err_* link_reset_*}
 
@@ -164,7 +165,7 @@ set clock_layer     M5
 set clock_root      BUFx12f_ASAP7_75t_$vt_primary
 set clock_buffers   [lmap drive {4 6f 8 12f} {string cat BUFx$drive _ASAP7_75t_$vt_primary}]
 set clock_max_skew  25
-set broadcast_advance 140
+set broadcast_advance 165
 
 # Libraries of every repair corner, the tile's views among them
 proc load_top_stage {name} {
