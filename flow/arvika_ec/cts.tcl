@@ -304,6 +304,36 @@ read_top_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Broadcast drivers
+# ----------------------------------------------------------------------------
+
+# Each long-net chain starts at a broadcast register, through at most one
+# inverter. Both are sized up and kept from the repairs, which otherwise
+# shrank them (to SDFHx1 and INVx1, 30 ps slower) and so slowed the far end
+# of every chain.
+set drivers 0
+foreach inst [$block getInsts] {
+    if {![string match repeater_*_root [$inst getName]]} {
+        continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    set cell [$driver getInst]
+    if {[string match INV* [[$cell getMaster] getName]]} {
+        replace_cell [get_cells [$cell getName]] $broadcast_inverter
+        set_dont_touch [get_cells [$cell getName]]
+        set driver [[[$cell findITerm A] getNet] getFirstOutput]
+        set cell [$driver getInst]
+    }
+    if {![broadcast_register $cell]} {
+        error "clock: [$inst getName] is not driven from a broadcast register"
+    }
+    replace_cell [get_cells [$cell getName]] $broadcast_flop
+    set_dont_touch [get_cells [$cell getName]]
+    incr drivers
+}
+puts "clock: $drivers broadcast registers sized and kept"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

@@ -4,6 +4,9 @@
 
 # Sourced by the floorplan once the tiles, regions and taps are placed.
 
+if {[$db findMaster $long_net_cell] eq "NULL"} {
+    read_lef $trunk_lef
+}
 set long_cell  [$db findMaster $long_net_cell]
 set tap_master  [$db findMaster $link_reset_tap_cell]
 set hold_master [$db findMaster $long_net_hold_cell]

@@ -5,8 +5,12 @@
 source $::env(FLOW_DIR)/arvika_ec/settings.tcl
 
 read_liberty [tile_lib SS]
+read_liberty [trunk_lib SS]
 load_stage 3_grid
 set_mesh_rc
+
+# The SLVT library is read for the long-net repeaters alone.
+set_dont_use *_ASAP7_75t_SL
 run_hook placement
 
 # The placer's own repairs stay virtual: buffers that it kept at an overflow of

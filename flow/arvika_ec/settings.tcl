@@ -60,9 +60,11 @@ set east_port_width 8.0
 # ----------------------------------------------------------------------------
 
 # Tile inputs driven from the north channel registers, and the repeaters
-# of their chains, one above each tile's pin
+# of their chains, one above each tile's pin. The repeaters are SLVT like
+# the clock trunk, which takes about a sixth off each stage, because the
+# broadcast registers can not be clocked earlier than the skew limit allows.
 set long_net_pins   {err_* rst_n cfg_valid cfg_write cfg_addr* cfg_wdata*}
-set long_net_cell   BUFx12f_ASAP7_75t_$vt_primary
+set long_net_cell   BUFx12f_ASAP7_75t_SL
 set long_net_layers {M6 M7}
 set long_net_hold_cell HB2xp67_ASAP7_75t_[lindex $vt_list 1]
 set long_net_search 4.0
@@ -165,16 +167,22 @@ set clock_layer     M5
 set clock_root      BUFx12f_ASAP7_75t_$vt_primary
 set clock_buffers   [lmap drive {4 6f 8 12f} {string cat BUFx$drive _ASAP7_75t_$vt_primary}]
 set clock_max_skew  25
-set broadcast_advance 165
+set broadcast_advance 100
+set broadcast_flop     SDFHx4_ASAP7_75t_$vt_primary
+set broadcast_inverter INVx4_ASAP7_75t_$vt_primary
+
+proc trunk_lib {corner} {
+    global lib_dir
+    return $lib_dir/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz
+}
 
 # Libraries of every repair corner, the tile's views among them
 proc load_top_stage {name} {
     global build_dir sdc_file repair_corners
-    global trunk_lef trunk_cell lib_dir
+    global trunk_lef trunk_cell
     define_corners {*}$repair_corners
     foreach corner $repair_corners {
-        set trunk_lib $lib_dir/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz
-        foreach lib [concat [corner_libs $corner] [list $trunk_lib [tile_lib $corner]]] {
+        foreach lib [concat [corner_libs $corner] [list [trunk_lib $corner] [tile_lib $corner]]] {
             read_liberty -corner $corner $lib
         }
     }
