@@ -99,10 +99,7 @@ set link_pitch      2.700
 set mesh_width      1.600
 set mesh_spacing    1.600
 set mesh_pitch      10.800
-# M8 straps cross each tile with VSS 2.0 um and VDD 5.2 um above its south
-# edge and then every 10.8 um, so that no point of a tile's M5 straps lies
-# more than 5.4 um from a feed.
-set mesh_offset     3.620
+# The M8 pairs are placed on the tiles by the grid.
 
 # The M9 straps are the block's supply pins, under the package's bumps. Each
 # rail has a strap every eighth of the 50 um bump pitch, so that three
