@@ -185,11 +185,16 @@ foreach layer $trunk_layers {
     lappend rule $layer *2
 }
 create_ndr -name clock_trunk -width $rule -spacing $rule
+set ruled_nets {}
 foreach name $trunk_nets {
     if {$name ni $register_roots && ![string match clock_leaf_* $name]} {
         assign_ndr -ndr clock_trunk -net $name
-        set_net_routing -layers [join $trunk_layers -] [get_nets $name]
+        lappend ruled_nets $name
     }
+}
+set ::net_layers [list [get_nets $ruled_nets] $trunk_layers]
+if {![run_hook net_layers]} {
+    error "clock: no layer range for the trunk with this router"
 }
 detailed_placement
 
