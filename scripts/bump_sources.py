@@ -19,6 +19,8 @@ def read_def(path):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(value) / units for value in
            re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    if "\nSPECIALNETS" not in text:
+        sys.exit("bump sources: no supply nets in %s" % path)
     special = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
     straps = {}
     for net in ("VDD", "VSS"):
