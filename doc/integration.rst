@@ -190,15 +190,16 @@ begin. The supply pins are the M9 straps of the block's grid.
 2.7 Supply bumps
 ----------------
 
-The block is fed from bumps of 16 um in three rows across its height: one
-row over the middle of the tiles and one near each long edge. Each row
-holds a bump of each rail every 50 um, so the bumps of the two rails
-alternate along the row, and the middle row is offset from the outer rows
-by 25 um. The M9 straps are 1.8 um wide and lie 6.25 um apart for each
-rail, at an eighth of the bump pitch, so that three straps of its own rail
-stand under every bump: ``VSS`` straps at 12.24 + 6.25 k um and ``VDD``
-straps at 15.64 + 6.25 k um. The positions below are in the block's
-coordinates (die 1032.588 um x 130.410 um).
+The block is fed from bumps of 16 um in three rows across its height, at a
+sixth, a half and five sixths of the die's height. Each row holds a bump of
+each rail every 50 um, so the bumps of the two rails alternate along the
+row, and the middle row is offset from the outer rows by 25 um. The M9
+straps are 1.8 um wide and lie 6.25 um apart for each rail, at an eighth of
+the bump pitch, so that three straps of its own rail stand under every
+bump: ``VSS`` straps at 12.24 + 6.25 k um and ``VDD`` straps at
+15.37 + 6.25 k um. The positions below are in the block's coordinates (die
+1086.966 um x 137.160 um) and are written into the sign-off configuration
+from the final layout.
 
 .. list-table:: Bump rows
    :header-rows: 1
@@ -206,23 +207,23 @@ coordinates (die 1032.588 um x 130.410 um).
    * - Row height
      - ``VDD`` bump centres
      - ``VSS`` bump centres
-   * - 21.74 um
-     - 15.84 + 50 k um, k = 0 to 20
-     - 37.24 + 50 k um, k = 0 to 19
-   * - 65.21 um
-     - 40.84 + 50 k um, k = 0 to 19
-     - 12.24 + 50 k um, k = 0 to 20
-   * - 108.68 um
-     - 15.84 + 50 k um, k = 0 to 20
-     - 37.24 + 50 k um, k = 0 to 19
+   * - 22.86 um
+     - 21.61 + 50 k um, k = 0 to 21
+     - 43.49 + 50 k um, k = 0 to 20
+   * - 68.58 um
+     - 46.62 + 50 k um, k = 0 to 20
+     - 18.49 + 50 k um, k = 0 to 21
+   * - 114.30 um
+     - 21.61 + 50 k um, k = 0 to 21
+     - 43.49 + 50 k um, k = 0 to 20
 
-With two rows, at 32.60 um and 97.81 um, the middle of each tile lay about
-32 um from the nearest bump, and the top dropped 2.50% on ``VDD`` and
-3.10% on ``VSS``, past its share of 2.0% (run record *Top sign-off 1*,
-section 2). The middle row feeds the tiles' centres directly, and with
-three straps under each bump the top drops 1.10% and 1.97% (run record
-*Top sign-off 2*).
+With these rows the top drops 1.77% on ``VDD`` and 1.55% on ``VSS``
+(run record *Top route 3*, build B), and the tile adds at most 1.0% of its
+own, which keeps each rail within the 3% of the specification.
 
+With two rows, at a quarter and three quarters of the height, the middle of
+each tile lay about 32 um from the nearest bump, and the top dropped 2.50%
+on ``VDD`` and 3.10% on ``VSS`` (run record *Top sign-off 1*, section 2).
 With a strap pitch of 21.6 um, as first planned, a bump 50 um from the last
 could fall between two straps of its rail, so the rows could not be fed as
 the specification states them.

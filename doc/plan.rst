@@ -726,43 +726,111 @@ pins are on the north edge on M3, with ``clk`` in its middle.
 -------
 
 The twelve tiles sit in one east-west row in orientation R0, tile 11 at the
-west end and tile 0 next to the east block, at a pitch of 82.62 um. The sizes
-below follow from the tile's die of 78.57 um x 117.45 um as its abstract
-gives it.
+west end and tile 0 next to the east block. The floorplan takes the tile's
+size from its abstract (83.052 um x 124.2 um) and derives the rest from it.
+The pitch is the tile's width and a 4.05 um channel, rounded up to a whole
+step of the tile origin (0.108 um, the least common multiple of the site and
+the M3 track pitch), so that every tile's pins lie on the top's tracks. This
+gives a pitch of 87.156 um.
 
 .. list-table:: Top floorplan
    :header-rows: 1
 
    * - Item
      - Size
+   * - tile pitch
+     - 87.156 um
    * - west margin (tile 11 feedthrough entry, partial-sum ties)
-     - 4.05 um
+     - 4.10 um
    * - channel between tiles (repeaters and hold buffers)
-     - 4.05 um (at most 10 um)
+     - 4.104 um (at most 10 um)
    * - north channel (transmit bus, error broadcast, configuration, read-back,
-       reset, clock trunk)
+       reset, clock trunk, long-net repeaters)
      - 10.26 um (38 rows)
    * - east block (decision pipeline, AHB-Lite slave)
      - 40.01 um wide, full height
    * - die
-     - 1032.588 um x 130.410 um
+     - 1086.966 um x 137.160 um (149,088 um2)
 
 Received samples, transmit symbols and the outputs use the east edge, with
 ``clk`` at the northeast corner, and the AHB-Lite and scan ports use the north
 edge. The top routes signals on M1 to M7. Its long east-west buses and the
 clock trunk run on M6, and M7 carries the drops to the tiles' north edges.
 
+6.3 Long nets
+-------------
+
+The error broadcast, the compute reset and the configuration bus leave the
+north channel registers at the middle of the row and reach every tile in the
+same cycle, up to 480 um away. They are built as repeater chains, not left to
+timing repair. The floorplan finds every tile input that all twelve tiles
+share and that matches ``err_*``, ``rst_n``, ``cfg_valid``, ``cfg_write``,
+``cfg_addr`` or ``cfg_wdata`` (55 inputs), and gives each a root repeater at
+the row's middle and a chain west and a chain east with one repeater above
+each tile's pin, one tile pitch apart. Each repeater drives its tile's pin
+and the next repeater. The two tiles next to the middle take their pin
+through an HB2 beside their repeater, because their data arrives one segment
+after the early-clocked register and their hold would otherwise be mended on
+the shared root. The compute reset of the read-back links (``rq2``) runs in
+one chain from the east end, with a tap buffer at each tile that drives the
+reset input of that tile's 33 link registers.
+
+The repeaters are placed and fixed in the floorplan and kept from the
+repairs, and so are the broadcast registers (SDFHx4) and the inverters in
+front of the roots (INVx4). The segments are given the router's M6 to M7
+range, and the error and link chains a rule of double width and spacing.
+
+The stage delay follows from the SS Liberty and the kit's M6 values
+(11.86 ohm/um, 0.176 fF/um), for one tile pitch of wire.
+
+.. list-table:: Stage delay of a chain at SS
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - repeater
+     - BUFx12f, SLVT (input 2.34 fF)
+   * - segment
+     - 87.156 um on M6: 1.03 kOhm, 15.4 fF
+   * - load
+     - 20.0 fF (segment, next repeater, tile pin of 2.3 fF)
+   * - cell delay
+     - 25.8 ps
+   * - wire delay (Elmore)
+     - 10.4 ps
+   * - stage with the 5% late derate
+     - 38.0 ps (49.7 ps if the segment falls to M4)
+
+The path from a broadcast register to tile 11 (or tile 0) is the register
+and inverter (73 ps), the root (38 ps), five stages (190 ps) and the last
+repeater with its short drop (30 ps), 331 ps in all. The far tile's pin must
+see the data 941 - 28 - 286 - 105 = 522 ps after the register's clock edge:
+the period less the setup uncertainty, the tile's setup time at its error
+pins, and the 105 ps by which the broadcast registers are clocked after the
+tile pins (section 7). With the required 94 ps (10% of the period) in hand,
+the path may take 428 ps, so the design keeps 97 ps beyond that margin.
+Global route and detailed route gave 367 ps and 369 ps (run record *Top
+route 3*), because the routed segments step between M6 tracks on M7 around
+the supply mesh's via stacks.
+
 7. Clock distribution
 =====================
 
-The compute clock enters at the northeast corner, about 1,030 um from the
+The compute clock enters at the northeast corner, about 1,080 um from the
 west end of the row. The top drives a buffered trunk along the north channel on M6
 with a double-width, double-spacing rule, built as a one-axis balanced tree so
 that the branch to every tile's ``clk`` pin has the same delay. The registers
 of the east block and of the north channel are delayed to the tile registers'
 arrival (tile pin arrival plus the tile's own latency from its timing view),
 so paths between the levels do not carry the tile's latency as skew (design
-review, finding 7). The budgets below are at SS.
+review, finding 7). The broadcast registers of the north channel are clocked
+100 ps earlier, which their long outputs need (section 6.3). That advance
+counts in the skew through both levels, so it may not grow beyond the limit.
+
+The larger tile lengthens the row by 54 um. At about 0.3 ps per um of trunk
+the tile pins were estimated 16 ps later than on the current tile (330 ps
+to 346 ps), while the tile's own latency fell from 227 ps to 205 ps, so
+both levels were estimated at 550 ps. The budgets below are at SS.
 
 .. list-table:: Clock budgets
    :header-rows: 1
@@ -771,17 +839,17 @@ review, finding 7). The budgets below are at SS.
      - Insertion
      - Skew
    * - ``clk`` port to every tile pin
-     - 330 ps
+     - 350 ps
      - 40 ps
    * - tile pin to tile registers
-     - 230 ps
+     - 205 ps
      - 50 ps
    * - ``clk`` port to top registers
-     - 560 ps
-     - 40 ps
+     - 555 ps
+     - 80 ps (broadcast registers 100 ps early)
    * - both levels
      - 560 ps (limit 595 ps)
-     - 90 ps (limit 100 ps)
+     - 100 ps (limit 100 ps)
 
 Port budgets count from the mean clock arrival at the block's registers. The
 neighbours' port registers must therefore be clocked at that arrival, which
@@ -794,11 +862,17 @@ the east block's registers and needs no trunk.
 The static drop limit of 3% of the supply on each rail is shared between the
 levels, because their drops add: 1.0% inside the tile, fed at its M5 straps,
 and 2.0% at the top, from the feed points to the tile pins. The top's grid is
-on M8 and M9 and joins the tiles' M5 straps through stacked vias. The feed
-points that integration must provide are bumps of 16 um, one row of each rail
-every 50 um along the row, three rows across the height of the die (one
-over the middle of the tiles and one near each long edge), with the source
-points on the M9 straps under each bump.
+on M8 and M9 and joins the tiles' M5 straps through stacked vias at every
+crossing with an M8 strap of the same rail.
+
+The M8 straps are 1.6 um wide, in pairs every 10.8 um, and one pair is
+centred on the tiles' middle height, so that both rails cross a tile's M5
+straps 1.6 um from its middle. The M9 straps are 1.8 um wide, one of each rail
+every 6.25 um, all drawn by the power-grid stage. The feed points that
+integration must provide are bumps of 16 um in three rows across the height
+of the die, at a sixth, a half and five sixths of it, with a bump of each rail
+every 50 um in each row. Each bump stands centred on an M9 strap of its rail,
+with the two neighbouring straps of that rail also under it.
 
 9. Scan
 =======
