@@ -63,3 +63,10 @@ top-signoff-2-a,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/top-signoff-2.rst
 top-signoff-2-b,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/top-signoff-2.rst
 make-signoff-1,ec_tile,sign-off,0.2,0,2.6,0,0,5270,runs/make-signoff-1.rst
 make-signoff-1,arvika_ec,sign-off,8.2,0,9.5,0,0,3397,runs/make-signoff-1.rst
+top-route-3-a,arvika_ec,global route,41.3,0,7.1,5,,,runs/top-route-3.rst
+top-route-3-a,arvika_ec,detailed route,46.1,0,6.8,0,0,,runs/top-route-3.rst
+top-route-3-a,arvika_ec,routed change,45.9,0,6.8,0,0,,runs/top-route-3.rst
+top-route-3-b,arvika_ec,global route,33.3,0,6.8,3,,,runs/top-route-3.rst
+top-route-3-b,arvika_ec,detailed route,36.6,0,6.3,0,0,,runs/top-route-3.rst
+top-route-3-b,arvika_ec,routed change,36.5,0,6.3,0,0,,runs/top-route-3.rst
+top-route-3-b-s,arvika_ec,sign-off (slack and electrical),48.7,0,6.6,0,,,runs/top-route-3.rst

@@ -1,0 +1,201 @@
+===========================================================
+Top route 3: the larger tile, repeater chains and the grid
+===========================================================
+
+The top rebuilt on the larger tile (83.052 um x 124.2 um, views of its
+fourth release) with the long nets built as fixed repeater chains
+(specification, section 6.3). Build A keeps the M9 straps of *Top route 2*,
+half of them added in the fill stage. Build B draws every M9 strap in the
+power-grid stage, the change that broke run c of *Top route 2*, and centres
+one M8 pair on the tiles' middle height. Build B is the final layout. Timing
+is at SS with 5% derates, hold at SS and FF. Figures at global route are on
+the router's estimates, after detailed route on extracted wires.
+
+1. Cause
+========
+
+The error broadcast, the compute reset and the configuration bus run from
+the north channel registers at the middle of the row to every tile, up to
+460 um. Their buffering was left to the repairs, so their delay followed
+every small change elsewhere, and one grid change cost 150 ps (*Top route
+2*, run c). On the current tile, before this change, global route gave:
+
+.. code-block:: text
+
+   u_error_select.err_phase[0] to u_tile_0/err_phase[0]   35.7 ps   9 repair buffers
+   u_reset_control.rq1 to u_tile_11/rst_n                  58.3 ps  10 repair buffers
+   u_reset_control.rq2 to u_readback_chain.link_data[264]   6.8 ps  16 repair and hold buffers
+
+2. Fix
+======
+
+The floorplan finds every tile input that all twelve tiles share and that
+matches the broadcast patterns (55 inputs: ``err_*``, ``rst_n``,
+``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``), and builds for
+each a root repeater at the row's middle and a chain west and east with one
+repeater above each tile's pin, one tile pitch apart. The read-back links'
+reset (``rq2``) gets one chain from the east end with a tap buffer at each
+tile, which drives the reset input of that tile's 33 link registers. The
+repeaters are placed in the north channel rows, fixed and kept from the
+repairs before placement. The segments take the router's M6 to M7 range,
+and the error and link chains a double-width, double-spacing rule.
+
+Four more changes came from the paths that the first builds reported:
+
+- The end tiles keep a repeater of their own. Fed from a whole segment,
+  tile 11's setup at ``err_phase`` rose from 261 ps to 302 ps with the
+  input slew.
+- Tiles 5 and 6, next to the middle, take their pins through an HB2. Their
+  data arrives one segment after the early-clocked register, and for their
+  hold the repairs had put two hold buffers (73 ps) in front of the root,
+  which slowed every tile.
+- The broadcast advance cannot grow: at 165 ps the own clock check read
+  170.3 ps of skew through both levels (limit 100 ps), at 100 ps 90.9 ps.
+  The repeaters are SLVT instead (726 BUFx12f), and the broadcast
+  registers and the inverters in front of the roots are set to SDFHx4 and
+  INVx4 and kept, since the repairs had shrunk them to SDFHx1 and INVx1
+  (98 ps against 72 ps from clock to root).
+- On the larger tile the tile pitch fell on half an M3 track (660 north
+  pins without access) and an M5 link strap on a tile's edge (155
+  end-of-line markers). The pitch is now rounded to the origin step and the
+  link straps divide the tile pitch.
+
+3. Results
+==========
+
+Build B is commit 421e860, which commit 4da6462 rebuilds with the same
+timing reports, and build A is commit 00918bb with the change of
+commit 63873b8 taken back, so that it has the M9 grid of *Top route 2*
+(grid and fill stage) and the M8 pairs at their earlier offset. Both are on
+the tile's fourth views. The long-net figures are each group's worst path.
+
+.. list-table:: Long-net setup slack at SS (ps)
+   :header-rows: 1
+
+   * - Group
+     - A, global route
+     - A, detailed route
+     - B, global route
+     - B, detailed route
+   * - error broadcast (to tiles 0 and 11)
+     - 144.5
+     - 131.3
+     - 134.8
+     - 117.9
+   * - compute reset from ``rq1`` (tiles and ``rq2``)
+     - 274.3
+     - 257.0
+     - 238.5
+     - 251.4
+   * - configuration
+     - 324.5
+     - 309.1
+     - 323.5
+     - 294.2
+   * - compute reset from ``rq2`` to the read-back links
+     - 51.9
+     - 87.3
+     - 44.9
+     - 102.9
+   * - whole top after the routed change (setup, hold)
+     - 45.9, 6.8
+     -
+     - 36.5, 6.3
+     -
+
+On build B's final layout the sign-off command (``--only
+slack,electrical``, run top-route-3-b-s) gave setup +48.7 ps at SS and
+hold +6.6 ps at FF, every electrical item passed. The own clock check
+read an insertion of 556.8 ps and a skew of 92.1 ps through both
+levels.
+
+The error broadcast's path in build B after detailed route, from the
+register's clock pin to tile 0:
+
+.. code-block:: text
+
+   u_error_select.err_phase[1]/QN (SDFHx4)    60.8
+   _24438_/Y (INVx4)                          11.7
+   repeater_err_phase_1_root/Y                21.6
+   repeater_err_phase_1_5 ... _1/Y            31.9  73.6  48.9  38.1  41.4
+   repeater_err_phase_1_0/Y                   41.4
+   u_tile_0 library setup time              -285.0
+   slack                                     117.9
+
+The specification's stage delay is 38.0 ps. The routed stages average
+46.8 ps (31.9 to 73.6 ps), because the segments step between M6 tracks on
+M7 around the via stacks of the north channel's supply mesh (14 to 40 um of
+M7 for 88 um of M6 on one segment), and the register to the tile takes
+369 ps against 331 ps on paper.
+
+4. Power grid
+=============
+
+Build B drew all 344 M9 straps (1.8 um, one of each rail every 6.25 um)
+in the grid stage, where build A drew half of them and its fill stage the
+other half. The grid generator wants a pitch of two straps and two
+gaps, so the straps are now evenly spaced (1.325 um) where the fill stage
+had left 1.6 um and 1.05 um.
+
+The drop map of the first build with the chains, on the current tile and
+with the grid of *Top route 2* run d (run top-route-3-a0-ir, 1.10% and
+1.97%), placed the worst ``VSS`` point at each tile's centre, where sign-off feeds the tile's current on the nearest M5
+strap of each rail. Via stacks between M8 and the tiles' M5 pins were equal
+for both rails (165 each on tile 9), and so were the M8 to M9 vias within 8%.
+The M8 pairs, though, lay at a fixed offset: the ``VDD`` strap crossed 0.5 um
+from the feed point and the nearest ``VSS`` strap 2.7 um from it (4.7 um on
+the larger tile), so the tile's current ran five times as far along its
+narrow M5 strap on ``VSS``. The grid now centres one M8 pair on the tiles'
+middle height, each rail 1.6 um from it.
+
+On the larger tile the off-centre pair put the nearest ``VSS`` strap 4.7 um
+and the nearest ``VDD`` strap 2.9 um from the feed point, and build A failed
+the top's share on both rails. Centred, the pair took 0.34 points off
+``VDD`` and 0.79 points off ``VSS`` (build B):
+
+.. code-block:: text
+
+   build A  fail drop/VDD: 2.1126 % (at most 2), 14.8 mV at u_tile_11 (44.472, 64.26)
+            fail drop/VSS: 2.3404 % (at most 2), 16.4 mV at u_tile_5 (567.12, 64.26)
+   build B  drop/VDD: 1.7676 % (at most 2), 12.4 mV at u_tile_11 (44.472, 64.26)
+            drop/VSS: 1.5517 % (at most 2), 10.9 mV at u_tile_5 (567.12, 64.26)
+
+With the tile's own 0.96% (its sign-off run on the fourth views) each rail
+stays within the 3% of the specification. The first drop run on build B
+took the earlier tile's sign-off report, whose power the command did not
+apply to the larger tile's views (18.3 mW in all against 285 mW), and read
+0.50% and 0.77%. It is not counted.
+
+.. list-table:: Top drop (power and drop checks only)
+   :header-rows: 1
+
+   * - Layout
+     - VDD
+     - VSS
+   * - build A on the current tile (M8 pair off centre), run top-route-3-a0-ir
+     - 1.10%
+     - 1.97%
+   * - build A (larger tile, M8 pair off centre), run top-route-3-a-ir
+     - 2.11% (fails)
+     - 2.34% (fails)
+   * - build B (larger tile, M8 pair centred), run top-route-3-b-ir
+     - 1.77%
+     - 1.55%
+
+5. Not met and not checked
+==========================
+
+The reset of the read-back links from ``rq2`` keeps 44.9 ps at global route
+in build B and 51.9 ps in build A, under the 94 ps asked of the long nets;
+after detailed route it keeps 102.9 ps and 87.3 ps. Its chain delivers the
+reset in time, but the hold repair puts up to three buffers (up to 160 ps at
+SS) behind the data gate of each link register, which the reset shares with
+the tile's read data. It is open.
+
+The design rule deck, the other checks of sign-off and the own checks other
+than the clock check were not run on these layouts. The tile power in the
+drop run is the tile's own sign-off figure on its fourth views (22.16 mW),
+from a run of the tile that had not passed as a whole. The own clock check
+and the long-net reports were seen to fail once: the clock check at an
+advance of 165 ps (skew 170.3 ps), and the floorplan with a wrong link
+register pattern ("tile 0 has 0 link registers").
