@@ -131,6 +131,17 @@ $(TOP_PICTURE): $(TOP_FINAL).odb
 	convert $(TOP)/picture.png -colors 64 PNG8:$@
 
 # ----------------------------------------------------------------------------
+# Bump sources
+# ----------------------------------------------------------------------------
+
+# The feed points of the sign-off configuration follow the final layout's
+# die and M9 straps. The configuration is committed, so this target is run
+# by hand after a change of the outline or the grid.
+.PHONY: top-bump-sources
+top-bump-sources: $(TOP_FINAL).odb
+	$(PYTHON) scripts/bump_sources.py $(TOP_FINAL).def signoff/arvika_ec.toml
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -78,7 +78,7 @@ def main():
     rows, bump_list = bumps(die, straps)
     block = "\n".join([
         BEGIN,
-        "# Written by scripts/bump_sources.py from the final DEF; do not edit.",
+        "# Written by scripts/bump_sources.py from the final DEF (make top-bump-sources); do not edit.",
         "[power]",
         sources(bump_list, "VDD") + sources(bump_list, "VSS") + END,
     ])

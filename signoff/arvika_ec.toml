@@ -45,7 +45,7 @@ report = "build/signoff-tile/full/report.json"
 # tile's own sign-off run measured, which the command adds for a hardened
 # block.
 # Bump sources begin
-# Written by scripts/bump_sources.py from the final DEF; do not edit.
+# Written by scripts/bump_sources.py from the final DEF (make top-bump-sources); do not edit.
 [power]
 sources.VDD = [
     ["M9", 15.37, 16.86], ["M9", 15.37, 22.86], ["M9", 15.37, 28.86],
