@@ -190,7 +190,11 @@ in build B and 51.9 ps in build A, under the 94 ps asked of the long nets;
 after detailed route it keeps 102.9 ps and 87.3 ps. Its chain delivers the
 reset in time, but the hold repair puts up to three buffers (up to 160 ps at
 SS) behind the data gate of each link register, which the reset shares with
-the tile's read data. It is open.
+the tile's read data. It is open. A trial build that put an HB2 between
+each tile's read data and its link gate, so that the hold repair would not
+need the gate's output, gave the links 133.4 ps at global route but
+83.9 ps after detailed route, and took the error broadcast down to 98.6 ps.
+It was not kept.
 
 The design rule deck, the other checks of sign-off and the own checks other
 than the clock check were not run on these layouts. The tile power in the
