@@ -2,8 +2,7 @@
 Top route 3: the larger tile, repeater chains and the grid
 ===========================================================
 
-The top rebuilt on the larger tile (83.052 um x 124.2 um, views of its
-fourth release) with the long nets built as fixed repeater chains
+The top rebuilt on the views of the larger tile (83.052 um x 124.2 um) with the long nets built as fixed repeater chains
 (specification, section 6.3). Build A keeps the M9 straps of *Top route 2*,
 half of them added in the fill stage. Build B draws every M9 strap in the
 power-grid stage, the change that broke run c of *Top route 2*, and centres
@@ -67,7 +66,7 @@ Build B is commit 421e860, which commit 4da6462 rebuilds with the same
 timing reports, and build A is commit 00918bb with the change of
 commit 63873b8 taken back, so that it has the M9 grid of *Top route 2*
 (grid and fill stage) and the M8 pairs at their earlier offset. Both are on
-the tile's fourth views. The long-net figures are each group's worst path.
+the larger tile's views. The long-net figures are each group's worst path.
 
 .. list-table:: Long-net setup slack at SS (ps)
    :header-rows: 1
@@ -160,7 +159,7 @@ the top's share on both rails. Centred, the pair took 0.34 points off
    build B  drop/VDD: 1.7676 % (at most 2), 12.4 mV at u_tile_11 (44.472, 64.26)
             drop/VSS: 1.5517 % (at most 2), 10.9 mV at u_tile_5 (567.12, 64.26)
 
-With the tile's own 0.96% (its sign-off run on the fourth views) each rail
+With the tile's own 0.96% (its sign-off run on the larger tile) each rail
 stays within the 3% of the specification. The first drop run on build B
 took the earlier tile's sign-off report, whose power the command did not
 apply to the larger tile's views (18.3 mW in all against 285 mW), and read
@@ -198,7 +197,7 @@ It was not kept.
 
 The design rule deck, the other checks of sign-off and the own checks other
 than the clock check were not run on these layouts. The tile power in the
-drop run is the tile's own sign-off figure on its fourth views (22.16 mW),
+drop run is the tile's own sign-off figure on the larger tile (22.16 mW),
 from a run of the tile that had not passed as a whole. The own clock check
 and the long-net reports were seen to fail once: the clock check at an
 advance of 165 ps (skew 170.3 ps), and the floorplan with a wrong link
