@@ -9,7 +9,8 @@ TOP_TILE_PLACED ?= $(BUILD)/ec_tile/5_place_detail.odb
 TOP_ABSTRACT    := $(TOP)/ec_tile
 TOP_VIEWS       ?= $(BUILD)/ec_tile/views
 TOP_CORNERS     := SS TT FF
-TOP_COMMON      := $(wildcard flow/common/*.tcl) flow/arvika_ec/settings.tcl $(wildcard tools/hooks/*.tcl)
+TOP_COMMON      := $(wildcard flow/common/*.tcl) flow/arvika_ec/settings.tcl flow/arvika_ec/long_nets.tcl \
+                   $(wildcard tools/hooks/*.tcl)
 TOP_CPUS        := 8-11
 TOP_SCRIPTS     := floorplan scan_swap grid place_global place_detail cts route_global route_detail \
                    route_repair fill eco
@@ -128,6 +129,17 @@ $(TOP_PICTURE): $(TOP_FINAL).odb
 	$(top_env) IMAGE_DEF=$(abspath $(TOP_FINAL)).def IMAGE_FILE=$(abspath $(TOP))/picture.png \
 	$(call picture_run,flow/arvika_ec/image.tcl,$(TOP)/picture.log)
 	convert $(TOP)/picture.png -colors 64 PNG8:$@
+
+# ----------------------------------------------------------------------------
+# Bump sources
+# ----------------------------------------------------------------------------
+
+# The feed points of the sign-off configuration follow the final layout's
+# die and M9 straps. The configuration is committed, so this target is run
+# by hand after a change of the outline or the grid.
+.PHONY: top-bump-sources
+top-bump-sources: $(TOP_FINAL).odb
+	$(PYTHON) scripts/bump_sources.py $(TOP_FINAL).def signoff/arvika_ec.toml
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -74,3 +74,10 @@ tile-route-4-r,ec_tile,sign-off,4.8,0,5.0,0,0,5213,runs/tile-route-4.rst
 handoff-1,ec_tile,hand-off,0.2,0,2.6,,,,runs/handoff-1.rst
 handoff-1,arvika_ec,hand-off,8.2,0,9.5,,,,runs/handoff-1.rst
 liberty-check-1,ec_tile,timing view check,,,,,,,runs/liberty-check-1.rst
+top-route-3-a,arvika_ec,global route,41.3,0,7.1,5,,,runs/top-route-3.rst
+top-route-3-a,arvika_ec,detailed route,46.1,0,6.8,0,0,,runs/top-route-3.rst
+top-route-3-a,arvika_ec,routed change,45.9,0,6.8,0,0,,runs/top-route-3.rst
+top-route-3-b,arvika_ec,global route,33.3,0,6.8,3,,,runs/top-route-3.rst
+top-route-3-b,arvika_ec,detailed route,36.6,0,6.3,0,0,,runs/top-route-3.rst
+top-route-3-b,arvika_ec,routed change,36.5,0,6.3,0,0,,runs/top-route-3.rst
+top-route-3-b-s,arvika_ec,sign-off (slack and electrical),48.7,0,6.6,0,,,runs/top-route-3.rst

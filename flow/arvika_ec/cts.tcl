@@ -185,11 +185,16 @@ foreach layer $trunk_layers {
     lappend rule $layer *2
 }
 create_ndr -name clock_trunk -width $rule -spacing $rule
+set ruled_nets {}
 foreach name $trunk_nets {
     if {$name ni $register_roots && ![string match clock_leaf_* $name]} {
         assign_ndr -ndr clock_trunk -net $name
-        set_net_routing -layers [join $trunk_layers -] [get_nets $name]
+        lappend ruled_nets $name
     }
+}
+set ::net_layers [list [get_nets $ruled_nets] $trunk_layers]
+if {![run_hook net_layers]} {
+    error "clock: no layer range for the trunk with this router"
 }
 detailed_placement
 
@@ -304,6 +309,36 @@ read_top_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Broadcast drivers
+# ----------------------------------------------------------------------------
+
+# Each long-net chain starts at a broadcast register, through at most one
+# inverter. Both are sized up and kept from the repairs, which otherwise
+# shrank them (to SDFHx1 and INVx1, 30 ps slower) and so slowed the far end
+# of every chain.
+set drivers 0
+foreach inst [$block getInsts] {
+    if {![string match repeater_*_root [$inst getName]]} {
+        continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    set cell [$driver getInst]
+    if {[string match INV* [[$cell getMaster] getName]]} {
+        replace_cell [get_cells [$cell getName]] $broadcast_inverter
+        set_dont_touch [get_cells [$cell getName]]
+        set driver [[[$cell findITerm A] getNet] getFirstOutput]
+        set cell [$driver getInst]
+    }
+    if {![broadcast_register $cell]} {
+        error "clock: [$inst getName] is not driven from a broadcast register"
+    }
+    replace_cell [get_cells [$cell getName]] $broadcast_flop
+    set_dont_touch [get_cells [$cell getName]]
+    incr drivers
+}
+puts "clock: $drivers broadcast registers sized and kept"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -324,4 +359,5 @@ foreach pin $tile_clock_pins {
     puts [format "clock: %s %.1f ps" $pin [clock_arrival $pin SS]]
 }
 report_stage_timing 6_cts
+report_long_nets 6_cts
 save_stage 6_cts

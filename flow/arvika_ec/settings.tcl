@@ -56,6 +56,27 @@ set east_port_cells {u_tx_bus.tx_word* u_decision.rx_word* u_decision.out_*}
 set east_port_width 8.0
 
 # ----------------------------------------------------------------------------
+# Long nets
+# ----------------------------------------------------------------------------
+
+# Tile inputs driven from the north channel registers, and the repeaters
+# of their chains, one above each tile's pin. The repeaters are SLVT like
+# the clock trunk, which takes about a sixth off each stage, because the
+# broadcast registers can not be clocked earlier than the skew limit allows.
+set long_net_pins   {err_* rst_n cfg_valid cfg_write cfg_addr* cfg_wdata*}
+set long_net_cell   BUFx12f_ASAP7_75t_SL
+set long_net_layers {M6 M7}
+set long_net_hold_cell HB2xp67_ASAP7_75t_[lindex $vt_list 1]
+set long_net_search 4.0
+set long_net_rule   {err_* link_reset_*}
+
+# Compute reset of the read-back links, one chain from the east end
+set link_reset_source   {u_reset_control.rq2$_DFF_P_}
+set link_register       {^u_readback_chain\.link_(valid|data)\\?\[([0-9]+)\\?\]}
+set link_bits           32
+set link_reset_tap_cell BUFx6f_ASAP7_75t_$vt_primary
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
@@ -74,26 +95,22 @@ set link_layer      M5
 set link_width      0.120
 set link_spacing    0.072
 set link_pitch      2.700
-set link_offset     0.600
+# Rounded so that it divides the tile pitch, see the grid
 set mesh_width      1.600
 set mesh_spacing    1.600
 set mesh_pitch      10.800
-# M8 straps cross each tile with VSS 2.0 um and VDD 5.2 um above its south
-# edge and then every 10.8 um, so that no point of a tile's M5 straps lies
-# more than 5.4 um from a feed.
-set mesh_offset     3.620
+# The M8 pairs are placed on the tiles by the grid.
 
-# The M9 straps lie at a quarter of the 50 um bump pitch, so that every bump
-# of either rail stands over exactly one strap of its own rail. They are
-# nearly as wide as M9 allows (2 um), since straps of 1.6 um at half the
-# bump pitch dropped 3.6% in the east block. The fill stage adds a strap of
-# each rail halfway between these, so that three straps of its own rail
-# stand under each bump.
+# The M9 straps are the block's supply pins, under the package's bumps. Each
+# rail has a strap every eighth of the 50 um bump pitch, so that three
+# straps of its own rail stand under every 16 um bump, with the straps of
+# the two rails evenly spaced. They are nearly as wide as M9 allows (2 um).
+# All of them are drawn with the grid, before placement.
 set bump_pitch      50.0
-set pin_pitch       [expr {$bump_pitch / 4}]
+set pin_pitch       [expr {$bump_pitch / 8}]
 set pin_offset      11.700
 set pin_width       1.800
-set pin_spacing     1.600
+set pin_spacing     [expr {$pin_pitch / 2 - $pin_width}]
 
 # Via arrays at the deck's cut spacing, which pdngen's defaults break
 set stack_cut_pitch {0.078 0.078}
@@ -148,15 +165,21 @@ set clock_root      BUFx12f_ASAP7_75t_$vt_primary
 set clock_buffers   [lmap drive {4 6f 8 12f} {string cat BUFx$drive _ASAP7_75t_$vt_primary}]
 set clock_max_skew  25
 set broadcast_advance 100
+set broadcast_flop     SDFHx4_ASAP7_75t_$vt_primary
+set broadcast_inverter INVx4_ASAP7_75t_$vt_primary
+
+proc trunk_lib {corner} {
+    global lib_dir
+    return $lib_dir/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz
+}
 
 # Libraries of every repair corner, the tile's views among them
 proc load_top_stage {name} {
     global build_dir sdc_file repair_corners
-    global trunk_lef trunk_cell lib_dir
+    global trunk_lef trunk_cell
     define_corners {*}$repair_corners
     foreach corner $repair_corners {
-        set trunk_lib $lib_dir/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz
-        foreach lib [concat [corner_libs $corner] [list $trunk_lib [tile_lib $corner]]] {
+        foreach lib [concat [corner_libs $corner] [list [trunk_lib $corner] [tile_lib $corner]]] {
             read_liberty -corner $corner $lib
         }
     }
@@ -217,6 +240,35 @@ proc tile_latency {corner slew} {
     lassign [lrange $slews $index $index+1] slew0 slew1
     lassign [lrange $values $index $index+1] value0 value1
     expr {$value0 + ($value1 - $value0) * ($slew - $slew0) / ($slew1 - $slew0)}
+}
+
+# Worst setup slack of each group of long-net paths, as a report of the
+# stage; a group without a path stops the flow.
+set long_net_groups {
+    {error broadcast}      u_error_select.err_*  {}
+    {compute reset, tiles} u_reset_control.rq1*  {}
+    {compute reset, links} u_reset_control.rq2*  u_readback_chain.link_*
+    {configuration}        u_config_bus.cfg_*    {}
+}
+proc report_long_nets {name} {
+    global build_dir long_net_groups
+    set file [open $build_dir/$name.long_nets.rpt w]
+    foreach {group from to} $long_net_groups {
+        set ends [list -from [get_cells $from]]
+        if {$to ne ""} {
+            lappend ends -to [get_cells $to]
+        }
+        set path [find_timing_paths -path_delay max {*}$ends -group_path_count 1]
+        if {[llength $path] != 1} {
+            close $file
+            error "long nets: no path of the $group"
+        }
+        set line [format "%-22s %8.1f ps  %s to %s" $group [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        puts $file $line
+        puts "long nets: $line"
+    }
+    close $file
 }
 
 # ----------------------------------------------------------------------------
