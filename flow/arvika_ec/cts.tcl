@@ -342,6 +342,21 @@ puts "clock: $drivers broadcast registers sized and kept"
 # Repair
 # ----------------------------------------------------------------------------
 
+# The read-back links' data gates also take the link reset. Hold buffers
+# behind a gate would delay that reset too, so the repairs must put them on
+# the read data ahead of the gate.
+set gated 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $link_register [$inst getName]]} {
+        [[$inst findITerm D] getNet] setDoNotTouch 1
+        incr gated
+    }
+}
+if {$gated == 0} {
+    error "clock: no read-back link register matches $link_register"
+}
+puts "clock: $gated read-back link inputs kept free of repair cells"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
