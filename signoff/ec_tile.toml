@@ -31,36 +31,35 @@ gds   = "build/ec_tile/views/ec_tile.gds"
 
 # The top feeds each M5 strap through a stacked via where one of its M8 straps
 # of the same net crosses it, so one point stands at each such crossing. Each
-# rail's M8 straps are 10.8 um apart, VSS 2.0 um and VDD 5.2 um above the
-# tile's south edge. The lists below are generated from the routed tile and
-# the top by scripts/tile_feed_points.py.
+# rail's M8 straps are 10.8 um apart, with one pair centred on the tile's
+# middle height. The lists below are generated from the routed tile and the
+# top by scripts/tile_feed_points.py.
 [power]
 sources.VDD = [
-    ["M5", 2.028, 5.200], ["M5", 7.428, 5.200], ["M5", 12.828, 5.200], ["M5", 18.228, 5.200], ["M5", 23.628, 5.200], ["M5", 29.028, 5.200], ["M5", 34.428, 5.200], ["M5", 39.828, 5.200], ["M5", 45.228, 5.200], ["M5", 50.628, 5.200], ["M5", 56.028, 5.200], ["M5", 61.428, 5.200], ["M5", 66.828, 5.200], ["M5", 72.228, 5.200], ["M5", 77.628, 5.200],
-    ["M5", 2.028, 16.000], ["M5", 7.428, 16.000], ["M5", 12.828, 16.000], ["M5", 18.228, 16.000], ["M5", 23.628, 16.000], ["M5", 29.028, 16.000], ["M5", 34.428, 16.000], ["M5", 39.828, 16.000], ["M5", 45.228, 16.000], ["M5", 50.628, 16.000], ["M5", 56.028, 16.000], ["M5", 61.428, 16.000], ["M5", 66.828, 16.000], ["M5", 72.228, 16.000], ["M5", 77.628, 16.000],
-    ["M5", 2.028, 26.800], ["M5", 7.428, 26.800], ["M5", 12.828, 26.800], ["M5", 18.228, 26.800], ["M5", 23.628, 26.800], ["M5", 29.028, 26.800], ["M5", 34.428, 26.800], ["M5", 39.828, 26.800], ["M5", 45.228, 26.800], ["M5", 50.628, 26.800], ["M5", 56.028, 26.800], ["M5", 61.428, 26.800], ["M5", 66.828, 26.800], ["M5", 72.228, 26.800], ["M5", 77.628, 26.800],
-    ["M5", 2.028, 37.600], ["M5", 7.428, 37.600], ["M5", 12.828, 37.600], ["M5", 18.228, 37.600], ["M5", 23.628, 37.600], ["M5", 29.028, 37.600], ["M5", 34.428, 37.600], ["M5", 39.828, 37.600], ["M5", 45.228, 37.600], ["M5", 50.628, 37.600], ["M5", 56.028, 37.600], ["M5", 61.428, 37.600], ["M5", 66.828, 37.600], ["M5", 72.228, 37.600], ["M5", 77.628, 37.600],
-    ["M5", 2.028, 48.400], ["M5", 7.428, 48.400], ["M5", 12.828, 48.400], ["M5", 18.228, 48.400], ["M5", 23.628, 48.400], ["M5", 29.028, 48.400], ["M5", 34.428, 48.400], ["M5", 39.828, 48.400], ["M5", 45.228, 48.400], ["M5", 50.628, 48.400], ["M5", 56.028, 48.400], ["M5", 61.428, 48.400], ["M5", 66.828, 48.400], ["M5", 72.228, 48.400], ["M5", 77.628, 48.400],
-    ["M5", 2.028, 59.200], ["M5", 7.428, 59.200], ["M5", 12.828, 59.200], ["M5", 18.228, 59.200], ["M5", 23.628, 59.200], ["M5", 29.028, 59.200], ["M5", 34.428, 59.200], ["M5", 39.828, 59.200], ["M5", 45.228, 59.200], ["M5", 50.628, 59.200], ["M5", 56.028, 59.200], ["M5", 61.428, 59.200], ["M5", 66.828, 59.200], ["M5", 72.228, 59.200], ["M5", 77.628, 59.200],
-    ["M5", 2.028, 70.000], ["M5", 7.428, 70.000], ["M5", 12.828, 70.000], ["M5", 18.228, 70.000], ["M5", 23.628, 70.000], ["M5", 29.028, 70.000], ["M5", 34.428, 70.000], ["M5", 39.828, 70.000], ["M5", 45.228, 70.000], ["M5", 50.628, 70.000], ["M5", 56.028, 70.000], ["M5", 61.428, 70.000], ["M5", 66.828, 70.000], ["M5", 72.228, 70.000], ["M5", 77.628, 70.000],
-    ["M5", 2.028, 80.800], ["M5", 7.428, 80.800], ["M5", 12.828, 80.800], ["M5", 18.228, 80.800], ["M5", 23.628, 80.800], ["M5", 29.028, 80.800], ["M5", 34.428, 80.800], ["M5", 39.828, 80.800], ["M5", 45.228, 80.800], ["M5", 50.628, 80.800], ["M5", 56.028, 80.800], ["M5", 61.428, 80.800], ["M5", 66.828, 80.800], ["M5", 72.228, 80.800], ["M5", 77.628, 80.800],
-    ["M5", 2.028, 91.600], ["M5", 7.428, 91.600], ["M5", 12.828, 91.600], ["M5", 18.228, 91.600], ["M5", 23.628, 91.600], ["M5", 29.028, 91.600], ["M5", 34.428, 91.600], ["M5", 39.828, 91.600], ["M5", 45.228, 91.600], ["M5", 50.628, 91.600], ["M5", 56.028, 91.600], ["M5", 61.428, 91.600], ["M5", 66.828, 91.600], ["M5", 72.228, 91.600], ["M5", 77.628, 91.600],
-    ["M5", 2.028, 102.400], ["M5", 7.428, 102.400], ["M5", 12.828, 102.400], ["M5", 18.228, 102.400], ["M5", 23.628, 102.400], ["M5", 29.028, 102.400], ["M5", 34.428, 102.400], ["M5", 39.828, 102.400], ["M5", 45.228, 102.400], ["M5", 50.628, 102.400], ["M5", 56.028, 102.400], ["M5", 61.428, 102.400], ["M5", 66.828, 102.400], ["M5", 72.228, 102.400], ["M5", 77.628, 102.400],
-    ["M5", 2.028, 113.200], ["M5", 7.428, 113.200], ["M5", 12.828, 113.200], ["M5", 18.228, 113.200], ["M5", 23.628, 113.200], ["M5", 29.028, 113.200], ["M5", 34.428, 113.200], ["M5", 39.828, 113.200], ["M5", 45.228, 113.200], ["M5", 50.628, 113.200], ["M5", 56.028, 113.200], ["M5", 61.428, 113.200], ["M5", 66.828, 113.200], ["M5", 72.228, 113.200], ["M5", 77.628, 113.200],
+    ["M5", 2.028, 9.700], ["M5", 7.428, 9.700], ["M5", 12.828, 9.700], ["M5", 18.228, 9.700], ["M5", 23.628, 9.700], ["M5", 29.028, 9.700], ["M5", 34.428, 9.700], ["M5", 39.828, 9.700], ["M5", 45.228, 9.700], ["M5", 50.628, 9.700], ["M5", 56.028, 9.700], ["M5", 61.428, 9.700], ["M5", 66.828, 9.700], ["M5", 72.228, 9.700], ["M5", 77.628, 9.700],
+    ["M5", 2.028, 20.500], ["M5", 7.428, 20.500], ["M5", 12.828, 20.500], ["M5", 18.228, 20.500], ["M5", 23.628, 20.500], ["M5", 29.028, 20.500], ["M5", 34.428, 20.500], ["M5", 39.828, 20.500], ["M5", 45.228, 20.500], ["M5", 50.628, 20.500], ["M5", 56.028, 20.500], ["M5", 61.428, 20.500], ["M5", 66.828, 20.500], ["M5", 72.228, 20.500], ["M5", 77.628, 20.500],
+    ["M5", 2.028, 31.300], ["M5", 7.428, 31.300], ["M5", 12.828, 31.300], ["M5", 18.228, 31.300], ["M5", 23.628, 31.300], ["M5", 29.028, 31.300], ["M5", 34.428, 31.300], ["M5", 39.828, 31.300], ["M5", 45.228, 31.300], ["M5", 50.628, 31.300], ["M5", 56.028, 31.300], ["M5", 61.428, 31.300], ["M5", 66.828, 31.300], ["M5", 72.228, 31.300], ["M5", 77.628, 31.300],
+    ["M5", 2.028, 42.100], ["M5", 7.428, 42.100], ["M5", 12.828, 42.100], ["M5", 18.228, 42.100], ["M5", 23.628, 42.100], ["M5", 29.028, 42.100], ["M5", 34.428, 42.100], ["M5", 39.828, 42.100], ["M5", 45.228, 42.100], ["M5", 50.628, 42.100], ["M5", 56.028, 42.100], ["M5", 61.428, 42.100], ["M5", 66.828, 42.100], ["M5", 72.228, 42.100], ["M5", 77.628, 42.100],
+    ["M5", 2.028, 52.900], ["M5", 7.428, 52.900], ["M5", 12.828, 52.900], ["M5", 18.228, 52.900], ["M5", 23.628, 52.900], ["M5", 29.028, 52.900], ["M5", 34.428, 52.900], ["M5", 39.828, 52.900], ["M5", 45.228, 52.900], ["M5", 50.628, 52.900], ["M5", 56.028, 52.900], ["M5", 61.428, 52.900], ["M5", 66.828, 52.900], ["M5", 72.228, 52.900], ["M5", 77.628, 52.900],
+    ["M5", 2.028, 63.700], ["M5", 7.428, 63.700], ["M5", 12.828, 63.700], ["M5", 18.228, 63.700], ["M5", 23.628, 63.700], ["M5", 29.028, 63.700], ["M5", 34.428, 63.700], ["M5", 39.828, 63.700], ["M5", 45.228, 63.700], ["M5", 50.628, 63.700], ["M5", 56.028, 63.700], ["M5", 61.428, 63.700], ["M5", 66.828, 63.700], ["M5", 72.228, 63.700], ["M5", 77.628, 63.700],
+    ["M5", 2.028, 74.500], ["M5", 7.428, 74.500], ["M5", 12.828, 74.500], ["M5", 18.228, 74.500], ["M5", 23.628, 74.500], ["M5", 29.028, 74.500], ["M5", 34.428, 74.500], ["M5", 39.828, 74.500], ["M5", 45.228, 74.500], ["M5", 50.628, 74.500], ["M5", 56.028, 74.500], ["M5", 61.428, 74.500], ["M5", 66.828, 74.500], ["M5", 72.228, 74.500], ["M5", 77.628, 74.500],
+    ["M5", 2.028, 85.300], ["M5", 7.428, 85.300], ["M5", 12.828, 85.300], ["M5", 18.228, 85.300], ["M5", 23.628, 85.300], ["M5", 29.028, 85.300], ["M5", 34.428, 85.300], ["M5", 39.828, 85.300], ["M5", 45.228, 85.300], ["M5", 50.628, 85.300], ["M5", 56.028, 85.300], ["M5", 61.428, 85.300], ["M5", 66.828, 85.300], ["M5", 72.228, 85.300], ["M5", 77.628, 85.300],
+    ["M5", 2.028, 96.100], ["M5", 7.428, 96.100], ["M5", 12.828, 96.100], ["M5", 18.228, 96.100], ["M5", 23.628, 96.100], ["M5", 29.028, 96.100], ["M5", 34.428, 96.100], ["M5", 39.828, 96.100], ["M5", 45.228, 96.100], ["M5", 50.628, 96.100], ["M5", 56.028, 96.100], ["M5", 61.428, 96.100], ["M5", 66.828, 96.100], ["M5", 72.228, 96.100], ["M5", 77.628, 96.100],
+    ["M5", 2.028, 106.900], ["M5", 7.428, 106.900], ["M5", 12.828, 106.900], ["M5", 18.228, 106.900], ["M5", 23.628, 106.900], ["M5", 29.028, 106.900], ["M5", 34.428, 106.900], ["M5", 39.828, 106.900], ["M5", 45.228, 106.900], ["M5", 50.628, 106.900], ["M5", 56.028, 106.900], ["M5", 61.428, 106.900], ["M5", 66.828, 106.900], ["M5", 72.228, 106.900], ["M5", 77.628, 106.900],
+    ["M5", 2.028, 117.700], ["M5", 7.428, 117.700], ["M5", 12.828, 117.700], ["M5", 18.228, 117.700], ["M5", 23.628, 117.700], ["M5", 29.028, 117.700], ["M5", 34.428, 117.700], ["M5", 39.828, 117.700], ["M5", 45.228, 117.700], ["M5", 50.628, 117.700], ["M5", 56.028, 117.700], ["M5", 61.428, 117.700], ["M5", 66.828, 117.700], ["M5", 72.228, 117.700], ["M5", 77.628, 117.700],
 ]
 sources.VSS = [
-    ["M5", 1.740, 2.000], ["M5", 7.140, 2.000], ["M5", 12.540, 2.000], ["M5", 17.940, 2.000], ["M5", 23.340, 2.000], ["M5", 28.740, 2.000], ["M5", 34.140, 2.000], ["M5", 39.540, 2.000], ["M5", 44.940, 2.000], ["M5", 50.340, 2.000], ["M5", 55.740, 2.000], ["M5", 61.140, 2.000], ["M5", 66.540, 2.000], ["M5", 71.940, 2.000], ["M5", 77.340, 2.000],
-    ["M5", 1.740, 12.800], ["M5", 7.140, 12.800], ["M5", 12.540, 12.800], ["M5", 17.940, 12.800], ["M5", 23.340, 12.800], ["M5", 28.740, 12.800], ["M5", 34.140, 12.800], ["M5", 39.540, 12.800], ["M5", 44.940, 12.800], ["M5", 50.340, 12.800], ["M5", 55.740, 12.800], ["M5", 61.140, 12.800], ["M5", 66.540, 12.800], ["M5", 71.940, 12.800], ["M5", 77.340, 12.800],
-    ["M5", 1.740, 23.600], ["M5", 7.140, 23.600], ["M5", 12.540, 23.600], ["M5", 17.940, 23.600], ["M5", 23.340, 23.600], ["M5", 28.740, 23.600], ["M5", 34.140, 23.600], ["M5", 39.540, 23.600], ["M5", 44.940, 23.600], ["M5", 50.340, 23.600], ["M5", 55.740, 23.600], ["M5", 61.140, 23.600], ["M5", 66.540, 23.600], ["M5", 71.940, 23.600], ["M5", 77.340, 23.600],
-    ["M5", 1.740, 34.400], ["M5", 7.140, 34.400], ["M5", 12.540, 34.400], ["M5", 17.940, 34.400], ["M5", 23.340, 34.400], ["M5", 28.740, 34.400], ["M5", 34.140, 34.400], ["M5", 39.540, 34.400], ["M5", 44.940, 34.400], ["M5", 50.340, 34.400], ["M5", 55.740, 34.400], ["M5", 61.140, 34.400], ["M5", 66.540, 34.400], ["M5", 71.940, 34.400], ["M5", 77.340, 34.400],
-    ["M5", 1.740, 45.200], ["M5", 7.140, 45.200], ["M5", 12.540, 45.200], ["M5", 17.940, 45.200], ["M5", 23.340, 45.200], ["M5", 28.740, 45.200], ["M5", 34.140, 45.200], ["M5", 39.540, 45.200], ["M5", 44.940, 45.200], ["M5", 50.340, 45.200], ["M5", 55.740, 45.200], ["M5", 61.140, 45.200], ["M5", 66.540, 45.200], ["M5", 71.940, 45.200], ["M5", 77.340, 45.200],
-    ["M5", 1.740, 56.000], ["M5", 7.140, 56.000], ["M5", 12.540, 56.000], ["M5", 17.940, 56.000], ["M5", 23.340, 56.000], ["M5", 28.740, 56.000], ["M5", 34.140, 56.000], ["M5", 39.540, 56.000], ["M5", 44.940, 56.000], ["M5", 50.340, 56.000], ["M5", 55.740, 56.000], ["M5", 61.140, 56.000], ["M5", 66.540, 56.000], ["M5", 71.940, 56.000], ["M5", 77.340, 56.000],
-    ["M5", 1.740, 66.800], ["M5", 7.140, 66.800], ["M5", 12.540, 66.800], ["M5", 17.940, 66.800], ["M5", 23.340, 66.800], ["M5", 28.740, 66.800], ["M5", 34.140, 66.800], ["M5", 39.540, 66.800], ["M5", 44.940, 66.800], ["M5", 50.340, 66.800], ["M5", 55.740, 66.800], ["M5", 61.140, 66.800], ["M5", 66.540, 66.800], ["M5", 71.940, 66.800], ["M5", 77.340, 66.800],
-    ["M5", 1.740, 77.600], ["M5", 7.140, 77.600], ["M5", 12.540, 77.600], ["M5", 17.940, 77.600], ["M5", 23.340, 77.600], ["M5", 28.740, 77.600], ["M5", 34.140, 77.600], ["M5", 39.540, 77.600], ["M5", 44.940, 77.600], ["M5", 50.340, 77.600], ["M5", 55.740, 77.600], ["M5", 61.140, 77.600], ["M5", 66.540, 77.600], ["M5", 71.940, 77.600], ["M5", 77.340, 77.600],
-    ["M5", 1.740, 88.400], ["M5", 7.140, 88.400], ["M5", 12.540, 88.400], ["M5", 17.940, 88.400], ["M5", 23.340, 88.400], ["M5", 28.740, 88.400], ["M5", 34.140, 88.400], ["M5", 39.540, 88.400], ["M5", 44.940, 88.400], ["M5", 50.340, 88.400], ["M5", 55.740, 88.400], ["M5", 61.140, 88.400], ["M5", 66.540, 88.400], ["M5", 71.940, 88.400], ["M5", 77.340, 88.400],
-    ["M5", 1.740, 99.200], ["M5", 7.140, 99.200], ["M5", 12.540, 99.200], ["M5", 17.940, 99.200], ["M5", 23.340, 99.200], ["M5", 28.740, 99.200], ["M5", 34.140, 99.200], ["M5", 39.540, 99.200], ["M5", 44.940, 99.200], ["M5", 50.340, 99.200], ["M5", 55.740, 99.200], ["M5", 61.140, 99.200], ["M5", 66.540, 99.200], ["M5", 71.940, 99.200], ["M5", 77.340, 99.200],
-    ["M5", 1.740, 110.000], ["M5", 7.140, 110.000], ["M5", 12.540, 110.000], ["M5", 17.940, 110.000], ["M5", 23.340, 110.000], ["M5", 28.740, 110.000], ["M5", 34.140, 110.000], ["M5", 39.540, 110.000], ["M5", 44.940, 110.000], ["M5", 50.340, 110.000], ["M5", 55.740, 110.000], ["M5", 61.140, 110.000], ["M5", 66.540, 110.000], ["M5", 71.940, 110.000], ["M5", 77.340, 110.000],
-    ["M5", 1.740, 120.800], ["M5", 7.140, 120.800], ["M5", 12.540, 120.800], ["M5", 17.940, 120.800], ["M5", 23.340, 120.800], ["M5", 28.740, 120.800], ["M5", 34.140, 120.800], ["M5", 39.540, 120.800], ["M5", 44.940, 120.800], ["M5", 50.340, 120.800], ["M5", 55.740, 120.800], ["M5", 61.140, 120.800], ["M5", 66.540, 120.800], ["M5", 71.940, 120.800], ["M5", 77.340, 120.800],
+    ["M5", 1.740, 6.500], ["M5", 7.140, 6.500], ["M5", 12.540, 6.500], ["M5", 17.940, 6.500], ["M5", 23.340, 6.500], ["M5", 28.740, 6.500], ["M5", 34.140, 6.500], ["M5", 39.540, 6.500], ["M5", 44.940, 6.500], ["M5", 50.340, 6.500], ["M5", 55.740, 6.500], ["M5", 61.140, 6.500], ["M5", 66.540, 6.500], ["M5", 71.940, 6.500], ["M5", 77.340, 6.500],
+    ["M5", 1.740, 17.300], ["M5", 7.140, 17.300], ["M5", 12.540, 17.300], ["M5", 17.940, 17.300], ["M5", 23.340, 17.300], ["M5", 28.740, 17.300], ["M5", 34.140, 17.300], ["M5", 39.540, 17.300], ["M5", 44.940, 17.300], ["M5", 50.340, 17.300], ["M5", 55.740, 17.300], ["M5", 61.140, 17.300], ["M5", 66.540, 17.300], ["M5", 71.940, 17.300], ["M5", 77.340, 17.300],
+    ["M5", 1.740, 28.100], ["M5", 7.140, 28.100], ["M5", 12.540, 28.100], ["M5", 17.940, 28.100], ["M5", 23.340, 28.100], ["M5", 28.740, 28.100], ["M5", 34.140, 28.100], ["M5", 39.540, 28.100], ["M5", 44.940, 28.100], ["M5", 50.340, 28.100], ["M5", 55.740, 28.100], ["M5", 61.140, 28.100], ["M5", 66.540, 28.100], ["M5", 71.940, 28.100], ["M5", 77.340, 28.100],
+    ["M5", 1.740, 38.900], ["M5", 7.140, 38.900], ["M5", 12.540, 38.900], ["M5", 17.940, 38.900], ["M5", 23.340, 38.900], ["M5", 28.740, 38.900], ["M5", 34.140, 38.900], ["M5", 39.540, 38.900], ["M5", 44.940, 38.900], ["M5", 50.340, 38.900], ["M5", 55.740, 38.900], ["M5", 61.140, 38.900], ["M5", 66.540, 38.900], ["M5", 71.940, 38.900], ["M5", 77.340, 38.900],
+    ["M5", 1.740, 49.700], ["M5", 7.140, 49.700], ["M5", 12.540, 49.700], ["M5", 17.940, 49.700], ["M5", 23.340, 49.700], ["M5", 28.740, 49.700], ["M5", 34.140, 49.700], ["M5", 39.540, 49.700], ["M5", 44.940, 49.700], ["M5", 50.340, 49.700], ["M5", 55.740, 49.700], ["M5", 61.140, 49.700], ["M5", 66.540, 49.700], ["M5", 71.940, 49.700], ["M5", 77.340, 49.700],
+    ["M5", 1.740, 60.500], ["M5", 7.140, 60.500], ["M5", 12.540, 60.500], ["M5", 17.940, 60.500], ["M5", 23.340, 60.500], ["M5", 28.740, 60.500], ["M5", 34.140, 60.500], ["M5", 39.540, 60.500], ["M5", 44.940, 60.500], ["M5", 50.340, 60.500], ["M5", 55.740, 60.500], ["M5", 61.140, 60.500], ["M5", 66.540, 60.500], ["M5", 71.940, 60.500], ["M5", 77.340, 60.500],
+    ["M5", 1.740, 71.300], ["M5", 7.140, 71.300], ["M5", 12.540, 71.300], ["M5", 17.940, 71.300], ["M5", 23.340, 71.300], ["M5", 28.740, 71.300], ["M5", 34.140, 71.300], ["M5", 39.540, 71.300], ["M5", 44.940, 71.300], ["M5", 50.340, 71.300], ["M5", 55.740, 71.300], ["M5", 61.140, 71.300], ["M5", 66.540, 71.300], ["M5", 71.940, 71.300], ["M5", 77.340, 71.300],
+    ["M5", 1.740, 82.100], ["M5", 7.140, 82.100], ["M5", 12.540, 82.100], ["M5", 17.940, 82.100], ["M5", 23.340, 82.100], ["M5", 28.740, 82.100], ["M5", 34.140, 82.100], ["M5", 39.540, 82.100], ["M5", 44.940, 82.100], ["M5", 50.340, 82.100], ["M5", 55.740, 82.100], ["M5", 61.140, 82.100], ["M5", 66.540, 82.100], ["M5", 71.940, 82.100], ["M5", 77.340, 82.100],
+    ["M5", 1.740, 92.900], ["M5", 7.140, 92.900], ["M5", 12.540, 92.900], ["M5", 17.940, 92.900], ["M5", 23.340, 92.900], ["M5", 28.740, 92.900], ["M5", 34.140, 92.900], ["M5", 39.540, 92.900], ["M5", 44.940, 92.900], ["M5", 50.340, 92.900], ["M5", 55.740, 92.900], ["M5", 61.140, 92.900], ["M5", 66.540, 92.900], ["M5", 71.940, 92.900], ["M5", 77.340, 92.900],
+    ["M5", 1.740, 103.700], ["M5", 7.140, 103.700], ["M5", 12.540, 103.700], ["M5", 17.940, 103.700], ["M5", 23.340, 103.700], ["M5", 28.740, 103.700], ["M5", 34.140, 103.700], ["M5", 39.540, 103.700], ["M5", 44.940, 103.700], ["M5", 50.340, 103.700], ["M5", 55.740, 103.700], ["M5", 61.140, 103.700], ["M5", 66.540, 103.700], ["M5", 71.940, 103.700], ["M5", 77.340, 103.700],
+    ["M5", 1.740, 114.500], ["M5", 7.140, 114.500], ["M5", 12.540, 114.500], ["M5", 17.940, 114.500], ["M5", 23.340, 114.500], ["M5", 28.740, 114.500], ["M5", 34.140, 114.500], ["M5", 39.540, 114.500], ["M5", 44.940, 114.500], ["M5", 50.340, 114.500], ["M5", 55.740, 114.500], ["M5", 61.140, 114.500], ["M5", 66.540, 114.500], ["M5", 71.940, 114.500], ["M5", 77.340, 114.500],
 ]
 
 # ----------------------------------------------------------------------------
