@@ -949,7 +949,7 @@ utilization (section 6.1), which gives goals of at most 10,800 um2 for the
 tile's die and 156,000 um2 for the top's. The tile's die of *Tile route 4*
 is 10,315 um2. The RTL did not change for the larger outline, and neither
 did the tile's port list. The north input budget moved 30 ps from the top to
-the tile (*Arvika-EC Integration Notes*, section 3.2), because the error
+the tile (*Arvika-EC Integration Notes*, section 8.2), because the error
 phase path of the larger tile ended within a few picoseconds of zero at the
 old split in five builds.
 

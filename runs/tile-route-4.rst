@@ -113,7 +113,7 @@ because the logic between the pin and the register is fixed at RTL freeze.
 The tile's half of the budget was therefore widened instead: the north
 inputs' maximum input delay went from 450 ps to 420 ps. The top's side of
 these paths is the repeater chain along the north channel, whose delay is
-designed in the specification (section 7) and needs 94 ps of slack at the
+designed in the specification (section 6.3) and needs 94 ps of slack at the
 top, so it lies well inside the 380 ps that remain for it. None of the
 variants above was kept. The growth was set to 1.121 from the first build's
 final area (5,248 um2 over 4,683 um2).
