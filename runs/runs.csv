@@ -81,3 +81,8 @@ top-route-3-b,arvika_ec,global route,33.3,0,6.8,3,,,runs/top-route-3.rst
 top-route-3-b,arvika_ec,detailed route,36.6,0,6.3,0,0,,runs/top-route-3.rst
 top-route-3-b,arvika_ec,routed change,36.5,0,6.3,0,0,,runs/top-route-3.rst
 top-route-3-b-s,arvika_ec,sign-off (slack and electrical),48.7,0,6.6,0,,,runs/top-route-3.rst
+top-route-3-c,arvika_ec,global route,40.4,0,7.3,0,,,runs/top-route-3.rst
+top-route-3-c,arvika_ec,routed change,33.9,0,7.0,0,0,,runs/top-route-3.rst
+top-route-3-c-s,arvika_ec,sign-off timing,32.9,0,7.1,0,,,runs/top-route-3.rst
+top-route-3-d,arvika_ec,global route,40.4,0,7.3,0,,,runs/top-route-3.rst
+top-route-3-d,arvika_ec,routed change,32.1,0,7.0,0,0,,runs/top-route-3.rst

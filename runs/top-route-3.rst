@@ -181,24 +181,82 @@ apply to the larger tile's views (18.3 mW in all against 285 mW), and read
      - 1.77%
      - 1.55%
 
-5. Not met and not checked
-==========================
+5. The read-back links' reset
+=============================
 
-The reset of the read-back links from ``rq2`` keeps 44.9 ps at global route
-in build B and 51.9 ps in build A, under the 94 ps asked of the long nets;
-after detailed route it keeps 102.9 ps and 87.3 ps. Its chain delivers the
-reset in time, but the hold repair puts up to three buffers (up to 160 ps at
-SS) behind the data gate of each link register, which the reset shares with
-the tile's read data. It is open. A trial build that put an HB2 between
-each tile's read data and its link gate, so that the hold repair would not
-need the gate's output, gave the links 133.4 ps at global route but
-83.9 ps after detailed route, and took the error broadcast down to 98.6 ps.
-It was not kept.
+In builds A and B the reset of the read-back links from ``rq2`` kept only
+44.9 ps and 51.9 ps at global route. Its chain delivers the reset in time,
+but the hold repair put up to four delay cells (155 ps at SS) behind the
+data gate of each link register, which joins the link reset and the tile's
+read data:
 
-The design rule deck, the other checks of sign-off and the own checks other
-than the clock check were not run on these layouts. The tile power in the
-drop run is the tile's own sign-off figure on the larger tile (22.16 mW),
-from a run of the tile that had not passed as a whole. The own clock check
-and the long-net reports were seen to fail once: the clock check at an
-advance of 165 ps (skew 170.3 ps), and the floorplan with a wrong link
+.. code-block:: text
+
+   link_reset_tap_11/Y (BUFx6f, 33 loads)      54.8   1128.2
+   _31752_/Y (AND2x2)                          57.8   1186.0
+   hold28232, hold33018, hold33412 (HB1)       38.6   29.8   32.2
+   hold34440/Y (HB2)                           54.3   1340.9
+   u_readback_chain.link_data[359]/D                  slack 60.4
+
+A trial build that put an HB2 between each tile's read data and its link
+gate gave the links 133.4 ps at global route but 83.9 ps after detailed
+route, and took the error broadcast down to 98.6 ps. It was not kept.
+
+The clock tree stage now marks the net from each link gate to its register
+as not to be touched by the repairs (396 nets), so the hold repair puts its
+cells on the read data ahead of the gate, and the reset path holds only the
+gate. Build C is build B with this change and with the tile's views written
+on parasitics with via resistance and raised to the routed tile's checks
+(*Tile route 4*); build D is build C with the M9 grid of build A (half the
+straps added in the fill stage), the change that broke run c of *Top
+route 2*.
+
+.. list-table:: Long-net setup slack at SS, builds C and D (ps)
+   :header-rows: 1
+
+   * - Group
+     - C, global route
+     - C, detailed route
+     - D, global route
+     - D, detailed route
+   * - error broadcast
+     - 125.1
+     - 117.3
+     - 124.4
+     - 129.4
+   * - compute reset from ``rq1``
+     - 202.3
+     - 227.4
+     - 202.0
+     - 227.6
+   * - configuration
+     - 324.8
+     - 303.9
+     - 324.8
+     - 305.8
+   * - compute reset from ``rq2`` to the read-back links
+     - 142.5
+     - 152.6
+     - 142.4
+     - 150.2
+   * - whole top (setup, hold)
+     - 40.4, 7.3
+     - 33.9, 7.0
+     - 40.4, 7.3
+     - 30.6, 7.0
+
+Every long-net group keeps more than 94 ps at global route and after
+detailed route in both builds. Build C (commit ac0e438) is the final
+layout. On it the sign-off command (``--only slack,electrical,clocks``, run
+top-route-3-c-s) gave setup +32.9 ps at SS and hold +7.1 ps at FF, and
+every own check passed (insertion 547.5 ps, skew 93.6 ps).
+
+6. Not checked
+==============
+
+In builds A and B the design rule deck, the other checks of sign-off and
+the own checks other than the clock check were not run. Build C was signed
+off as a whole by the release run (run record *Release 1.0*). The own clock
+check and the long-net reports were seen to fail once: the clock check at
+an advance of 165 ps (skew 170.3 ps), and the floorplan with a wrong link
 register pattern ("tile 0 has 0 link registers").
