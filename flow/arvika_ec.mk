@@ -37,7 +37,7 @@ top-route-global:  $(TOP)/7_route_global.odb
 top-route:         $(TOP_FINAL).odb
 top-gds:           $(TOP_HANDOFF)/arvika_ec.gds
 top-handoff:       $(TOP_HANDOFF)/arvika_ec.gds $(TOP_HANDOFF)/arvika_ec.v \
-                   $(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/arvika_ec_$(corner).spef) \
+                   $(TOP_HANDOFF)/arvika_ec.spef \
                    $(foreach mode,func shift,$(TOP_HANDOFF)/arvika_ec.$(mode).sdc)
 top-images:        $(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).png)
 
@@ -107,11 +107,15 @@ $(TOP_HANDOFF)/arvika_ec.v: $(TOP_FINAL).odb
 	@mkdir -p $(@D)
 	cp $(TOP_FINAL).v $@
 
-# The kit has one set of extraction rules, so every corner's file holds the
-# same parasitics.
-$(TOP_HANDOFF)/arvika_ec_%.spef: $(TOP_FINAL).odb
+# Parasitics with the kit's via resistance, which the router's own
+# extraction leaves out. Every corner shares them, since the kit has one set
+# of extraction rules.
+$(TOP_HANDOFF)/arvika_ec.spef: $(TOP_FINAL).odb $(TOP_VIEWS)/ec_tile.lef scripts/handoff_spef.tcl
 	@mkdir -p $(@D)
-	cp $(TOP_FINAL).spef $@
+	taskset -c $(TOP_CPUS) env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) HANDOFF_DEF=$(abspath $(TOP_FINAL)).def \
+	HANDOFF_LEFS="$(abspath $(TOP_VIEWS))/ec_tile.lef" HANDOFF_SPEF=$(abspath $@).new \
+	$(call handoff_layout_run,scripts/handoff_spef.tcl,$(TOP)/spef.log) || { tail -5 $(TOP)/spef.log; exit 1; }
+	@mv $@.new $@
 
 $(TOP_HANDOFF)/arvika_ec.%.sdc: constraints/arvika_ec.%.sdc
 	@mkdir -p $(@D)

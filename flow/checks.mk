@@ -18,7 +18,7 @@ CHECK_TOP_DB       ?= $(TOP_FINAL).odb
 CHECK_TILE_NETLIST ?= $(TILE_VIEWS)/ec_tile.v
 CHECK_TOP_NETLIST  ?= $(TOP_HANDOFF)/arvika_ec.v
 CHECK_TILE_SPEF    ?= $(TILE_VIEWS)/ec_tile.spef
-CHECK_TOP_SPEF     ?= $(TOP_HANDOFF)/arvika_ec_%.spef
+CHECK_TOP_SPEF     ?= $(TOP_HANDOFF)/arvika_ec.spef
 else
 CHECK_TILE_DB      ?= $(BUILD)/ec_tile/$(CHECK_STAGE).odb
 CHECK_TOP_DB       ?= $(BUILD)/arvika_ec/$(CHECK_STAGE).odb

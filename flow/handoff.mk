@@ -67,24 +67,6 @@ $(HANDOFF)/model/%.sv: model/%.sv
 	cp $< $@
 
 # ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-# One file for each level serves every corner, because the kit has one set
-# of extraction rules.
-define handoff_spef
-$(HANDOFF)/$(1)/$(1).spef: $(handoff_db_$(1)) $(handoff_lefs_$(1)) scripts/handoff_spef.tcl
-	@mkdir -p $$(@D) $(HANDOFF_WORK)
-	$(handoff_env) HANDOFF_DEF=$(abspath $(handoff_def_$(1))) HANDOFF_LEFS="$(abspath $(handoff_lefs_$(1)))" \
-	HANDOFF_SPEF=$$(abspath $$@).new \
-	$$(call handoff_layout_run,scripts/handoff_spef.tcl,$(HANDOFF_WORK)/spef_$(1).log) \
-	    || { tail -5 $(HANDOFF_WORK)/spef_$(1).log; exit 1; }
-	@mv $$@.new $$@
-endef
-
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spef,$(level))))
-
-# ----------------------------------------------------------------------------
 # Stand-alone constraints
 # ----------------------------------------------------------------------------
 
