@@ -10,7 +10,7 @@ from collections import defaultdict
 
 PIN = re.compile(r"-\s+(\S+)\s+\+\s+NET\s+\S+(.*?);", re.S)
 LAYER = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-PLACE = re.compile(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PLACE = re.compile(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 
 
 def read_def(path):
@@ -28,7 +28,9 @@ def read_def(path):
         place = PLACE.search(body)
         if not layers or not place:
             raise ValueError(f"{path}: pin {name} has no layer or place")
-        x, y = (int(value) / units for value in place.groups())
+        if place.group(3) != "N":
+            raise ValueError(f"{path}: pin {name} is placed {place.group(3)}, only N is read")
+        x, y = (int(value) / units for value in place.groups()[:2])
         shapes = [(layer, *(int(value) / units for value in box)) for layer, *box in layers]
         pins.append((name, "SPECIAL" in body.split("+ PORT")[0], x, y, shapes))
     instances = [(name, int(x) / units, int(y) / units) for name, master, x, y in re.findall(
@@ -37,9 +39,14 @@ def read_def(path):
     return die, pins, instances
 
 
-def edge_of(x, y, die):
+# A corner pin can lie as near to two edges by its origin, so the edge is the
+# one that its shapes reach.
+def edge_of(x, y, shapes, die):
     west, south, east, north = die
-    distances = {"west": abs(x - west), "east": abs(x - east), "south": abs(y - south), "north": abs(y - north)}
+    distances = {"west": min(abs(x + shape[1] - west) for shape in shapes),
+                 "east": min(abs(x + shape[3] - east) for shape in shapes),
+                 "south": min(abs(y + shape[2] - south) for shape in shapes),
+                 "north": min(abs(y + shape[4] - north) for shape in shapes)}
     return min(distances, key=distances.get)
 
 
@@ -99,7 +106,7 @@ def main():
         if special:
             continue
         group = re.sub(r"\[\d+\]$", "", name)
-        edge = edge_of(x, y, die)
+        edge = edge_of(x, y, shapes, die)
         groups[(edge, group)].append((x if edge in ("north", "south") else y, shapes[0][0]))
     rows = []
     edge_order = {"north": 0, "east": 1, "south": 2, "west": 3}
