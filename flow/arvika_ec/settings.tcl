@@ -164,7 +164,11 @@ set clock_layer     M5
 set clock_root      BUFx12f_ASAP7_75t_$vt_primary
 set clock_buffers   [lmap drive {4 6f 8 12f} {string cat BUFx$drive _ASAP7_75t_$vt_primary}]
 set clock_max_skew  25
-set broadcast_advance 100
+# The advance is made of whole delay buffers of about 20 ps. With via
+# resistance in the wires, eight of them (an advance of 95 or 100 ps) gave
+# 105 ps of skew through both levels (limit 100 ps), and nine (85 ps) give
+# 73 ps and leave the error broadcast 93 ps at global route.
+set broadcast_advance 85
 set broadcast_flop     SDFHx4_ASAP7_75t_$vt_primary
 set broadcast_inverter INVx4_ASAP7_75t_$vt_primary
 
