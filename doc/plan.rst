@@ -847,11 +847,12 @@ The stage delay follows from the SS Liberty and the kit's M6 values
 The path from a broadcast register to tile 11 (or tile 0) is the register
 and inverter (73 ps), the root (38 ps), five stages (190 ps) and the last
 repeater with its short drop (30 ps), 331 ps in all. The far tile's pin must
-see the data 941 - 28 - 286 - 105 = 522 ps after the register's clock edge:
+see the data 941 - 28 - 286 - 125 = 502 ps after the register's clock edge:
 the period less the setup uncertainty, the tile's setup time at its error
-pins, and the 105 ps by which the broadcast registers are clocked after the
+pins, and the 125 ps by which the broadcast registers are clocked after the
 tile pins (section 7). With the required 94 ps (10% of the period) in hand,
-the path may take 428 ps, so the design keeps 97 ps beyond that margin.
+the path may take 408 ps, so the design keeps 77 ps beyond that margin on
+paper.
 Global route and detailed route gave 367 ps and 369 ps (run record *Top
 route 3*), because the routed segments step between M6 tracks on M7 around
 the supply mesh's via stacks.
@@ -867,8 +868,10 @@ of the east block and of the north channel are delayed to the tile registers'
 arrival (tile pin arrival plus the tile's own latency from its timing view),
 so paths between the levels do not carry the tile's latency as skew (design
 review, finding 7). The broadcast registers of the north channel are clocked
-100 ps earlier, which their long outputs need (section 6.3). That advance
+85 ps earlier, which their long outputs need (section 6.3). That advance
 counts in the skew through both levels, so it may not grow beyond the limit.
+It is made of whole delay buffers of about 20 ps: with the wires' via
+resistance, one buffer less (an advance of 100 ps) gave 105 ps of skew.
 
 The larger tile lengthens the row by 54 um. At about 0.3 ps per um of trunk
 the tile pins were estimated 16 ps later than on the current tile (330 ps
@@ -889,7 +892,7 @@ both levels were estimated at 550 ps. The budgets below are at SS.
      - 50 ps
    * - ``clk`` port to top registers
      - 555 ps
-     - 80 ps (broadcast registers 100 ps early)
+     - 80 ps (broadcast registers 85 ps early)
    * - both levels
      - 560 ps (limit 595 ps)
      - 100 ps (limit 100 ps)

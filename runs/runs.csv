@@ -86,3 +86,5 @@ top-route-3-c,arvika_ec,routed change,33.9,0,7.0,0,0,,runs/top-route-3.rst
 top-route-3-c-s,arvika_ec,sign-off timing,32.9,0,7.1,0,,,runs/top-route-3.rst
 top-route-3-d,arvika_ec,global route,40.4,0,7.3,0,,,runs/top-route-3.rst
 top-route-3-d,arvika_ec,routed change,32.1,0,7.0,0,0,,runs/top-route-3.rst
+top-route-3-e,arvika_ec,global route,27.5,0,7.3,0,,,runs/top-route-3.rst
+top-route-3-e,arvika_ec,routed change,32.5,0,7.2,0,0,,runs/top-route-3.rst

@@ -246,17 +246,70 @@ route 2*.
      - 30.6, 7.0
 
 Every long-net group keeps more than 94 ps at global route and after
-detailed route in both builds. Build C (commit ac0e438) is the final
-layout. On it the sign-off command (``--only slack,electrical,clocks``, run
-top-route-3-c-s) gave setup +32.9 ps at SS and hold +7.1 ps at FF, and
-every own check passed (insertion 547.5 ps, skew 93.6 ps).
+detailed route in both builds. On build C the sign-off command (``--only
+slack,electrical,clocks``, run top-route-3-c-s) gave setup +32.9 ps at SS
+and hold +7.1 ps at FF, and every own check passed on the router's own
+parasitics (insertion 547.5 ps, skew 93.6 ps).
 
-6. Not checked
+6. Skew with via resistance
+===========================
+
+The own checks then moved to the top's parasitics extracted with the kit's
+via resistance, as sign-off extracts them. On build C the clock check then
+failed:
+
+.. code-block:: text
+
+   clk port to top registers   3195 pins  min 459.6  mean 516.7  max 547.6  skew  88.0 ps
+   both levels                68763 pins  min 459.6  mean 529.8  max 564.7  skew 105.1 ps
+   FAIL clock_insertion: skew 105.1 ps
+
+The earliest registers are the broadcast registers, which the tree clocks
+early by eight delay buffers. The advance is made of whole buffers of about
+20 ps, so an advance of 95 ps gave the same eight buffers and the same
+figures. Build E clocks them nine buffers late (an advance of 85 ps):
+
+.. code-block:: text
+
+   clk port to top registers   3195 pins  min 480.4  mean 508.2  max 537.5  skew  57.1 ps
+   both levels                68763 pins  min 480.4  mean 520.5  max 553.6  skew  73.1 ps
+   PASS clock_insertion
+
+.. list-table:: Long-net setup slack at SS, build E (ps)
+   :header-rows: 1
+
+   * - Group
+     - E, global route
+     - E, detailed route
+   * - error broadcast
+     - **93.1**
+     - 99.1
+   * - compute reset from ``rq1``
+     - 173.1
+     - 163.7
+   * - configuration
+     - 298.0
+     - 275.5
+   * - compute reset from ``rq2`` to the read-back links
+     - 205.7
+     - 208.0
+   * - whole top (setup, hold)
+     - 27.5, 7.3
+     - 32.5, 7.2
+
+Build E (commit 00127ae) is the final layout, which the release run
+rebuilt from a clean clone with the same figures. Its error broadcast keeps
+93.1 ps at global route, 0.9 ps under the 94 ps asked, and 99.1 ps after
+detailed route. No advance between eight and nine buffers exists with this
+delay cell, so that miss at global route stays open.
+
+7. Not checked
 ==============
 
 In builds A and B the design rule deck, the other checks of sign-off and
 the own checks other than the clock check were not run. Build C was signed
-off as a whole by the release run (run record *Release 1.0*). The own clock
+off as a whole only as build E, by the release run (run record *Release
+1.0*). The own clock
 check and the long-net reports were seen to fail once: the clock check at
 an advance of 165 ps (skew 170.3 ps), and the floorplan with a wrong link
 register pattern ("tile 0 has 0 link registers").
