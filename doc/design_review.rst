@@ -84,8 +84,9 @@ The findings of the first review are listed below.
      - top registers delayed to the tile registers' arrival (specification,
        clock distribution)
      - own insertion and skew script and flat timing of both levels on the
-       final layouts: insertion 556.2 ps, skew 80.9 ps, flat hold +6.1 ps at
-       FF (run record *Own checks 2*)
+       released layouts, on parasitics with via resistance: insertion
+       553.6 ps, skew 73.1 ps, flat hold +5.1 ps at FF (run record
+       *Release 1.0*)
    * - 8
      - Partial-sum pins cannot fit at their band's height
      - 416 pins per side on 238 slots of the lower band

@@ -159,14 +159,14 @@ $(HANDOFF)/manifest.csv: handoff-views scripts/handoff_manifest.py FORCE
 # with its parasitics and through the timing view as the top sees it, with
 # the same clock, derates, input slew and load. A difference that flatters
 # the view by more than the flat timing's margin at that corner (setup and
-# hold, Own checks 2) would hide a miss at the top.
+# hold, Release 1.0) would hide a miss at the top.
 LIBERTY_CHECK   := $(BUILD)/liberty-check
 LIBERTY_CORNERS := SS FF
 LIBERTY_SLEW    ?= 20
 LIBERTY_DERATE  ?= 0.05
 LIBERTY_SPEF    ?= $(HANDOFF)/ec_tile/ec_tile.spef
-LIBERTY_MARGIN_SS := 7.5 23.2
-LIBERTY_MARGIN_FF := 243.8 6.1
+LIBERTY_MARGIN_SS := 20.8 20.1
+LIBERTY_MARGIN_FF := 254.6 5.1
 
 .PHONY: liberty-check
 

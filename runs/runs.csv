@@ -88,3 +88,5 @@ top-route-3-d,arvika_ec,global route,40.4,0,7.3,0,,,runs/top-route-3.rst
 top-route-3-d,arvika_ec,routed change,32.1,0,7.0,0,0,,runs/top-route-3.rst
 top-route-3-e,arvika_ec,global route,27.5,0,7.3,0,,,runs/top-route-3.rst
 top-route-3-e,arvika_ec,routed change,32.5,0,7.2,0,0,,runs/top-route-3.rst
+release-1-0,ec_tile,sign-off release,4.8,0,5.0,0,0,5213,runs/release-1-0.rst
+release-1-0,arvika_ec,sign-off release,39.0,0,7.1,0,0,3336,runs/release-1-0.rst

@@ -10,54 +10,57 @@ decision pipeline and an AHB-Lite slave at the east end.
 
 ![Arvika-EC, routed top with its twelve tiles](doc/images/arvika_ec_routed.png)
 
-Both levels are signed off: the sign-off command `signoff` gave
-SIGNOFF PASS on the tile (run tile-route-3-s) and on the top with its twelve
-tiles (run top-signoff-2-b), on the layouts that commits 5271c7a (tile) and
-3420cbe (top) build. One own check, the tile's utilization, is missed and
-listed in `signoff/pending`; see Status.
+## Release 1.0
 
+Release 1.0 is the layout that commit 00127ae builds. A clean clone built
+both levels from synthesis, and `make signoff SIGNOFF_ARGS=--release` in it,
+at commit b9c560a (the same files with the renewed sign-off figures), ran
+the sign-off command `signoff` with the release bars on each level:
+**SIGNOFF PASS** on the tile (`ec_tile`) and **SIGNOFF PASS** on the top
+with its twelve tiles (`arvika_ec`). Every own check passed, and
+`signoff/pending` is empty (run record *Release 1.0*, `runs/release-1-0.rst`).
 The RTL is frozen at commit 8654d22 (specification, section 10).
 
 ## Targets and results
 
-Each target of the specification against the figure measured on the final
-layouts, with the run that measured it and the commit whose files build
-that layout. The sign-off runs are whole runs of `signoff`;
-their figures are also in `runs/signoff.csv`. Run records are in `runs/`.
-The tile's layout is built by commit 5271c7a and the top's by commit
-3420cbe (same tile).
+Each target of the specification against the figure of the release run
+(`release-1-0`, commit 00127ae), unless another run is named. The
+sign-off figures are also in `runs/signoff.csv`, and the run records are in
+`runs/`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | tile-route-3-s, 5271c7a |
-| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | top-signoff-2-b, 3420cbe |
-| throughput | 25 symbols per cycle | 25 (sign-off bench, `test=workload`) | tile-route-3-s and top-signoff-2-b |
-| results against the reference model | bit-exact | every output bit in every cycle of the bench's runs | sign-off bench, top-signoff-2-b, 3420cbe |
+| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF PASS, release bars, 27 checks passed | release-1-0 |
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, release bars, 29 checks passed | release-1-0 |
+| throughput | 25 symbols per cycle | 25 (sign-off bench, `test=workload`) | release-1-0 |
+| results against the reference model | bit-exact | every output bit in every cycle of the bench's runs | release-1-0 |
 | adaptation loop | at most 8 cycles | 5 cycles (by design, checked by the model comparison) | specification 2.5 |
-| lead of the nearest echo | 32 cycles | 32 (tile 11 at 800 symbols cancels) | bench `test=windows`, top-signoff-2-b |
-| compute clock, tile | 941 ps at SS with OCV | setup +0.22 ps, hold +2.6 ps (FF) | tile-route-3-s, 5271c7a |
-| compute clock, top (tile by its views) | 941 ps at SS with OCV | setup +8.2 ps (SS), hold +9.5 ps (FF), port register skew 5.5 ps | top-signoff-2-b, 3420cbe |
-| flat timing, whole block | 0 ps, func and shift, SS and FF | setup +7.5 ps (SS), hold +6.1 ps (FF) | own-checks-2, 3420cbe |
-| port register skew, tile | 47.05 ps (5% of the period) | 38.9 ps | tile-route-3-s, 5271c7a |
-| clock insertion, both levels | at most 595 ps | 556.2 ps | own-checks-2, 3420cbe |
-| clock skew, both levels | at most 100 ps | 80.9 ps | own-checks-2, 3420cbe |
-| static IR drop, tile | 1.0% | 0.75% VDD, 0.71% VSS | tile-route-3-s, 5271c7a |
-| static IR drop, top | 2.0% | 1.10% VDD, 1.97% VSS | top-signoff-2-b, 3420cbe |
-| power (TT, workload) | none set | 22.59 mW a tile, 289.1 mW the block | tile-route-3-s, top-signoff-2-b |
-| tile size | 27,000 cells (estimate) | 28,127 cells at TAPS = 3, registers kept | tile-route-3-s, 5271c7a |
-| top size | 14,000 cells (estimate) | 13,050 cells | top-signoff-2-b, 3420cbe |
-| tile utilization | 52%, within 3 points | 58.4%, **missed** (pending) | own-checks-2, 5271c7a |
-| register file region | at most 50% of the tile | 23.6% | own-checks-2, 5271c7a |
-| channels between tiles | at most 10 um | 4.05 um | own-checks-2, 3420cbe |
-| SLVT share | at most 32% of cells | 0% tile, 0.1% top | own-checks-2, 3420cbe |
-| scan chains | every chain shifts | 8 x 683 (tile), 8 x 8,595 or 8,596 and 1 x 80 (top) | own-checks-2, 3420cbe |
-| control outputs after reset | none unknown | none, RTL and netlist | own-checks-2, 3420cbe |
-| mutants caught, tile | 85% and 70% | 30 of 30 and 20 of 20 | tile-route-3-s, 5271c7a |
-| mutants caught, top | 85% and 70% | 28 of 30 and 19 of 20 (survivors listed in the review table) | top-signoff-2-b, 3420cbe |
-| coverage, tile | 90% of lines and branches | 100%, 100% | tile-route-3-s, 5271c7a |
-| coverage, top | 90% of lines and branches | 98.5% of lines, 97.3% of branches | top-signoff-2-b, 3420cbe |
+| compute clock, tile | 941 ps at SS with OCV | setup +4.8 ps (SS), hold +5.0 ps (FF) | release-1-0 |
+| compute clock, top (tiles by their views) | 941 ps at SS with OCV | setup +39.0 ps (SS), hold +7.1 ps (FF) | release-1-0 |
+| flat timing, whole block | 0 ps, func and shift, SS and FF | setup +20.8 ps (SS), hold +5.1 ps (FF) | release-1-0 |
+| port register skew | 47.05 ps (5% of the period) | tile 24.1 ps, top 20.0 ps | release-1-0 |
+| clock insertion, both levels | at most 595 ps | 553.6 ps | release-1-0 |
+| clock skew, both levels | at most 100 ps | 73.1 ps | release-1-0 |
+| long nets at the top, setup slack at SS | at least 94 ps at global and detailed route | error broadcast 93.1 ps and 99.1 ps, **missed by 0.9 ps at global route**; compute reset 173.1 and 163.7 ps; read-back links' reset 205.7 and 208.0 ps | release-1-0 (*Top route 3*, build E) |
+| static IR drop, tile | 1.0% | 0.48% `VDD`, 0.57% `VSS` | release-1-0 |
+| static IR drop, top | 2.0% | 1.77% `VDD`, 1.55% `VSS` | release-1-0 |
+| power (TT, workload) | none set | 22.16 mW a tile, 284.5 mW the block | release-1-0 |
+| tile utilization | 52%, within 1 point | 51.7% | release-1-0 |
+| tile die | at most 10,800 um2 | 10,315 um2 (83.052 um x 124.200 um) | release-1-0 |
+| top die | at most 156,000 um2 | 149,088 um2 (1086.966 um x 137.160 um) | release-1-0 |
+| register file region | at most 50% of the tile | 21.2% | release-1-0 |
+| channels between tiles | at most 10 um | 4.10 um | release-1-0 |
+| SLVT share | at most 32% of cells | 0% tile, 2.9% top | release-1-0 |
+| scan chains | every chain shifts | 8 x 683 (tile), 8 x 8,595 or 8,596 and 1 x 80 (top) | release-1-0 |
+| control outputs after reset | none unknown | none, RTL and netlist | release-1-0 |
+| tile's timing views against the routed tile | within the flat timing's margin | flatter by at most 0.36 ps (SS) and 0.47 ps (FF), after the raise of their checks | release-1-0 (`make liberty-check`) |
+| stand-alone hand-off SDC | sign-off's port slacks within 0.05 ps | 10 of 12 files; the tile's shift files at SS and TT give `tile_id[2]` 0.6 and 0.9 ps less hold, **missed** | release-1-0 (`make handoff`) |
+| mutants caught, tile | 85% and 70% | 30 of 30 and 20 of 20 | release-1-0 |
+| mutants caught, top | 85% and 70% | 28 of 30 and 19 of 20 (survivors listed in the review table) | release-1-0 |
+| coverage, tile | 90% of lines and branches | 100%, 100% | release-1-0 |
+| coverage, top | 90% of lines and branches | 98.5% of lines, 97.3% of branches | release-1-0 |
 
-The figures of the flow's own timer per stage are in `runs/runs.csv`.
+The flow's own timer's figures per stage are in `runs/runs.csv`.
 
 ## Test
 
@@ -79,15 +82,16 @@ Every result is rebuilt from the committed files; `build/` starts empty.
 
 | Target | Builds |
 |---|---|
-| `make tile-views` | tile from synthesis to fill, its GDS, LEF, Liberty views (SS, TT, FF, one session each), netlist and SPEF |
-| `make top-handoff` | top on the tile's views, from synthesis to the routed change, its GDS with the tile's merged, netlist, SPEF and SDC per mode |
-| `make signoff` | both of the above, `signoff run` on the tile and then on the top, and the own checks |
+| `make tile-views` | tile from synthesis to fill, its GDS, LEF, netlist, SPEF with via resistance, and Liberty views (SS, TT, FF, one session each, checks raised to the routed tile's) |
+| `make top-handoff` | top on the tile's views, from synthesis to the routed change, its GDS with the tiles merged, netlist, SPEF with via resistance and SDC per mode |
+| `make signoff` | both of the above, `signoff run` on the tile and then on the top, and the own checks; `SIGNOFF_ARGS` passes options such as `--release` |
 | `make own-checks` | the project's own checks on the final results (scan shift, insertion and skew, flat timing, floorplan targets, four-state reset test) |
+| `make handoff` | every hand-off view into `build/handoff`, the stand-alone SDC of each level, mode and corner checked against the sign-off runs, and the manifest (after `make signoff`; `HANDOFF_RUN` names the run) |
+| `make liberty-check` | the tile's Liberty views against the routed tile, port by port |
+| `make integration-tables` | the layout tables of the integration notes, from the routed DEFs |
 | `make tile-picture top-picture` | the layout pictures in `doc/images/` |
 
-On 15 cores the tile takes about 4 minutes to its views, the top about
-3 minutes, the tile's sign-off about 15 minutes, the top's about 20 and the
-own checks about 10.
+The times of each step on this machine are in the release record.
 
 ## Tools
 
@@ -110,30 +114,29 @@ the ASAP7 kit comes from the installed flow.
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL of both levels
-(frozen), the testbench, the constraints of both modes, both levels routed
-to GDS with their hand-off views, the tile's whole sign-off (SIGNOFF PASS),
-the top's whole sign-off (SIGNOFF PASS), and the own checks but one. One
-`make signoff` from a clean clone of commit 645cc49 rebuilt both levels
-with the same sign-off figures (run record *Make signoff 1*).
+Released and signed off: the specification, the reference model, the RTL
+of both levels (frozen), the testbench, the constraints of both modes, both
+levels routed to GDS with their hand-off views and notes, the whole sign-off
+of each level with the release bars (SIGNOFF PASS), and every own check.
 
 Open and weak points:
 
-- Tile utilization is 58.4% against 52% within 3 points (`signoff/pending`,
-  own check): the hold, repair and port buffers that the flow adds fill the
-  outline that the specification sizes at 52% of the synthesized cells.
-- The top's long nets (the error broadcast from the middle of the row to
-  tile 11, and the compute reset to the west read-back links) take nearly
-  the whole cycle. Small changes in the repairs took them 150 ps past it in
-  three builds (run record *Top route 2*); the final build meets setup by
-  8 ps.
-- The top's `VSS` drop is 1.97% against 2.0%.
-- The plan's segment budgets of clock skew are exceeded inside the tile
-  (55.5 ps against 50 ps) and among the top's registers (80.9 ps against
-  40 ps, by the broadcast registers' deliberate advance); the limits of the
-  specification (595 ps, 100 ps) hold.
-- The tile setup slack is 0.22 ps and its hold slack 2.6 ps at sign-off.
-- Sign-off's design rule deck runs on a sample of windows (36 of 96 in the
-  tile, 292 of 1,456 in the top).
-- Three mutants of the top's draw survive; the review table gives for each
-  why no test can show it at the specification's clock ratio and formats.
+- The top's error broadcast keeps 93.1 ps of setup slack at global route,
+  0.9 ps under the 94 ps asked of the long nets, and 99.1 ps after detailed
+  route. The broadcast registers' advance is made of whole delay buffers,
+  and one buffer more broke the skew limit through both levels (run record
+  *Top route 3*, section 6).
+- Timing margins are thin: the tile keeps +4.8 ps of setup and +5.0 ps of
+  hold at sign-off, the top +39.0 ps and +7.1 ps.
+- The tile's Liberty views are raised to the routed tile's checks at one
+  input slew (20 ps) and load (3 fF); the tables' other points are raised by
+  the same amount and are not checked separately.
+- The plan's segment budgets of clock skew are exceeded among the top's
+  registers by the broadcast registers' deliberate advance; the limits of
+  the specification (595 ps, 100 ps) hold.
+- Two of the twelve stand-alone hand-off SDC files (the tile's, in shift at
+  SS and TT) give one port, `tile_id[2]`, a hold slack 0.6 ps and 0.9 ps
+  below sign-off's, so `make handoff` fails on them; the cause was not
+  confirmed (integration notes, section 9).
+- Sign-off's design rule deck runs on a sample of windows (36 of 117 in the tile, 306 of 1,526 in the top).
+- Three mutants of the top's draw survive (24, 29 and 93); the review table gives for each why no test can show it at the specification's clock ratio and formats.
