@@ -197,7 +197,18 @@ probably taken to another register there. This was not confirmed, and the
 miss stays open. The same port passes in func at every corner and in
 shift at FF.
 
-4. Not checked
+4. Own checks that cannot run
+=============================
+
+``make signoff`` now runs the own checks after both levels every time, and
+fails when any of them fails or cannot be made. It was seen to fail once
+on a removed input, in a scratch clone with ``scripts/reset_x_tb.sv``
+deleted and the levels left out (``make signoff SIGNOFF_LEVELS=
+OWN_CHECKS=reset-x-rtl``): the reset simulation could not be built, and
+the target ended with exit 2. With the file back the same command passed
+(``PASS reset_x rtl``, exit 0).
+
+5. Not checked
 ==============
 
 The lock check reads the locked limits beside the checkout and was not
