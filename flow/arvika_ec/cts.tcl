@@ -242,17 +242,46 @@ set target [expr {$tile_arrival + [tile_latency SS $tile_slew]}]
 puts [format "clock: tile pins at %.1f ps with a slew of %.1f ps, tile latency %.1f ps, target %.1f ps" \
     $tile_arrival $tile_slew [tile_latency SS $tile_slew] $target]
 
+# A delay cell ahead of a register root; returns the net that fed the root.
+proc insert_delay {name cell x register_input} {
+    global trunk_y row_height
+    set source [$register_input getNet]
+    set output [trunk_buffer $name $cell $x [expr {$trunk_y - $row_height}] $source]
+    $register_input disconnect
+    $register_input connect $output
+    estimate_parasitics -placement
+    return $source
+}
+
+# Takes out the delay cell that insert_delay put last ahead of a root.
+proc remove_delay {name register_input source} {
+    global block trunk_cells trunk_nets
+    set output [$register_input getNet]
+    $register_input disconnect
+    $register_input connect $source
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $output
+    set trunk_cells [lrange $trunk_cells 0 end-1]
+    set trunk_nets  [lrange $trunk_nets 0 end-1]
+    estimate_parasitics -placement
+}
+
 # The broadcast registers are clocked early by the broadcast advance. Their
 # inputs come from the east block, about half a row away, and end at a
 # register, while their outputs cross up to half a row to the tile pins and
 # then need the tile's own input path. The advance moves slack from the first
-# of these to the second.
+# of these to the second. It bounds the clock skew through both levels from
+# one side and the error broadcast's slack from the other, so whole delay
+# buffers (about 25 ps here) are too coarse for it: that tap takes whole
+# buffers up to its target and then the one trim cell that brings it
+# nearest.
 dict for {tap iterms} $register_groups {
     set pins [pin_names $iterms]
     set register_input [[$block findInst clock_registers_$tap] findITerm A]
     lassign [tap_place $tap] tap_x
     set group_target $target
-    if {$tap eq "broadcast"} {
+    set trimmed [expr {$tap eq "broadcast"}]
+    if {$trimmed} {
         set group_target [expr {$target - $broadcast_advance}]
     }
     set delay_count 0
@@ -263,30 +292,41 @@ dict for {tap iterms} $register_groups {
         }
         incr delay_count
         set name clock_registers_${tap}_delay_$delay_count
-        set source [$register_input getNet]
-        set output [trunk_buffer $name $delay_cell [expr {$tap_x + 2 * $delay_count}] \
-            [expr {$trunk_y - $row_height}] $source]
-        $register_input disconnect
-        $register_input connect $output
-        estimate_parasitics -placement
+        set source [insert_delay $name $delay_cell [expr {$tap_x + 2 * $delay_count}] $register_input]
         set short [expr {$group_target - $arrival}]
         set arrival [mean_arrival $pins]
 
-        # A buffer that overshoots by more than the gap it closes is taken out
-        if {$arrival - $group_target > $short} {
-            $register_input disconnect
-            $register_input connect $source
-            odb::dbInst_destroy [$block findInst $name]
-            odb::dbNet_destroy $output
-            set trunk_cells [lrange $trunk_cells 0 end-1]
-            set trunk_nets  [lrange $trunk_nets 0 end-1]
+        # A buffer that overshoots by more than the gap it closes is taken
+        # out, and on the trimmed tap every buffer that overshoots.
+        if {$arrival - $group_target > $short || ($trimmed && $arrival > $group_target)} {
+            remove_delay $name $register_input $source
             incr delay_count -1
-            estimate_parasitics -placement
             set arrival [mean_arrival $pins]
             break
         }
     }
-    puts [format "clock: registers of tap %s at %.1f ps behind %d delay buffers" $tap $arrival $delay_count]
+    set trim none
+    if {$trimmed} {
+        set name clock_registers_${tap}_trim
+        set x [expr {$tap_x + 2 * ($delay_count + 1)}]
+        set miss [expr {abs($arrival - $group_target)}]
+        foreach cell $trim_cells {
+            set source [insert_delay $name $cell $x $register_input]
+            set trial [mean_arrival $pins]
+            remove_delay $name $register_input $source
+            puts [format "clock: trim of tap %s with %s: %.1f ps" $tap $cell $trial]
+            if {abs($trial - $group_target) < $miss} {
+                set miss [expr {abs($trial - $group_target)}]
+                set trim $cell
+            }
+        }
+        if {$trim ne "none"} {
+            insert_delay $name $trim $x $register_input
+            set arrival [mean_arrival $pins]
+        }
+    }
+    puts [format "clock: registers of tap %s at %.1f ps (target %.1f ps) behind %d delay buffers, trim %s" \
+        $tap $arrival $group_target $delay_count $trim]
 }
 detailed_placement
 

@@ -276,28 +276,62 @@ foreach entry [concat [lreverse $east_tiles] $west_tiles] {
 puts "long nets: link reset chain over [dict size $tiles] tiles, $moved link registers"
 
 # ----------------------------------------------------------------------------
-# Rule and protection
+# Compute reset from the middle to the east end
 # ----------------------------------------------------------------------------
 
-# The chains with the least slack take double width and spacing on their
-# layers, which cuts the coupling to the dense north channel by about a
-# third and the wire resistance by half.
-set rule {}
-foreach layer $long_net_layers {
-    lappend rule $layer *2
+# The compute reset's second stage (the links' reset source) stands at the
+# east end, where the links' chain starts, and its first stage at the row's
+# middle, beside the roots that it clocks early. The hop between them, half
+# a row, had been left to the repairs, and their buffering varied its slack
+# from 240 ps to -105 ps at global route between builds (builds H and I of
+# *Top route 4*). It now takes a chain too: its input stays where the
+# netlist drives it, one repeater above each tile east of the middle, and
+# the second stage's D on the last.
+set hop_source [$block findInst $reset_hop_source]
+if {$hop_source eq "NULL"} {
+    error "long nets: no register $reset_hop_source"
 }
-create_ndr -name long_net -width $rule -spacing $rule
-set ruled 0
-foreach inst $long_net_cells {
-    set net [[$inst findITerm Y] getNet]
-    foreach pattern $long_net_rule {
-        if {[string match repeater_${pattern}_net [$net getName]]} {
-            assign_ndr -ndr long_net -net [$net getName]
-            incr ruled
-            break
+set hop_polarity [reset_nets [[$hop_source findITerm QN] getNet]]
+set hop_input [$reset_flop findITerm D]
+set hop_net [$hop_input getNet]
+if {$hop_net eq "NULL" || ![dict exists $hop_polarity [$hop_net getName]]} {
+    error "long nets: $link_reset_source/D is not driven from $reset_hop_source through buffers and inverters"
+}
+set input $hop_net
+foreach entry $east_tiles {
+    lassign $entry inst number
+    set x 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[string match cfg_r* [[$iterm getMTerm] getName]]} {
+            incr x [pin_x $iterm]
+            incr count
         }
     }
+    set input [long_net_repeater repeater_reset_hop_$number $long_cell [expr {$x / $count}] $input]
+}
+$hop_input disconnect
+$hop_input connect $input
+set hop_net_last $input
+puts "long nets: compute reset hop over [llength $east_tiles] repeaters to $link_reset_source"
+
+# ----------------------------------------------------------------------------
+# Protection
+# ----------------------------------------------------------------------------
+
+# The chains take no wider rule. On the double width and spacing that the
+# error and link chains once had, the global router could not fit the error
+# broadcast into M6 above the north channel and put up to 80 um of a
+# segment on M2, which cost up to 35 ps a stage on its estimates, while the
+# detailed router drew those wires at the default width all the same
+# (build H of *Top route 4*).
+foreach inst $long_net_cells {
+    set net [[$inst findITerm Y] getNet]
     $inst setDoNotTouch 1
     $net setDoNotTouch 1
 }
-puts "long nets: [llength $long_net_cells] repeaters fixed, $ruled of their nets on the double rule"
+
+# The hop's last net ends on a register that the scan stage swaps for its
+# scan twin, which a kept net would refuse. Its repeater stays fixed.
+$hop_net_last setDoNotTouch 0
+puts "long nets: [llength $long_net_cells] repeaters fixed"

@@ -21,8 +21,33 @@ dict for {layer share} $route_adjustment {
 }
 
 # The long nets' repeater segments take their planned layers. The flow has
-# no such range of its own, so the router's is set through its hook.
-set ::net_layers [list [get_nets repeater_*_net] $long_net_layers]
+# no such range of its own, so the router's is set through its hook. The
+# error broadcast and the links' reset, with the least margin, take M6 and
+# M7; the others, with over 150 ps of margin, take M4 and M5, which leaves
+# the band of M6 above the north channel to the first (builds G and H of
+# *Top route 4*).
+set high_segments {}
+set other_segments {}
+foreach net [get_nets repeater_*_net] {
+    set name [get_full_name $net]
+    set high 0
+    foreach pattern $long_net_high {
+        if {[string match repeater_${pattern}_net $name]} {
+            set high 1
+            break
+        }
+    }
+    if {$high} {
+        lappend high_segments $net
+    } else {
+        lappend other_segments $net
+    }
+}
+if {![llength $high_segments] || ![llength $other_segments]} {
+    error "route_global: [llength $high_segments] high and [llength $other_segments] other long-net segments"
+}
+set ::net_layers [list $high_segments $long_net_layers $other_segments $long_net_low_layers]
+puts "route_global: [llength $high_segments] segments on $long_net_layers, [llength $other_segments] on $long_net_low_layers"
 if {![run_hook net_layers]} {
     error "route_global: no layer range for the long nets with this router"
 }

@@ -65,13 +65,18 @@ set east_port_width 8.0
 # broadcast registers can not be clocked earlier than the skew limit allows.
 set long_net_pins   {err_* rst_n cfg_valid cfg_write cfg_addr* cfg_wdata*}
 set long_net_cell   BUFx12f_ASAP7_75t_SL
-set long_net_layers {M6 M7}
 set long_net_hold_cell HB2xp67_ASAP7_75t_[lindex $vt_list 1]
 set long_net_search 4.0
-set long_net_rule   {err_* link_reset_*}
+
+# Layers of the chains' segments: the error broadcast and the links' reset,
+# with the least margin, on M6 and M7, the others on M4 and M5.
+set long_net_high   {err_* link_reset_*}
+set long_net_layers {M6 M7}
+set long_net_low_layers {M4 M5}
 
 # Compute reset of the read-back links, one chain from the east end
 set link_reset_source   {u_reset_control.rq2$_DFF_P_}
+set reset_hop_source    {u_reset_control.rq1$_DFF_P_}
 set link_register       {^u_readback_chain\.link_(valid|data)\\?\[([0-9]+)\\?\]}
 set link_bits           32
 set link_reset_tap_cell BUFx6f_ASAP7_75t_$vt_primary
@@ -164,11 +169,15 @@ set clock_layer     M5
 set clock_root      BUFx12f_ASAP7_75t_$vt_primary
 set clock_buffers   [lmap drive {4 6f 8 12f} {string cat BUFx$drive _ASAP7_75t_$vt_primary}]
 set clock_max_skew  25
-# The advance is made of whole delay buffers of about 20 ps. With via
-# resistance in the wires, eight of them (an advance of 95 or 100 ps) gave
-# 105 ps of skew through both levels (limit 100 ps), and nine (85 ps) give
-# 73 ps and leave the error broadcast 93 ps at global route.
-set broadcast_advance 85
+# The advance of the broadcast registers bounds two figures: with via
+# resistance in the wires, an advance of 100 ps gave 105 ps of skew through
+# both levels (limit 100 ps), and one of 75 ps gave 73 ps of skew and left
+# the error broadcast 93 ps of setup slack at global route (94 ps asked).
+# Whole delay buffers of about 25 ps can make only those two, so the
+# broadcast tap ends with the trim cell that brings it nearest its target.
+set broadcast_advance 90
+set trim_cells [list BUFx2_ASAP7_75t_$trunk_flavour BUFx3_ASAP7_75t_$trunk_flavour \
+                     BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R]
 set broadcast_flop     SDFHx4_ASAP7_75t_$vt_primary
 set broadcast_inverter INVx4_ASAP7_75t_$vt_primary
 
