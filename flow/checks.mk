@@ -55,7 +55,28 @@ OWN_CHECKS      := scan-shift clock-insertion flat-timing floorplan-targets rese
 .PHONY: own-checks $(OWN_CHECKS) check-parasitics check-netlists scan-shift-tile scan-shift-top \
         floorplan-targets-tile floorplan-targets-top reset-x-rtl reset-x-netlist
 
-check_env = taskset -c $(CHECK_CPUS) env FLOW_DIR=$(FLOW_DIR)
+# ----------------------------------------------------------------------------
+# Sequential libraries for the project's timing checks
+# ----------------------------------------------------------------------------
+
+# Copies of the kit's sequential libraries whose clock gates pass the clock
+# with their test enable held at 1, as sign-off times them (see the script).
+# Every timing check of the project reads these and fails without them.
+GATE_LIB_DIR    := $(BUILD)/liberty
+GATE_LIB_NAMES  := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+GATE_LIBS       := $(addprefix $(GATE_LIB_DIR)/,$(GATE_LIB_NAMES))
+
+.PHONY: gate-libraries
+gate-libraries: $(GATE_LIBS)
+
+# Seen to fail on a library whose gates were mended already:
+#   python3 scripts/liberty_gate_arcs.py build/liberty/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib /tmp/again.lib
+$(GATE_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/liberty_gate_arcs.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/liberty_gate_arcs.py $< $@.new
+	@mv $@.new $@
+
+check_env = taskset -c $(CHECK_CPUS) env FLOW_DIR=$(FLOW_DIR) CHECK_SEQ_DIR=$(abspath $(GATE_LIB_DIR))
 
 # $(call check_inputs,NAME,LOG,FILES): a missing input fails the check.
 define check_inputs
@@ -164,7 +185,7 @@ flat_env = $(check_env) FLAT_CORNER=$(2) FLAT_SDC=$(abspath $(1)) \
            TILE_SPEF=$(abspath $(call check_tile_spef,$(2))) TOP_SPEF=$(abspath $(call check_top_spef,$(2)))
 flat_inputs = $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(call check_tile_spef,$(1)) $(call check_top_spef,$(1))
 
-clock-insertion: check-parasitics
+clock-insertion: check-parasitics gate-libraries
 	$(call check_inputs,clock_insertion,$(CHECKS)/clock_insertion.log,$(call flat_inputs,SS) $(CHECK_FUNC_SDC))
 	$(call flat_env,$(CHECK_FUNC_SDC),SS) \
 	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
@@ -177,14 +198,14 @@ FLAT_RUNS       := func-SS func-FF shift-SS shift-FF
 FLAT_FUNC_SDC   ?= $(CHECK_FUNC_SDC)
 FLAT_SHIFT_SDC  ?= $(CHECK_SHIFT_SDC)
 
-flat-timing: check-parasitics
+flat-timing: check-parasitics gate-libraries
 	@status=0; \
 	for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory flat-timing-$$run || status=1; done; \
 	exit $$status
 
 define flat_run
 .PHONY: flat-timing-$(1)-$(2)
-flat-timing-$(1)-$(2):
+flat-timing-$(1)-$(2): gate-libraries
 	$$(call check_inputs,flat_timing $(1) $(2),$(CHECKS)/flat_timing_$(1)_$(2).log,$$(call flat_inputs,$(2)))
 	$$(call flat_env,$$(if $$(filter func,$(1)),$$(FLAT_FUNC_SDC),$$(FLAT_SHIFT_SDC)),$(2)) FLAT_MODE=$(1) \
 	FLAT_REPORT=$(abspath $(CHECKS))/flat_timing_$(1)_$(2).rpt \

@@ -14,7 +14,8 @@ HANDOFF_LEVELS  := ec_tile arvika_ec
 # within this margin (ps), which covers the rounding of the written delays.
 HANDOFF_TOLERANCE := 0.05
 
-handoff_env = taskset -c $(HANDOFF_CPUS) env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR)
+handoff_env = taskset -c $(HANDOFF_CPUS) env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) \
+              CHECK_SEQ_DIR=$(abspath $(GATE_LIB_DIR))
 
 .PHONY: handoff handoff-views handoff-sdc-check integration-tables
 
@@ -70,16 +71,19 @@ $(HANDOFF)/model/%.sv: model/%.sv
 # Stand-alone constraints
 # ----------------------------------------------------------------------------
 
-# Shift takes the clock references that func resolved (see the script).
-handoff_references = $(if $(filter func,$(2)),,$(HANDOFF)/$(1)/$(1)_func_$(3).sdc)
-
+# Both scripts read the sequential libraries whose clock gates pass the
+# clock with the test enable held (checks.mk), as sign-off does. With the
+# kit's own, shift left the registers behind the tile's clock gates untimed,
+# took another clock reference than sign-off, and gave tile_id[2] 0.6 ps
+# less hold at SS through a path that sign-off ranks behind a register's
+# (release 1.0).
 # $(call handoff_sdc,LEVEL,MODE,CORNER)
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1).$(2).sdc $(HANDOFF)/$(1)/$(1).spef $(handoff_db_$(1)) \
-                                    $(call handoff_libs_$(1),$(3)) scripts/handoff_sdc.tcl $(call handoff_references,$(1),$(2),$(3))
+                                    $(call handoff_libs_$(1),$(3)) scripts/handoff_sdc.tcl \
+                                    $(addprefix $(GATE_LIB_DIR)/,$(filter %_$(3)_nldm_220123.lib,$(GATE_LIB_NAMES)))
 	@mkdir -p $(HANDOFF_WORK)
 	$(handoff_env) HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=$(abspath constraints/$(1).$(2).sdc) \
-	HANDOFF_REFERENCES=$(if $(call handoff_references,$(1),$(2),$(3)),$(abspath $(HANDOFF_WORK))/$(1)_func_$(3).sdc.references) \
 	HANDOFF_DEF=$(abspath $(handoff_def_$(1))) HANDOFF_LEFS="$(abspath $(handoff_lefs_$(1)))" \
 	HANDOFF_LIBS="$(abspath $(call handoff_libs_$(1),$(3)))" HANDOFF_SPEF=$(abspath $(HANDOFF)/$(1)/$(1).spef) \
 	HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/$(1)_$(2)_$(3).sdc \
@@ -98,10 +102,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # Each stand-alone file is read in a fresh timer session with the hand-off
 # netlist, views and parasitics, and its port slacks, setup and hold, are
 # compared with those of the sign-off run of the same level, mode and corner.
-# In shift the timer passes no clock edge through a clock gate whose test
-# enable is held at 1, so the gated registers are untimed there. Shift is
-# then compared on the endpoints that the timer does time, and the others
-# are counted in the log. Their paths are the same in func.
+# Every endpoint of sign-off's table must be timed in the session, in both
+# modes.
 # Seen to fail on a copy of the top's func file at SS with the rx_sample
 # -max delay raised by 1 ps (200 ports 1.0 ps off):
 #   awk '/^set_input_delay .* -max -add_delay \[get_ports \{rx_sample/ {$2 += 1} 1' \
@@ -119,7 +121,8 @@ handoff-sdc-check:
 # $(call handoff_check,LEVEL,MODE,CORNER)
 define handoff_check
 $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).log: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF)/$(1)/$(1).spef \
-        $(handoff_netlist_$(1)) $(call handoff_libs_$(1),$(3)) scripts/handoff_sdc_check.tcl scripts/handoff_sdc_compare.py FORCE
+        $(handoff_netlist_$(1)) $(call handoff_libs_$(1),$(3)) scripts/handoff_sdc_check.tcl scripts/handoff_sdc_compare.py \
+        $(addprefix $(GATE_LIB_DIR)/,$(filter %_$(3)_nldm_220123.lib,$(GATE_LIB_NAMES))) FORCE
 	@mkdir -p $(HANDOFF_WORK)
 	@rm -f $$@
 	@table=$(handoff_signoff_$(1))/timing/$(2)/$(3)/sta.tsv; \
@@ -133,7 +136,7 @@ $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).log: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HAN
 	         tail -5 $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).timer.log; exit 1; }
 	$(PYTHON) scripts/handoff_sdc_compare.py --signoff $(handoff_signoff_$(1))/timing/$(2)/$(3)/sta.tsv \
 	    --rows $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).rows --name "handoff_sdc $(1) $(2) $(3)" \
-	    --tolerance $(HANDOFF_TOLERANCE) $(if $(filter shift,$(2)),--allow-untimed) \
+	    --tolerance $(HANDOFF_TOLERANCE) \
 	    > $$@.new || { cat $$@.new; mv $$@.new $$@; exit 1; }
 	@mv $$@.new $$@
 	@tail -1 $$@

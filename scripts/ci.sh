@@ -57,6 +57,11 @@ step tile-early      signoff_step "$out/tile-early" signoff/ec_tile.toml \
                      --early build/ec_tile/4_place_global.def --out "$out/tile-early"
 
 # ----------------------------------------------------------------------------
+# Sequential libraries of the own timing checks
+# ----------------------------------------------------------------------------
+step gate-libraries  make --no-print-directory gate-libraries
+
+# ----------------------------------------------------------------------------
 # Top constraints on its synthesized netlist
 # ----------------------------------------------------------------------------
 step top-synth       make --no-print-directory top-synth

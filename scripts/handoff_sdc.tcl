@@ -22,9 +22,13 @@ foreach lef $::env(HANDOFF_LEFS) {
 }
 read_def $::env(HANDOFF_DEF)
 
+# The sequential libraries are the copies whose clock gates pass the clock
+# with the test enable held at 1 (scripts/liberty_gate_arcs.py), as sign-off
+# times them; with the kit's own, shift leaves every register behind a clock
+# gate untimed.
 foreach tag {L R SL} {
     set vt [vt_name $tag]
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $::env(CHECK_SEQ_DIR)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
         read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
     }
@@ -67,33 +71,13 @@ proc edge_arrival {pin clock} {
     return [list $early $late]
 }
 
-# In shift, scan enable holds the clock gates open, which the timer takes as
-# a clock that never rises, so the gated registers drop out of the mean and
-# another register becomes the reference. The tree is the same in every mode,
-# so a mode other than func takes the references that func resolved.
-set fixed [dict create]
-if {[info exists ::env(HANDOFF_REFERENCES)] && $::env(HANDOFF_REFERENCES) ne ""} {
-    set file [open $::env(HANDOFF_REFERENCES) r]
-    foreach line [split [string trim [read $file]] "\n"] {
-        lassign $line clock pin early late
-        dict set fixed $clock [list $pin $early $late]
-    }
-    close $file
-    if {![dict size $fixed]} {
-        error "handoff_sdc: no reference in $::env(HANDOFF_REFERENCES)"
-    }
-}
-
 set port_pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$}
 set others {}
 set delays [dict create]
 set references [dict create]
 foreach line $lines {
     if {[regexp $port_pattern $line -> direction value clock side pin port]} {
-        if {[dict exists $fixed $clock]} {
-            lassign [dict get $fixed $clock] pin early late
-            dict set references $clock,$pin [list $early $late]
-        } elseif {![dict exists $references $clock,$pin]} {
+        if {![dict exists $references $clock,$pin]} {
             dict set references $clock,$pin [edge_arrival $pin $clock]
         }
         lassign [dict get $references $clock,$pin] early late
@@ -156,10 +140,6 @@ puts $sink "# Port delays count from the clock edge at its port. An input"
 puts $sink "# delay is the budget plus the arrival at the register nearest the mean"
 puts $sink "# register arrival, and an output delay is the budget less it. A -max delay"
 puts $sink "# takes the late arrival and a -min delay the early one:"
-if {[dict size $fixed]} {
-    set source [file tail [file rootname $::env(HANDOFF_REFERENCES)]]
-    puts $sink "# (references of $source, because the tree is that of func)"
-}
 dict for {key times} $references {
     lassign [split $key ,] clock pin
     lassign $times early late
@@ -184,9 +164,4 @@ foreach key [lsort [dict keys $delays]] {
 close $sink
 file delete $written
 
-set sink [open $output.references w]
-dict for {key times} $references {
-    puts $sink "[split $key ,] $times"
-}
-close $sink
 puts "handoff_sdc: [dict size $delays] port delay groups, [dict size $references] references, written to $output"

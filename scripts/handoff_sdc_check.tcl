@@ -12,9 +12,13 @@ set rows   $::env(CHECK_ROWS)
 # Netlist, views and parasitics
 # ----------------------------------------------------------------------------
 
+# The sequential libraries are the copies whose clock gates pass the clock
+# with the test enable held at 1 (scripts/liberty_gate_arcs.py), as sign-off
+# times them; with the kit's own, shift leaves every register behind a clock
+# gate untimed.
 foreach tag {L R SL} {
     set vt [vt_name $tag]
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $::env(CHECK_SEQ_DIR)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
         read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
     }

@@ -68,8 +68,6 @@ def main():
     parser.add_argument("--rows", required=True, help="endpoint rows of the stand-alone session")
     parser.add_argument("--name", required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
-    parser.add_argument("--allow-untimed", action="store_true",
-                        help="compare on the endpoints that the session times, and count the others")
     args = parser.parse_args()
 
     try:
@@ -84,16 +82,10 @@ def main():
     faults = []
     signoff_ends = {(side, end) for side, end, _, _ in signoff_rows}
     handoff_ends = {(side, end) for side, end, _, _ in handoff_rows}
-    untimed = signoff_ends - handoff_ends
     for side, end in sorted(handoff_ends - signoff_ends):
         faults.append(f"{CHECKS[side]} endpoint {end} missing in sign-off")
-    if untimed and args.allow_untimed:
-        print(f"note: {len(untimed)} of {len(signoff_ends)} sign-off endpoints are not timed in this session, "
-              f"among them {', '.join(sorted({end for _, end in untimed})[:3])}")
-        signoff_rows = [row for row in signoff_rows if (row[0], row[1]) in handoff_ends]
-    else:
-        for side, end in sorted(untimed):
-            faults.append(f"{CHECKS[side]} endpoint {end} not timed in the stand-alone session")
+    for side, end in sorted(signoff_ends - handoff_ends):
+        faults.append(f"{CHECKS[side]} endpoint {end} not timed in the stand-alone session")
 
     signoff = port_slacks(signoff_rows, ports)
     handoff = port_slacks(handoff_rows, ports)
@@ -103,18 +95,12 @@ def main():
 
     # Ports by group
     groups = {}
-    notes = []
     for key in sorted(set(signoff) | set(handoff)):
         side, port = key
         group = groups.setdefault((CHECKS[side], port_group(port)), [None, None, 0.0, 0])
         if key not in signoff or key not in handoff:
             where = "sign-off" if key not in signoff else "the stand-alone session"
-            if args.allow_untimed:
-                # The worst path of an endpoint may start at an untimed register
-                # on one side only.
-                notes.append(f"{CHECKS[side]} of {port} only in {'the stand-alone session' if key in handoff else 'sign-off'}")
-            else:
-                faults.append(f"{CHECKS[side]} of {port} missing in {where}")
+            faults.append(f"{CHECKS[side]} of {port} missing in {where}")
             continue
         difference = abs(signoff[key] - handoff[key])
         group[0] = signoff[key] if group[0] is None else min(group[0], signoff[key])
@@ -130,8 +116,6 @@ def main():
             continue
         print(f"{check:<6} {group:<14} {count:>5} {first:>11.3f} {second:>11.3f} {difference:>10.4f}")
 
-    for note in notes:
-        print(f"note: {note}")
     for fault in faults[:20]:
         print(f"fault: {fault}")
     if faults:
