@@ -1,19 +1,19 @@
 name,figure,value
 arvika_ec,bench_cycles,17308
 arvika_ec,bench_symbols_per_cycle,25
-arvika_ec,cell_area_um2,3335.98
+arvika_ec,cell_area_um2,3311.26
 arvika_ec,core_area_um2,147767
 arvika_ec,die_area_um2,149088
 arvika_ec,excepted_endpoints,292
 arvika_ec,exceptions,14
-arvika_ec,hold_slack_ns,0.007076
+arvika_ec,hold_slack_ns,0.007314
 arvika_ec,max_delays_ns,0.941
 arvika_ec,period_ns,0.941
-arvika_ec,power_mw,284.546
-arvika_ec,setup_slack_ns,0.039035
+arvika_ec,power_mw,284.706
+arvika_ec,setup_slack_ns,0.053205
 arvika_ec,synth_cells,13050
 arvika_ec,timed_endpoints,34000
-arvika_ec,wire_length_um,353457
+arvika_ec,wire_length_um,355671
 ec_tile,bench_cycles,17308
 ec_tile,bench_symbols_per_cycle,25
 ec_tile,cell_area_um2,5213.18
