@@ -111,8 +111,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 #   make build/handoff-work/sdc_arvika_ec_func_SS.log HANDOFF_CHECK_SDC=build/handoff-work/bad.sdc
 HANDOFF_CHECK_SDC ?=
 
-# Every check runs, and any failure fails the whole.
-handoff-sdc-check:
+# Every check runs, and any failure fails the whole. The checks run in a
+# make of their own, and only once the views are built: under -j, that make
+# and this one had both rewritten the views' content stamp at once, and the
+# tile's views were written again by two sessions into the same files.
+handoff-sdc-check: handoff-views
 	@$(MAKE) --no-print-directory -k $(HANDOFF_CHECKS); status=$$?; \
 	echo "== stand-alone constraints"; \
 	grep -h -E '^(PASS|FAIL) ' $(HANDOFF_CHECKS); \
