@@ -85,8 +85,8 @@ The findings of the first review are listed below.
        clock distribution)
      - own insertion and skew script and flat timing of both levels on the
        released layouts, on parasitics with via resistance: insertion
-       553.6 ps, skew 73.1 ps, flat hold +5.1 ps at FF (run record
-       *Release 1.0*)
+       553.3 ps, skew 73.1 ps, flat hold +5.1 ps at FF (run record
+       *Release 1.1*)
    * - 8
      - Partial-sum pins cannot fit at their band's height
      - 416 pins per side on 238 slots of the lower band
@@ -108,10 +108,13 @@ The findings of the first review are listed below.
      - minor
      - trunk and long buses on M6 with a double-width, double-spacing rule,
        M7 for drops
-     - the top's trunk runs on M6 under that rule (run records *Top clock
-       tree 1* and *Top route 1*); keeping the long buses on M6 and M7 was
-       tried and taken back, as it lost time once routed (*Top route 1*);
-       the top's sign-off routing check passed (*Top sign-off 2*)
+     - the top's trunk runs on M6 (run records *Top clock tree 1* and *Top
+       route 1*); keeping the long buses on M6 and M7 was tried and taken
+       back, as it lost time once routed (*Top route 1*); the top's
+       sign-off routing check passed (*Top sign-off 2*). Open: the detailed
+       router draws the trunk at the default width (2,388 um of its 2,391 um
+       of wire marked ``TAPER`` in the final DEF), so the rule is not
+       realized; the long-net chains no longer take it (*Top route 4*)
 
 2. Second review
 ================

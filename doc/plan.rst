@@ -816,12 +816,20 @@ through an HB2 beside their repeater, because their data arrives one segment
 after the early-clocked register and their hold would otherwise be mended on
 the shared root. The compute reset of the read-back links (``rq2``) runs in
 one chain from the east end, with a tap buffer at each tile that drives the
-reset input of that tile's 33 link registers.
+reset input of that tile's 33 link registers. The compute reset's hop from
+its first stage (``rq1``, at the middle beside the roots) to its second
+(``rq2``, at the east end, where the links' chain starts) takes a chain of
+six repeaters, one above each tile east of the middle.
 
 The repeaters are placed and fixed in the floorplan and kept from the
 repairs, and so are the broadcast registers (SDFHx4) and the inverters in
-front of the roots (INVx4). The segments are given the router's M6 to M7
-range, and the error and link chains a rule of double width and spacing.
+front of the roots (INVx4). The segments of the error broadcast and of the
+links' reset, with the least margin, are given the router's M6 to M7 range,
+and the others M4 to M5. No chain takes a wider rule: on a rule of double
+width and spacing the global router could not fit the error broadcast into
+M6 above the north channel and moved parts of its segments to M2, and the
+detailed router drew them at the default width all the same (run record
+*Top route 4*).
 
 The stage delay follows from the SS Liberty and the kit's M6 values
 (11.86 ohm/um, 0.176 fF/um), for one tile pitch of wire.
@@ -853,25 +861,36 @@ pins, and the 125 ps by which the broadcast registers are clocked after the
 tile pins (section 7). With the required 94 ps (10% of the period) in hand,
 the path may take 408 ps, so the design keeps 77 ps beyond that margin on
 paper.
-Global route and detailed route gave 367 ps and 369 ps (run record *Top
-route 3*), because the routed segments step between M6 tracks on M7 around
-the supply mesh's via stacks.
+Global route and detailed route gave 367 ps and 369 ps on the rule of
+double width (run record *Top route 3*), because the routed segments step
+between M6 tracks on M7 around the supply mesh's via stacks. On single-width
+segments the final layout keeps 99.5 ps at global route, 100.9 ps after
+detailed route and 102.3 ps at sign-off, and a rebuild with half of the M9
+straps drawn in the fill stage keeps the same (run record *Top route 4*).
+The chains on M4 and M5 (configuration, the tiles' reset and the reset hop)
+keep over 140 ps.
 
 7. Clock distribution
 =====================
 
 The compute clock enters at the northeast corner, about 1,080 um from the
 west end of the row. The top drives a buffered trunk along the north channel on M6
-with a double-width, double-spacing rule, built as a one-axis balanced tree so
+with a double-width, double-spacing rule (which the detailed router does not
+realize: it draws 2,388 um of the trunk's 2,391 um of wire at the default
+width, run record *Top route 4*), built as a one-axis balanced tree so
 that the branch to every tile's ``clk`` pin has the same delay. The registers
 of the east block and of the north channel are delayed to the tile registers'
 arrival (tile pin arrival plus the tile's own latency from its timing view),
 so paths between the levels do not carry the tile's latency as skew (design
 review, finding 7). The broadcast registers of the north channel are clocked
-85 ps earlier, which their long outputs need (section 6.3). That advance
-counts in the skew through both levels, so it may not grow beyond the limit.
-It is made of whole delay buffers of about 20 ps: with the wires' via
-resistance, one buffer less (an advance of 100 ps) gave 105 ps of skew.
+earlier by the broadcast advance, 90 ps on the placement's estimates, which
+their long outputs need (section 6.3). The tree builder reaches it with whole
+delay buffers of about 25 ps and then the one trim cell that brings the
+registers nearest it. The advance counts in the skew through both levels,
+so it may not grow beyond the limit: with the wires' via resistance, an
+advance of 100 ps in whole buffers gave 105 ps of skew. In the routed
+layout the trim moved the broadcast registers by less than 2 ps, and the
+skew through both levels is 73.1 ps (run record *Top route 4*).
 
 The larger tile lengthens the row by 54 um. At about 0.3 ps per um of trunk
 the tile pins were estimated 16 ps later than on the current tile (330 ps
@@ -892,7 +911,7 @@ both levels were estimated at 550 ps. The budgets below are at SS.
      - 50 ps
    * - ``clk`` port to top registers
      - 555 ps
-     - 80 ps (broadcast registers 85 ps early)
+     - 80 ps (broadcast registers 90 ps early)
    * - both levels
      - 560 ps (limit 595 ps)
      - 100 ps (limit 100 ps)

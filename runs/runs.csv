@@ -90,3 +90,10 @@ top-route-3-e,arvika_ec,global route,27.5,0,7.3,0,,,runs/top-route-3.rst
 top-route-3-e,arvika_ec,routed change,32.5,0,7.2,0,0,,runs/top-route-3.rst
 release-1-0,ec_tile,sign-off release,4.8,0,5.0,0,0,5213,runs/release-1-0.rst
 release-1-0,arvika_ec,sign-off release,39.0,0,7.1,0,0,3336,runs/release-1-0.rst
+top-route-4-i2,arvika_ec,global route,46.9,0,6.9,0,,,runs/top-route-4.rst
+top-route-4-i2,arvika_ec,routed change,48.9,0,7.1,0,0,,runs/top-route-4.rst
+top-route-4-i2-s,arvika_ec,sign-off timing,53.2,0,7.3,0,,,runs/top-route-4.rst
+top-route-4-j,arvika_ec,global route,46.9,0,6.9,0,,,runs/top-route-4.rst
+top-route-4-j,arvika_ec,routed change,48.9,0,7.1,0,0,,runs/top-route-4.rst
+release-1-1,ec_tile,sign-off release,4.8,0,5.0,0,0,5213,runs/release-1-1.rst
+release-1-1,arvika_ec,sign-off release,53.2,0,7.3,0,0,3311,runs/release-1-1.rst

@@ -10,55 +10,60 @@ decision pipeline and an AHB-Lite slave at the east end.
 
 ![Arvika-EC, routed top with its twelve tiles](doc/images/arvika_ec_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout that commit 00127ae builds. A clean clone built
-both levels from synthesis, and `make signoff SIGNOFF_ARGS=--release` in it,
-at commit b9c560a (the same files with the renewed sign-off figures), ran
-the sign-off command `signoff` with the release bars on each level:
-**SIGNOFF PASS** on the tile (`ec_tile`) and **SIGNOFF PASS** on the top
-with its twelve tiles (`arvika_ec`). Every own check passed, and
-`signoff/pending` is empty (run record *Release 1.0*, `runs/release-1-0.rst`).
-The RTL is frozen at commit 8654d22 (specification, section 10).
+Release 1.1 is the layout that commit 265fd4b builds: the tile of release
+1.0, unchanged, and the top with the error broadcast's repeater chains on
+single-width wires and a chain for the compute reset's hop (run record *Top
+route 4*). A clean clone built both levels from synthesis, and `make
+signoff SIGNOFF_ARGS=--release` in it, at commit 935bea5 (the same files
+with the renewed sign-off figures), ran the sign-off command `signoff` with
+the release bars on each level: **SIGNOFF PASS** on the tile (`ec_tile`)
+and **SIGNOFF PASS** on the top with its twelve tiles (`arvika_ec`). Every
+own check passed, all twelve stand-alone hand-off SDC files gave sign-off's
+port slacks, and `signoff/pending` is empty (run record *Release 1.1*,
+`runs/release-1-1.rst`). The RTL is frozen at commit 8654d22
+(specification, section 10). Release 1.0 (commit 00127ae) is recorded in
+`runs/release-1-0.rst`.
 
 ## Targets and results
 
 Each target of the specification against the figure of the release run
-(`release-1-0`, commit 00127ae), unless another run is named. The
+(`release-1-1`, commit 265fd4b), unless another run is named. The
 sign-off figures are also in `runs/signoff.csv`, and the run records are in
 `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF PASS, release bars, 27 checks passed | release-1-0 |
-| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, release bars, 29 checks passed | release-1-0 |
-| throughput | 25 symbols per cycle | 25 (sign-off bench, `test=workload`) | release-1-0 |
-| results against the reference model | bit-exact | every output bit in every cycle of the bench's runs | release-1-0 |
+| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF PASS, release bars, 27 checks passed | release-1-1 |
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, release bars, 29 checks passed | release-1-1 |
+| throughput | 25 symbols per cycle | 25 (sign-off bench, `test=workload`) | release-1-1 |
+| results against the reference model | bit-exact | every output bit in every cycle of the bench's runs | release-1-1 |
 | adaptation loop | at most 8 cycles | 5 cycles (by design, checked by the model comparison) | specification 2.5 |
-| compute clock, tile | 941 ps at SS with OCV | setup +4.8 ps (SS), hold +5.0 ps (FF) | release-1-0 |
-| compute clock, top (tiles by their views) | 941 ps at SS with OCV | setup +39.0 ps (SS), hold +7.1 ps (FF) | release-1-0 |
-| flat timing, whole block | 0 ps, func and shift, SS and FF | setup +20.8 ps (SS), hold +5.1 ps (FF) | release-1-0 |
-| port register skew | 47.05 ps (5% of the period) | tile 24.1 ps, top 20.0 ps | release-1-0 |
-| clock insertion, both levels | at most 595 ps | 553.6 ps | release-1-0 |
-| clock skew, both levels | at most 100 ps | 73.1 ps | release-1-0 |
-| long nets at the top, setup slack at SS | at least 94 ps at global and detailed route | error broadcast 93.1 ps and 99.1 ps, **missed by 0.9 ps at global route**; compute reset 173.1 and 163.7 ps; read-back links' reset 205.7 and 208.0 ps | release-1-0 (*Top route 3*, build E) |
-| static IR drop, tile | 1.0% | 0.48% `VDD`, 0.57% `VSS` | release-1-0 |
-| static IR drop, top | 2.0% | 1.77% `VDD`, 1.55% `VSS` | release-1-0 |
-| power (TT, workload) | none set | 22.16 mW a tile, 284.5 mW the block | release-1-0 |
-| tile utilization | 52%, within 1 point | 51.7% | release-1-0 |
-| tile die | at most 10,800 um2 | 10,315 um2 (83.052 um x 124.200 um) | release-1-0 |
-| top die | at most 156,000 um2 | 149,088 um2 (1086.966 um x 137.160 um) | release-1-0 |
-| register file region | at most 50% of the tile | 21.2% | release-1-0 |
-| channels between tiles | at most 10 um | 4.10 um | release-1-0 |
-| SLVT share | at most 32% of cells | 0% tile, 2.9% top | release-1-0 |
-| scan chains | every chain shifts | 8 x 683 (tile), 8 x 8,595 or 8,596 and 1 x 80 (top) | release-1-0 |
-| control outputs after reset | none unknown | none, RTL and netlist | release-1-0 |
-| tile's timing views against the routed tile | within the flat timing's margin | flatter by at most 0.36 ps (SS) and 0.47 ps (FF), after the raise of their checks | release-1-0 (`make liberty-check`) |
-| stand-alone hand-off SDC | sign-off's port slacks within 0.05 ps | 10 of 12 files; the tile's shift files at SS and TT give `tile_id[2]` 0.6 and 0.9 ps less hold, **missed** | release-1-0 (`make handoff`) |
-| mutants caught, tile | 85% and 70% | 30 of 30 and 20 of 20 | release-1-0 |
-| mutants caught, top | 85% and 70% | 28 of 30 and 19 of 20 (survivors listed in the review table) | release-1-0 |
-| coverage, tile | 90% of lines and branches | 100%, 100% | release-1-0 |
-| coverage, top | 90% of lines and branches | 98.5% of lines, 97.3% of branches | release-1-0 |
+| compute clock, tile | 941 ps at SS with OCV | setup +4.8 ps (SS), hold +5.0 ps (FF) | release-1-1 |
+| compute clock, top (tiles by their views) | 941 ps at SS with OCV | setup +53.2 ps (SS), hold +7.3 ps (FF) | release-1-1 |
+| flat timing, whole block | 0 ps, func and shift, SS and FF | setup +20.8 ps (SS), hold +5.1 ps (FF); shift +348.0 ps and +5.1 ps, with the registers behind clock gates timed | release-1-1 |
+| port register skew | 47.05 ps (5% of the period) | tile 24.1 ps, top 7.1 ps | release-1-1 |
+| clock insertion, both levels | at most 595 ps | 553.3 ps | release-1-1 |
+| clock skew, both levels | at most 100 ps | 73.1 ps | release-1-1 |
+| long nets at the top, setup slack at SS | at least 94 ps at global and detailed route, in two builds | error broadcast 99.5 ps and 100.9 ps (102.3 ps at sign-off); compute reset 291.9 and 303.1 ps; read-back links' reset 145.4 and 154.6 ps; configuration 247.3 and 228.1 ps; the same to 1.1 ps with half the M9 straps drawn at fill | release-1-1 (*Top route 4*, builds I2 and J) |
+| static IR drop, tile | 1.0% | 0.48% `VDD`, 0.57% `VSS` | release-1-1 |
+| static IR drop, top | 2.0% | 1.77% `VDD`, 1.55% `VSS` | release-1-1 |
+| power (TT, workload) | none set | 22.16 mW a tile, 284.7 mW the block | release-1-1 |
+| tile utilization | 52%, within 1 point | 51.7% | release-1-1 |
+| tile die | at most 10,800 um2 | 10,315 um2 (83.052 um x 124.200 um) | release-1-1 |
+| top die | at most 156,000 um2 | 149,088 um2 (1086.966 um x 137.160 um) | release-1-1 |
+| register file region | at most 50% of the tile | 21.2% | release-1-1 |
+| channels between tiles | at most 10 um | 4.10 um | release-1-1 |
+| SLVT share | at most 32% of cells | 0% tile, 3.0% top | release-1-1 |
+| scan chains | every chain shifts | 8 x 683 (tile), 8 x 8,595 or 8,596 and 1 x 80 (top) | release-1-1 |
+| control outputs after reset | none unknown | none, RTL and netlist | release-1-1 |
+| tile's timing views against the routed tile | within the flat timing's margin | flatter by at most 0.36 ps (SS) and 0.47 ps (FF), after the raise of their checks | release-1-1 (`make liberty-check`) |
+| stand-alone hand-off SDC | sign-off's port slacks within 0.05 ps | 12 of 12 files, every endpoint of sign-off's tables timed (2,725 to 2,744 port slacks a tile file, 1,170 a top file) | release-1-1 (`make handoff`) |
+| mutants caught, tile | 85% and 70% | 30 of 30 and 20 of 20 | release-1-1 |
+| mutants caught, top | 85% and 70% | 28 of 30 and 19 of 20 (survivors listed in the review table) | release-1-1 |
+| coverage, tile | 90% of lines and branches | 100%, 100% | release-1-1 |
+| coverage, top | 90% of lines and branches | 98.5% of lines, 97.3% of branches | release-1-1 |
 
 The flow's own timer's figures per stage are in `runs/runs.csv`.
 
@@ -72,6 +77,7 @@ runs, from a clean checkout, the model's self-test, the unit tests, the
 sign-off command's lock, design, bench, mutant and coverage checks of both
 levels, the tile's flow through global placement with its constraint, supply
 and floorplan checks and the equivalence of the placed netlist with the RTL,
+the copies of the sequential libraries that the own timing checks read,
 the top's synthesis, and the early constraint checks of both levels. It ends
 with one line `ci: N passed, N failed`. `.ci/run` calls it. It takes about
 13 minutes on 15 cores.
@@ -88,6 +94,7 @@ Every result is rebuilt from the committed files; `build/` starts empty.
 | `make own-checks` | the project's own checks on the final results (scan shift, insertion and skew, flat timing, floorplan targets, four-state reset test) |
 | `make handoff` | every hand-off view into `build/handoff`, the stand-alone SDC of each level, mode and corner checked against the sign-off runs, and the manifest (after `make signoff`; `HANDOFF_RUN` names the run) |
 | `make liberty-check` | the tile's Liberty views against the routed tile, port by port |
+| `make gate-libraries` | copies of the kit's sequential libraries whose clock gates pass the clock with the test enable held, which every own timing check reads (in `build/liberty`) |
 | `make integration-tables` | the layout tables of the integration notes, from the routed DEFs |
 | `make tile-picture top-picture` | the layout pictures in `doc/images/` |
 
@@ -121,22 +128,24 @@ of each level with the release bars (SIGNOFF PASS), and every own check.
 
 Open and weak points:
 
-- The top's error broadcast keeps 93.1 ps of setup slack at global route,
-  0.9 ps under the 94 ps asked of the long nets, and 99.1 ps after detailed
-  route. The broadcast registers' advance is made of whole delay buffers,
-  and one buffer more broke the skew limit through both levels (run record
-  *Top route 3*, section 6).
 - Timing margins are thin: the tile keeps +4.8 ps of setup and +5.0 ps of
-  hold at sign-off, the top +39.0 ps and +7.1 ps.
+  hold at sign-off, the top +53.2 ps and +7.3 ps.
 - The tile's Liberty views are raised to the routed tile's checks at one
   input slew (20 ps) and load (3 fF); the tables' other points are raised by
   the same amount and are not checked separately.
 - The plan's segment budgets of clock skew are exceeded among the top's
   registers by the broadcast registers' deliberate advance; the limits of
-  the specification (595 ps, 100 ps) hold.
-- Two of the twelve stand-alone hand-off SDC files (the tile's, in shift at
-  SS and TT) give one port, `tile_id[2]`, a hold slack 0.6 ps and 0.9 ps
-  below sign-off's, so `make handoff` fails on them; the cause was not
-  confirmed (integration notes, section 9).
+  the specification (595 ps, 100 ps) hold. The trim cell that was to make
+  the advance finer moved the broadcast registers by less than 2 ps in the
+  routed layout (run record *Top route 4*, section 1).
+- The clock trunk's rule of double width and spacing is not realized: the
+  detailed router draws nearly all of the trunk's wire at the default width
+  (run record *Top route 4*, section 6). The clock figures are those of the
+  trunk as routed.
+- The kit's Liberty passes no clock edge through a clock gate whose test
+  enable is held at 1 in the open timer, so the project's timing checks
+  read copies of the sequential libraries without that condition
+  (`make gate-libraries`); an integrator's timer must do the same in shift
+  (integration notes, section 1.2).
 - Sign-off's design rule deck runs on a sample of windows (36 of 117 in the tile, 306 of 1,526 in the top).
 - Three mutants of the top's draw survive (24, 29 and 93); the review table gives for each why no test can show it at the specification's clock ratio and formats.
