@@ -231,10 +231,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-set input $reset_net
-set moved 0
-foreach entry [concat [lreverse $east_tiles] $west_tiles] {
-    lassign $entry inst number
+# Mean x of a tile's read-back pins, in dbu, where the reset chains stand
+proc readback_x {inst} {
     set x 0
     set count 0
     foreach iterm [$inst getITerms] {
@@ -243,7 +241,17 @@ foreach entry [concat [lreverse $east_tiles] $west_tiles] {
             incr count
         }
     }
-    set x [expr {$x / $count}]
+    if {$count == 0} {
+        error "long nets: [$inst getName] has no read-back pins"
+    }
+    expr {$x / $count}
+}
+
+set input $reset_net
+set moved 0
+foreach entry [concat [lreverse $east_tiles] $west_tiles] {
+    lassign $entry inst number
+    set x [readback_x $inst]
     if {$number != [lindex $west_tiles end 1]} {
         set input [long_net_repeater repeater_link_reset_$number $long_cell $x $input]
     }
@@ -300,15 +308,7 @@ if {$hop_net eq "NULL" || ![dict exists $hop_polarity [$hop_net getName]]} {
 set input $hop_net
 foreach entry $east_tiles {
     lassign $entry inst number
-    set x 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-        if {[string match cfg_r* [[$iterm getMTerm] getName]]} {
-            incr x [pin_x $iterm]
-            incr count
-        }
-    }
-    set input [long_net_repeater repeater_reset_hop_$number $long_cell [expr {$x / $count}] $input]
+    set input [long_net_repeater repeater_reset_hop_$number $long_cell [readback_x $inst] $input]
 }
 $hop_input disconnect
 $hop_input connect $input
