@@ -868,7 +868,7 @@ segments the final layout keeps 99.5 ps at global route, 100.9 ps after
 detailed route and 102.3 ps at sign-off, and a rebuild with half of the M9
 straps drawn in the fill stage keeps the same (run record *Top route 4*).
 The chains on M4 and M5 (configuration, the tiles' reset and the reset hop)
-keep over 140 ps.
+keep over 220 ps at global and detailed route.
 
 7. Clock distribution
 =====================
