@@ -97,3 +97,4 @@ top-route-4-j,arvika_ec,global route,46.9,0,6.9,0,,,runs/top-route-4.rst
 top-route-4-j,arvika_ec,routed change,48.9,0,7.1,0,0,,runs/top-route-4.rst
 release-1-1,ec_tile,sign-off release,4.8,0,5.0,0,0,5213,runs/release-1-1.rst
 release-1-1,arvika_ec,sign-off release,53.2,0,7.3,0,0,3311,runs/release-1-1.rst
+liberty-check-2,ec_tile,timing view check,,,,,,,runs/liberty-check-2.rst

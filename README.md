@@ -131,8 +131,9 @@ Open and weak points:
 - Timing margins are thin: the tile keeps +4.8 ps of setup and +5.0 ps of
   hold at sign-off, the top +53.2 ps and +7.3 ps.
 - The tile's Liberty views are raised to the routed tile's checks at one
-  input slew (20 ps) and load (3 fF); the tables' other points are raised by
-  the same amount and are not checked separately.
+  input slew (20 ps) and load (3 fF). At slews of 5 and 60 ps they flatter
+  the routed tile by at most 2.95 ps of setup and 0.47 ps of hold (run
+  record *Liberty check 2*); other loads were not compared.
 - The plan's segment budgets of clock skew are exceeded among the top's
   registers by the broadcast registers' deliberate advance; the limits of
   the specification (595 ps, 100 ps) hold. The trim cell that was to make
