@@ -98,3 +98,5 @@ top-route-4-j,arvika_ec,routed change,48.9,0,7.1,0,0,,runs/top-route-4.rst
 release-1-1,ec_tile,sign-off release,4.8,0,5.0,0,0,5213,runs/release-1-1.rst
 release-1-1,arvika_ec,sign-off release,53.2,0,7.3,0,0,3311,runs/release-1-1.rst
 liberty-check-2,ec_tile,timing view check,,,,,,,runs/liberty-check-2.rst
+drc-windows-1,ec_tile,design rule deck draws,,,,,0,,runs/drc-windows-1.rst
+drc-windows-1,arvika_ec,design rule deck draws,,,,,0,,runs/drc-windows-1.rst

@@ -23,8 +23,10 @@ and **SIGNOFF PASS** on the top with its twelve tiles (`arvika_ec`). Every
 own check passed, all twelve stand-alone hand-off SDC files gave sign-off's
 port slacks, and `signoff/pending` is empty (run record *Release 1.1*,
 `runs/release-1-1.rst`). The RTL is frozen at commit 8654d22
-(specification, section 10). Release 1.0 (commit 00127ae) is recorded in
-`runs/release-1-0.rst`.
+(specification, section 10). The later commits change no layout: at
+commit 525bbe2, which changed a floorplan script, the top's final DEF and
+netlist were rebuilt byte for byte. Release 1.0 (commit 00127ae) is
+recorded in `runs/release-1-0.rst`.
 
 ## Targets and results
 
@@ -148,5 +150,5 @@ Open and weak points:
   read copies of the sequential libraries without that condition
   (`make gate-libraries`); an integrator's timer must do the same in shift
   (integration notes, section 1.2).
-- Sign-off's design rule deck runs on a sample of windows (36 of 117 in the tile, 306 of 1,526 in the top).
+- Sign-off's design rule deck runs on a sample of windows (36 of 117 in the tile, 306 of 1,526 in the top). Further draws with `--seed` passed and put 92 of the tile's windows and 603 of the top's under the deck (run record *DRC windows 1*); the rest were checked only by the router's own checker.
 - Three mutants of the top's draw survive (24, 29 and 93); the review table gives for each why no test can show it at the specification's clock ratio and formats.
