@@ -92,3 +92,92 @@ ECO_TILE_RTL    = $(addprefix $(ECO_SRC)/,$(TILE_RTL))
 
 eco-tile-synth: $(ECO_SRC)/applied
 	$(eco_make) TILE_RTL="$(ECO_TILE_RTL)" $(ECO_BUILD)/ec_tile/synth.v
+
+# ----------------------------------------------------------------------------
+# Tile: cones of the changed registers into the routed tile
+# ----------------------------------------------------------------------------
+
+ECO_TILE        := $(ECO_BUILD)/ec_tile
+ECO_TARGETS     := ^u_adapt\.accumulators\[
+ECO_CELL_LEFS    = $(shell echo 'source $(FLOW_DIR)/common/platform.tcl; puts $$cell_lefs' | FLOW_HOME=$(FLOW_HOME) tclsh)
+ECO_TILE_COMMON := $(TILE_COMMON) flow/ec_tile_eco/settings.tcl
+
+$(ECO_TILE)/cone.inputs: FORCE
+	$(call content_stamp,$(ECO_TILE)/synth.v $(TILE_FINAL).v $(TILE_FINAL).odb flow/ec_tile_eco/cone.py,$(ECO_TARGETS))
+
+$(ECO_TILE)/cone_edits.tcl: $(ECO_TILE)/cone.inputs
+	$(PYTHON) flow/ec_tile_eco/cone.py --old $(TILE_FINAL).v --new $(ECO_TILE)/synth.v \
+	    --lef $(ECO_CELL_LEFS) --target '$(ECO_TARGETS)' --edits $@.new --cells $(ECO_TILE)/eco_cells.txt \
+	    | tee $(ECO_TILE)/cone.log
+	@mv $@.new $@
+
+eco_tile_env = TILE_BUILD=$(abspath $(ECO_TILE)) TILE_SDC=$(TILE_SDC_ABS) TILE_NETLIST=$(abspath $(ECO_TILE))/synth.v \
+               ECO_START=$(abspath $(TILE_FINAL)).odb ECO_EDITS=$(abspath $(ECO_TILE))/cone_edits.tcl
+
+# $(call eco_tile_stage,STAGE,SCRIPT,INPUT)
+define eco_tile_stage
+$(ECO_TILE)/$(1).inputs: $(3) FORCE
+	$$(call content_stamp,$(3) flow/ec_tile_eco/$(2) $(ECO_TILE_COMMON) $(TILE_SDC),$(1))
+
+$(ECO_TILE)/$(1).odb: $(ECO_TILE)/$(1).inputs
+	@echo "stage eco $(1)"
+	@start=$$$$(date +%s); \
+	$(eco_tile_env) taskset -c $(ECO_CPUS) \
+	$$(call pnr_run,flow/ec_tile_eco/$(2),$(ECO_TILE)/$(1).log) \
+	    || { rm -f $$< $$@; tail -20 $(ECO_TILE)/$(1).log; exit 1; }; \
+	echo "stage eco $(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO_TILE)/$(1).time
+endef
+
+$(eval $(call eco_tile_stage,13_eco_cone,cone.tcl,$(ECO_TILE)/cone_edits.tcl))
+$(eval $(call eco_tile_stage,14_eco_place,place.tcl,$(ECO_TILE)/13_eco_cone.odb))
+
+# The changed nets are routed in a scratch session with every other wire
+# held. A try that leaves pins without access lists them, and the next try
+# routes the nets near them anew too.
+ECO_ROUTE_TRIES := 3
+ECO_ROUTE_FILES := flow/ec_tile_eco/hold_nets.tcl flow/ec_tile_eco/splice.py flow/ec_tile_eco/route.tcl
+
+# $(call eco_route_stage,STAGE,INPUT_STAGE)
+define eco_route_stage
+$(ECO_TILE)/$(1).inputs: $(ECO_TILE)/$(2).odb FORCE
+	$$(call content_stamp,$(ECO_TILE)/$(2).odb $(ECO_ROUTE_FILES) $(ECO_TILE_COMMON) $(TILE_SDC),$(1))
+
+$(ECO_TILE)/$(1).odb: $(ECO_TILE)/$(1).inputs
+	@echo "stage eco $(1)"
+	@start=$$$$(date +%s); rm -f $(ECO_TILE)/$(1).blocked $(ECO_TILE)/$(1).hold_*.log; \
+	for try in $$$$(seq $(ECO_ROUTE_TRIES)); do \
+	    $(eco_tile_env) ECO_ROUTE_IN=$(abspath $(ECO_TILE))/$(2).def ECO_ROUTE_OUT=$(abspath $(ECO_TILE))/$(1).scratch.def \
+	    ECO_BLOCKED_PINS=$(abspath $(ECO_TILE))/$(1).blocked ECO_PROTECTED=$(abspath $(ECO_TILE))/13_eco_cone.protected taskset -c $(ECO_CPUS) \
+	    $$(call pnr_run,flow/ec_tile_eco/hold_nets.tcl,$(ECO_TILE)/$(1).hold_$$$$try.log) && break; \
+	    grep -o 'No access point for [^ ]*' $(ECO_TILE)/$(1).hold_$$$$try.log | sed 's/No access point for //' \
+	        >> $(ECO_TILE)/$(1).blocked; \
+	    if [ $$$$try = $(ECO_ROUTE_TRIES) ] || ! [ -s $(ECO_TILE)/$(1).blocked ]; then \
+	        rm -f $$<; tail -20 $(ECO_TILE)/$(1).hold_$$$$try.log; exit 1; \
+	    fi; \
+	    sort -u -o $(ECO_TILE)/$(1).blocked $(ECO_TILE)/$(1).blocked; \
+	    echo "try $$$$try: $$$$(wc -l < $(ECO_TILE)/$(1).blocked) pins without access"; \
+	done; \
+	grep '^hold:' $(ECO_TILE)/$(1).hold_*.log | tail -2; \
+	$(PYTHON) flow/ec_tile_eco/splice.py $(ECO_TILE)/$(2).def $(ECO_TILE)/$(1).scratch.def \
+	    $(ECO_TILE)/$(1).spliced.def $(ECO_TILE)/$(1).nets || { rm -f $$<; exit 1; }; \
+	$(eco_tile_env) ECO_STAGE=$(1) taskset -c $(ECO_CPUS) \
+	$$(call pnr_run,flow/ec_tile_eco/route.tcl,$(ECO_TILE)/$(1).log) \
+	    || { rm -f $$< $$@; tail -20 $(ECO_TILE)/$(1).log; exit 1; }; \
+	echo "stage eco $(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO_TILE)/$(1).time
+endef
+
+$(eval $(call eco_route_stage,15_eco_route,14_eco_place))
+$(eval $(call eco_tile_stage,16_eco_repair,repair.tcl,$(ECO_TILE)/15_eco_route.odb))
+$(eval $(call eco_route_stage,17_eco_reroute,16_eco_repair))
+$(eval $(call eco_tile_stage,18_eco_fill,fill.tcl,$(ECO_TILE)/17_eco_reroute.odb))
+
+# The final stage takes the released final stage's name in the change's
+# build folder, so that the released rules for views, GDS and checks serve
+# it unchanged.
+ECO_TILE_FINAL  := $(ECO_TILE)/18_eco_fill
+
+$(ECO_TILE)/12_fill.odb: $(ECO_TILE_FINAL).odb
+	for suffix in odb def v spef; do ln -sfn 18_eco_fill.$$suffix $(ECO_TILE)/12_fill.$$suffix; done
+
+.PHONY: eco-tile eco-tile-views
+eco-tile: $(ECO_TILE)/12_fill.odb

@@ -1,0 +1,234 @@
+# ============================================================================
+# cone.tcl : changed cones copied into the routed tile
+# ============================================================================
+
+source $::env(FLOW_DIR)/ec_tile_eco/settings.tcl
+
+set ::clock_tree_built 1
+foreach lib [corner_libs $setup_corner] {
+    read_liberty $lib
+}
+read_db $eco_start
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# Nets near their limits in the released tile keep their wires whatever
+# the route of the change needs, because a neighbour that is routed anew
+# can come out longer.
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+read_spef [file rootname $eco_start].spef
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+set protected [open $build_dir/13_eco_cone.protected w]
+set count 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+            set setup [get_property $pin slack_max]
+            set hold  [get_property $pin slack_min]
+            if {($setup ne "" && $setup < $eco_protect_setup) || ($hold ne "" && $hold < $eco_protect_hold)} {
+                puts $protected [$net getName]
+                incr count
+            }
+            break
+        }
+    }
+}
+close $protected
+puts "eco: $count nets within the protected slack"
+
+source $::env(ECO_EDITS)
+
+proc eco_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name"
+    }
+    return $inst
+}
+
+proc eco_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    return $net
+}
+
+# Every net that gains or loses a pin is routed anew.
+set changed [dict create]
+
+# ----------------------------------------------------------------------------
+# Old cone
+# ----------------------------------------------------------------------------
+
+set freed_area 0
+set freed_x 0
+set freed_y 0
+foreach name $eco_removed {
+    set inst [eco_inst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] 1
+        }
+    }
+    lassign [$inst getLocation] x y
+    set freed_x [expr {$freed_x + $x}]
+    set freed_y [expr {$freed_y + $y}]
+    odb::dbInst_destroy $inst
+}
+set count [llength $eco_removed]
+set center [list [expr {$freed_x / $count}] [expr {$freed_y / $count}]]
+puts "eco: $count cells of the old cones removed"
+
+# ----------------------------------------------------------------------------
+# New cone
+# ----------------------------------------------------------------------------
+
+foreach name $eco_nets {
+    odb::dbNet_create $block $name
+}
+
+set new_cells {}
+foreach cell $eco_cells {
+    lassign $cell name master_name
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    lappend new_cells [odb::dbInst_create $block $master $name]
+}
+
+# New registers become scan flops, as every flop of the tile is.
+foreach register $eco_registers {
+    lassign $register name master_name
+    set twin [regsub $scan_plain $master_name $scan_twin]
+    set master [$db findMaster $twin]
+    if {$master eq "NULL"} {
+        error "eco: no scan twin $twin of $master_name"
+    }
+    lappend new_cells [odb::dbInst_create $block $master $name]
+}
+
+foreach connection $eco_connections {
+    lassign $connection inst_name pin kind net_name
+    set iterm [[eco_inst $inst_name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $pin on $inst_name"
+    }
+    set before [$iterm getNet]
+    if {$before ne "NULL"} {
+        dict set changed [$before getName] 1
+        $iterm disconnect
+    }
+    set net [eco_net $net_name]
+    $iterm connect $net
+    if {$kind eq "old"} {
+        dict set changed $net_name 1
+    }
+}
+puts "eco: [llength $new_cells] cells added, [llength $eco_connections] pins connected"
+
+# ----------------------------------------------------------------------------
+# First places
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the centre of the removed cells and then moves to
+# the mean place of its nets' other pins, the placed cells holding still.
+foreach inst $new_cells {
+    $inst setLocation {*}$center
+}
+for {set round 0} {$round < $eco_place_rounds} {incr round} {
+    foreach inst $new_cells {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 64} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    lassign [[$other getInst] getLocation] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+            }
+        }
+        if {$count > 0} {
+            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        }
+    }
+}
+foreach inst $new_cells {
+    $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Clock, scan enable and chain of each new register
+# ----------------------------------------------------------------------------
+
+# A new register takes the clock leaf and scan enable of the nearest routed
+# register of its clock, and enters the chain just ahead of it, so the chain
+# grows by one flop and keeps its order.
+foreach register $eco_registers {
+    lassign $register name master_name peers
+    set inst [eco_inst $name]
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set best 1e18
+    foreach peer_name $peers {
+        set peer [eco_inst $peer_name]
+        lassign [$peer getLocation] peer_x peer_y
+        set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $peer
+        }
+    }
+    foreach pin {CLK SE SI} {
+        set net [[$nearest findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+            error "eco: [$nearest getName] has no net on $pin"
+        }
+        [$inst findITerm $pin] connect $net
+        dict set changed [$net getName] 1
+    }
+    set scan_in [$nearest findITerm SI]
+    $scan_in disconnect
+    $scan_in connect [[$inst findITerm QN] getNet]
+    puts "eco: $name clocked from [[[$inst findITerm CLK] getNet] getName], ahead of [$nearest getName] in its chain"
+}
+
+# ----------------------------------------------------------------------------
+# Nets to route
+# ----------------------------------------------------------------------------
+
+set unrouted 0
+set dropped 0
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        incr dropped
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+puts "eco: $unrouted routed nets changed, $dropped nets removed"
+
+save_stage 13_eco_cone
