@@ -987,3 +987,305 @@ old split in five builds.
    * - ``arvika_ec``
      - 1032.588 um x 130.410 um
      - 134,660 um2
+
+11. Release 1.2: rounding of the coefficient update
+===================================================
+
+Release 1.2 changes one function of release 1.1. The right shift of the
+coefficient update rounds to nearest instead of toward minus infinity, so
+that the update of ``-g`` is the exact negative of the update of ``g``. The
+change is made as an ECO on the routed layouts of both levels of release
+1.1, without a new synthesis of the block. Sections 1 to 10 describe release
+1.1 and hold for release 1.2 wherever this section does not replace them.
+
+11.1 Function
+-------------
+
+For every coefficient of every family and tap, the normalized gradient is
+rounded to nearest, with ties away from zero, before it is added to the
+accumulator. The product ``g_j = e u_j`` of the broadcast error and the
+regressor (14 bits) is extended by 15 zero bits to ``x``, which is
+sign-extended, so that every bit of ``x`` above bit 28 is a copy of its
+sign. With ``r`` the total right shift, the update replaces the accumulator
+line of section 1.5:
+
+.. code-block:: text
+
+   x     = g_j * 2^15                             (sign-extended)
+   r     = 15 - step + sh_j                       (0 to 30)
+   c     = 1 if r > 0, bit r-1 of x is 1, and either x >= 0
+             or a bit of x below bit r-1 is 1; else 0
+   q     = floor(x / 2^r) + c
+   acc_j = sat_24( acc_j + q )
+
+For ``r = 0`` nothing is shifted out and ``q = x``. The update of section
+1.5, ``gs_j >>> sh_j`` with ``gs_j = g_j << step``, is the same shift of
+``x`` by ``r`` rounded toward minus infinity, that is ``floor(x / 2^r)``,
+so release 1.2 only adds ``c``. The power estimate, its shift by 4, the shift
+``sh_j``, the saturation of the accumulator, the bus writes (a write still
+wins over an update at the same edge) and the reset are those of release
+1.1.
+
+Section 1.5 states that a step size of 0 lets an accumulator that sees only
+small errors drift down by one LSB per update. This does not hold in release
+1.2. An update whose exact value ``x / 2^r`` lies within half an LSB of zero
+is 0, and errors ``e`` and ``-e`` at the same step and ``sh`` give updates
+that cancel exactly, so a zero-mean error no longer drifts the accumulator.
+At step 0 and ``sh = 8`` (``r = 23``), for example, every product of
+magnitude below 128 leaves the accumulator unchanged. A step size of 0
+still does not stop a coefficient, because a larger error still moves it,
+but a tile without an echo in its window no longer settles with a negative
+bias.
+
+11.2 Properties
+---------------
+
+The rule has the properties below, which the tests of section 11.6 check.
+
+Rounding takes effect only where ``r > 15``. The low 15 bits of ``x`` are 0,
+so for ``r <= 15`` no set bit is shifted out, ``c = 0`` and
+``q = x / 2^r`` exactly, as in release 1.1. Since ``r > 15`` means
+``sh > step``, the two releases differ only for a coefficient whose ``sh``
+exceeds the step of its family. At step 15 they agree for every ``sh``.
+
+For ``x >= 0`` the rule gives ``floor(x / 2^r + 1/2)`` and for ``x < 0`` it
+gives ``ceil(x / 2^r - 1/2)``. The largest error after rounding is therefore
+half an LSB of the accumulator, reached only at a tie, where ``q`` lies away
+from zero. Release 1.1's update lay less than one LSB below the exact
+value, and never above it.
+
+The rule is odd, ``q(-x) = -q(x)``, wherever ``-x`` is a value that ``x``
+can take. The error is at most 512 in magnitude and the regressor at most 9,
+so every product lies within +-4,608. The 14-bit product holds -8,192 to
+8,191, so the negation of every product fits, and
+``update(-g) = -update(g)`` holds for every step and ``sh`` from 0 to 15.
+The saturation of the sum (``-2^23`` to ``2^23 - 1``) is not symmetric, so
+an accumulator returns exactly to its start after ``g`` and ``-g`` only
+while neither update saturates it.
+
+The product of largest magnitude gives ``|x| <= 4,608 * 2^15 < 2^28``. For
+every ``r`` of 29 or more, ``|x / 2^r| <= 4,608 / 2^14 < 1/2``, so ``q = 0``.
+In the bits of ``x``, a value ``x >= 0`` has bit ``r-1`` clear, and a value
+``x < 0`` has bit ``r-1`` set and a lower bit set, so that
+``q = -1 + 1 = 0``. Bit ``r-1`` lies above the 29 bits of ``x`` for
+``r = 30``, which is why the rule is stated on ``x`` sign-extended (design
+review, finding 13). ``r`` reaches 29 at step 0 with ``sh = 14`` (an
+estimate near the power target 81) and at step 1 with ``sh = 15``, and 30
+only at step 0 after ``pw`` is written to 0x8000 or more (``sh = 15``).
+
+The U stage adds the 24-bit accumulator, the 29-bit shifted product and
+``c`` in 30 bits. The accumulator is at most ``2^23`` in magnitude and the
+shifted product at most ``4,608 * 2^15 < 2^28``, and ``c`` is 1 only where
+``r >= 16``, where the shifted product is at most 2,304. The sum therefore
+stays below ``2^29`` in magnitude, the carry-in cannot overflow the 30 bits,
+and the saturation to 24 bits sees the exact sum.
+
+11.3 Implementation
+-------------------
+
+The increment ``c`` is formed in the G stage from the next product and the
+next right shift, the values that load ``products`` and ``right_shifts`` at
+the same edge, and it is registered beside them. The U stage adds it as the
+carry-in of the accumulator's adder. The increment thus travels with its
+product, and the loop from the error register to the updated term in use
+stays at 5 cycles (section 2.5). A STEP or POW write cannot give an update
+whose increment belongs to another shift, because both are loaded at the
+same edge from the same registers. The register that the change adds is
+listed below.
+
+.. list-table:: Register added by release 1.2
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Loaded
+     - Content
+   * - ``increments``
+     - 9, one per coefficient
+     - at every edge, at ``E+3`` (G) for the error of edge ``E``
+     - ``c`` of the product and right shift loaded at the same edge
+
+Like ``products``, ``increments`` has no reset, and the accumulator uses it
+only when the update is valid. The nine new flip-flops join the tile's
+chains.
+
+The path from ``right_shifts`` through the U stage's shifter and adder to
+the accumulators was the block's worst flat setup path on an earlier outline
+(run record *Own checks 2*). An increment formed in the U stage would add
+the select of bit ``r-1``, the OR of the bits below it and the carry-in to
+that path (design review, finding 11). That form is kept only as a timing
+trial, which times the patched cone in the routed tile at SS and compares
+the U stage's slack before and after (run record *ECO 1*).
+
+11.4 ECO rule
+-------------
+
+The design of release 1.1 is frozen. Its RTL, model, testbench,
+constraints and flow scripts are not edited, so ``make`` still rebuilds
+release 1.1 unchanged. Every change of the RTL, the model and the tests is
+a patch in ``eco/``, a unified diff for ``patch -p1`` that also adds any new
+file. ``make eco-sources`` applies the patches in name order to a copy of
+the trees ``rtl``, ``model``, ``tb`` and ``tests`` in ``build/eco/src``. The
+tests patch alone is applied to a second copy of release 1.1
+(``build/eco/release-src``), so that the change's tests also run on the
+released RTL. The patches are listed below.
+
+.. list-table:: Patches of release 1.2
+   :header-rows: 1
+
+   * - Patch
+     - Contents
+   * - ``eco/1-rtl-rounding.patch``
+     - the adaptation unit (``rtl/ec_adapt.sv``): the increment and
+       ``increments``
+   * - ``eco/2-model-rounding.patch``
+     - the reference model: the same rounding, bit for bit
+   * - ``eco/3-tests-rounding.patch``
+     - the change's tests (section 11.6)
+
+The tile's ECO is a scripted stage on the released routed database
+(``build/ec_tile/12_fill``). It runs the steps below.
+
+1. The patched RTL is synthesized with the release's synthesis script and
+   settings (``build/eco/ec_tile/synth.v``).
+2. The fan-in cones of the changed registers (the accumulators and
+   ``increments``) are copied from that netlist into the routed database.
+   Register names match between the two, and gate and net names do not.
+3. The gates that no longer drive anything are removed.
+4. The new cells are placed with every unchanged cell locked.
+5. The changed nets are routed with every other net, the clock nets
+   included, held as special wiring, and their wiring is spliced into the
+   database. The router otherwise moves neighbouring nets and clock wires,
+   whatever their wire type (design review, finding 14).
+6. Timing is repaired, the tile is filled, and the ECO tile's GDS, netlist,
+   LEF, SPEF and Liberty views (SS, TT, FF) are written.
+
+The ECO tile's final database keeps the released final stage's name
+(``build/eco/ec_tile/12_fill``), so that the release's rules for the views,
+the GDS and the checks serve it in the change's build folder. The cells that
+the ECO removes and adds are listed in ``build/eco/ec_tile/eco_cells.txt``,
+one per line as ``removed NAME`` or ``added NAME``.
+
+The top is not synthesized again. Its released database
+(``build/arvika_ec/11_eco``) is timed again with the ECO tile's views, and
+its GDS is merged again with the ECO tile's GDS. The ECO top's final
+database is ``build/eco/arvika_ec/11_eco``, with its GDS, netlist and SPEF
+in ``build/eco/arvika_ec/final``.
+
+11.5 Sign-off of the change
+---------------------------
+
+Each level of the change has a sign-off configuration of its own, which
+includes the level's locked limits (``signoff/ec_tile.limits.toml`` and
+``signoff/arvika_ec.limits.toml``), so every limit of release 1.1 holds
+unchanged. Its ``[frozen]`` table takes the released routed database as its
+start (``build/ec_tile/12_fill.def`` and ``build/arvika_ec/11_eco.def``) and
+keeps the items below, each exception with its reason.
+
+.. list-table:: Items kept by the frozen table
+   :header-rows: 1
+
+   * - Item
+     - Kept
+     - Exception
+   * - ``ports``
+     - the level's ports
+     - none
+   * - ``pins``
+     - the pin shapes
+     - none
+   * - ``outline``
+     - die and core
+     - none
+   * - ``clock_tree``
+     - its cells, places and sinks
+     - the added flip-flops (``increments``), which are new sinks of the
+       tile's tree
+   * - ``placement``
+     - no start cell moved or removed
+     - the removed cone cells, which the cone swap deletes
+
+The configuration's own goals bound the figures of the frozen check (cells
+added, removed and moved, and nets rerouted). They are derived from the
+cone's size and from the trial (run record *ECO 1*), and set before the
+final run.
+
+No margin of release 1.2 may fall below that of release 1.1. The timing
+and clock figures that bound it are listed below, from run record *Release
+1.1*.
+
+.. list-table:: Margins of release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.1
+   * - tile, setup at SS and hold at FF
+     - 0 ps
+     - +4.8 ps, +5.0 ps
+   * - top, setup at SS and hold at FF
+     - 0 ps
+     - +53.2 ps, +7.3 ps
+   * - flat timing, func, setup at SS and hold at FF
+     - 0 ps
+     - +20.8 ps, +5.1 ps
+   * - flat timing, shift, setup at SS and hold at FF
+     - 0 ps
+     - +348.0 ps, +5.1 ps
+   * - clock insertion and skew through both levels
+     - 595 ps, 100 ps
+     - 553.3 ps, 73.1 ps
+
+``make signoff`` builds release 1.1 and then the change at both levels from
+a clean checkout, and runs the sign-off command on all four configurations.
+It then runs the own checks of section 10 on the change's results: flat
+timing, clock insertion and skew, tile utilization, the register file
+region, the channels, the SLVT share, the scan shift through every chain
+and the four-state reset test. Release 1.2 is signed off when one such run
+gives SIGNOFF PASS on both levels of the change and every own check passes.
+
+11.6 Verification
+-----------------
+
+The reference model carries the new rounding bit for bit, and every
+testbench run compares the change's RTL and netlists with it. The tests of
+the change are listed below.
+
+.. list-table:: Tests of release 1.2
+   :header-rows: 1
+
+   * - Test
+     - Runs on
+     - Requirement
+   * - unit test ``ec_tile_rounding``
+     - the change and release 1.1
+     - on one phase, with the transmit word held and ``pw`` written to
+       each target, an error ``e`` and then ``-e`` at steps 0, 7 and 15.
+       Every accumulator returns exactly to its start after each pair and
+       after 2,000 pairs. Release 1.1 fails at steps 0 and 7 (at step 0
+       and ``sh = 8`` each pair ``g = 4, -4`` loses 1) and passes at step
+       15, where nothing is shifted out
+   * - testbench test ``rounding``
+     - the change
+     - ``x / 2^r`` exactly plus and minus one half, ``r = 0``, ``r`` of 29
+       and 30 (step 0 with ``pw`` written to 0x8000 and to 0xFFFF), and the
+       saturating accumulator at both ends, against the model
+   * - mutants and coverage
+     - the change's RTL
+     - the bars of release 1.1 (85% and 70% of the drawn mutants caught,
+       90% of lines and branches). A surviving mutant gets a better test
+   * - equivalence
+     - the ECO netlists
+     - proved equal to the patched RTL
+
+The unit test's failure on release 1.1 is recorded in run record *ECO 1*.
+
+11.7 Hand-off
+-------------
+
+``make handoff`` builds the change's views. The hand-off of release 1.1
+copies ``model/*.sv``, which the change keeps frozen. For ``g = -1`` at
+step 0 and ``sh = 8`` that model gives -1, where the change's netlist gives
+0. The hand-off of release 1.2 therefore ships the patched model from the
+change's build copy (``build/eco/src/model``), and its manifest says so
+(design review, finding 15).
