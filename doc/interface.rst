@@ -393,3 +393,83 @@ in each case.
    * - a compute reset during an access
      - the access ends with ERROR, unless the acknowledge had already been
        seen, in which case it ends with OKAY and the captured data
+
+7. Release 1.2: coefficient update
+==================================
+
+In release 1.2 each adaptation update changes an accumulator (ACC_A[k],
+ACC_B[k] or ACC_C[k]) by the gradient rounded to nearest, with ties away
+from zero, and then saturates it to 24 bits as before. The rule is given in
+the *Arvika-EC Echo Canceller Specification*, section 11.1. Ports, the
+register map, reset values, the bus responses and the outcomes of section 6
+are those of release 1.1. A write to an accumulator still wins over an
+update at the same edge, and the lost update includes its rounding. The
+power estimates POW_A[k], POW_B[k] and POW_C[k] are updated as in release
+1.1.
+
+Release 1.2 gives the value of release 1.1 wherever the coefficient's
+normalization shift ``sh`` is at most the step of its family (STEP), because
+no set bit is then shifted out. ``sh`` is the leading-one position of the
+coefficient's power estimate, timed as in the specification, section 2.5.
+Where ``sh`` is larger, an accumulator read back after an update can differ
+from release 1.1 by one LSB. The examples below give the change of the
+accumulator by one update, with the product ``g`` of the broadcast error and
+the regressor, and with the total right shift ``r = 15 - step + sh``.
+
+.. list-table:: Change of an accumulator by one update
+   :header-rows: 1
+
+   * - Step
+     - ``sh``
+     - ``r``
+     - ``g``
+     - Release 1.1
+     - Release 1.2
+   * - 0
+     - 8
+     - 23
+     - +4, -4
+     - 0, -1
+     - 0, 0
+   * - 0
+     - 8
+     - 23
+     - +128, -128
+     - 0, -1
+     - +1, -1
+   * - 7
+     - 8
+     - 16
+     - +5, -5
+     - +2, -3
+     - +3, -3
+   * - 7
+     - 11
+     - 19
+     - +4, -4
+     - 0, -1
+     - 0, 0
+   * - 15
+     - 8
+     - 8
+     - +4, -4
+     - +512, -512
+     - +512, -512
+   * - 15
+     - 0
+     - 0
+     - +1, -1
+     - +32,768, -32,768
+     - +32,768, -32,768
+   * - 0
+     - 15
+     - 30
+     - +4,608, -4,608
+     - 0, -1
+     - 0, 0
+
+Two updates with products ``g`` and ``-g`` at the same step and ``sh``
+therefore leave an accumulator exactly as it was, unless one of them
+saturates it. In release 1.1 such a pair could lower it by one LSB. At step
+0 with ``sh`` of 14 or 15 (a power estimate of 0x4000 or more), every update
+is 0.
