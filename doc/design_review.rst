@@ -219,3 +219,101 @@ design or of its clocks reopens them.
      - does not stop adaptation: the gradient's right shift rounds down, so
        an idle tile's coefficients settle near the noise that it sees
        (specification, section 1.5)
+
+4. Review of release 1.2
+========================
+
+The rounding change of release 1.2 was reviewed by reading only, from the
+requirements, the change's plan and the released specification and RTL of
+the adaptation unit. The findings are listed below, numbered on from the
+first review.
+
+.. list-table:: Review of release 1.2
+   :header-rows: 1
+   :widths: 4 20 26 8 24 18
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 11
+     - The round bit lands on the tile's worst internal path
+     - the U stage (``right_shifts`` to the accumulators) was the block's
+       worst flat setup path on an earlier outline (run record *Own checks
+       2*). Forming the increment there adds the select of bit r-1, the OR
+       of the bits below it and the adder's carry-in, and with every other
+       cell locked and no register added, the ECO cannot win the time back
+     - serious
+     - the increment is formed in the G stage from the next product and
+       the next right shift and registered in ``increments`` (one scan
+       flip-flop per coefficient, stitched into the tile's chains and
+       listed under the frozen table's exceptions). A trial of the patched
+       cone in the routed tile is timed at SS before the ECO script
+       (specification 11.3)
+     - trial timing of the cone, with the U stage's slack before and
+       after, in run record *ECO 1*
+   * - 12
+     - The drift test as planned cannot separate the designs
+     - at step 15, r = sh (8, 11 or 14), nothing is shifted out and both
+       designs give the same update. In the top's testbench the error
+       follows the partial sums, so after one update of g = -4 at sh 8 the
+       errors are no longer symmetric and the accumulators move in steps
+       of 512
+     - serious
+     - a tile unit test drives e and then -e on one phase, with the
+       transmit word held and pw written to its target, and requires an
+       exact return. Release 1.1 fails it at steps 0 and 7 (at step 0 and
+       sh 8 each pair g = 4, -4 loses 1), and step 15 is kept as the case
+       where both agree (specification 11.6)
+     - unit test ``ec_tile_rounding``, run on release 1.2 and on release
+       1.1, with release 1.1's failure recorded in run record *ECO 1*
+   * - 13
+     - At the largest shift the round bit does not exist
+     - r runs from 0 to 30 (step 0 with pw written to 0x8000 or more gives
+       sh 15). The 29 bits of ``{products, 15'b0}`` have no bit 29, so for
+       g = -1 the floor gives -1 with no increment, the old drift, and a
+       model that rounds the exact value disagrees after a write of 0xFFFF
+       until the estimate falls below 0x8000
+     - serious
+     - the rule is defined on x sign-extended, which gives q = 0 for every
+       r of 29 or more, because the product stays within +-4,608
+       (specification 11.1, 11.2)
+     - testbench test ``rounding``, the directed check of the limits (step
+       0 with pw written to 0x8000 and 0xFFFF, r = 0, ties of exactly plus
+       and minus one half, and the saturating accumulator at both ends),
+       and the rule on x sign-extended (specification 11.1)
+   * - 14
+     - The router changes clock wires and neighbouring nets
+     - an incremental detailed route on a routed block also moves
+       neighbouring nets and clock wires, whatever their wire type. A goal
+       on nets rerouted that is set from the cone's nets alone then fails,
+       and a moved clock wire shifts port-register clocks against the hold
+       margins of release 1.1 at FF (+5.0 ps in the tile, +5.1 ps flat)
+     - serious
+     - the cone's nets are routed with every other net held as special
+       wiring, and the result is spliced in. If clock wires still move,
+       both levels are timed again, and the clock nets changed and the
+       skew before and after are recorded. The goals on the frozen figures
+       are set from a trial (specification 11.4, 11.5)
+     - the ``[frozen]`` figures of the change's sign-off runs at both
+       levels. Hold at FF at both levels and in flat timing (own checks on
+       the change's results)
+   * - 15
+     - The hand-off would ship the old model
+     - the hand-off copies ``model/*.sv``, which the change keeps frozen.
+       For g = -1 at step 0 and sh 8 that model gives -1 and the change's
+       netlist 0
+     - minor
+     - the release 1.2 hand-off ships the patched model from the change's
+       build copy, and the manifest says so (specification 11.7)
+     - manifest of release 1.2
+
+The review found sound the tie rule, the absence of rounding at r of 15 or
+less, the symmetry of the update, the 30-bit sum with its carry-in,
+saturation at both ends, a bus write winning over an update, the reset,
+and the frozen table's keep list against a cone swap. In release 1.2 the
+point of section 3 on a step size of 0 holds only in part. A step of 0
+still does not stop adaptation, but an idle tile's coefficients no longer
+drift down (specification, section 11.1).
