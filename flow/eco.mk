@@ -13,7 +13,7 @@ ECO_CPUS        ?= 0-7
 
 # A sub-make runs the rules of the released levels on the build folder of
 # the change.
-eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD)
+eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_SUBMAKE=1
 
 .PHONY: eco-sources eco-unit-tests eco-model-selftest eco-release-tests eco-tile-synth
 
@@ -93,26 +93,31 @@ ECO_TILE_RTL    = $(addprefix $(ECO_SRC)/,$(TILE_RTL))
 eco-tile-synth: $(ECO_SRC)/applied
 	$(eco_make) TILE_RTL="$(ECO_TILE_RTL)" $(ECO_BUILD)/ec_tile/synth.v
 
+# The change's own rules are left out of the sub-make, where the released
+# names point into the change's build folder.
+ifndef ECO_SUBMAKE
+
 # ----------------------------------------------------------------------------
 # Tile: cones of the changed registers into the routed tile
 # ----------------------------------------------------------------------------
 
 ECO_TILE        := $(ECO_BUILD)/ec_tile
+ECO_START       := $(BUILD)/ec_tile/12_fill
 ECO_TARGETS     := ^u_adapt\.accumulators\[
 ECO_CELL_LEFS    = $(shell echo 'source $(FLOW_DIR)/common/platform.tcl; puts $$cell_lefs' | FLOW_HOME=$(FLOW_HOME) tclsh)
 ECO_TILE_COMMON := $(TILE_COMMON) flow/ec_tile_eco/settings.tcl
 
 $(ECO_TILE)/cone.inputs: FORCE
-	$(call content_stamp,$(ECO_TILE)/synth.v $(TILE_FINAL).v $(TILE_FINAL).odb flow/ec_tile_eco/cone.py,$(ECO_TARGETS))
+	$(call content_stamp,$(ECO_TILE)/synth.v $(ECO_START).v $(ECO_START).odb flow/ec_tile_eco/cone.py,$(ECO_TARGETS))
 
 $(ECO_TILE)/cone_edits.tcl: $(ECO_TILE)/cone.inputs
-	$(PYTHON) flow/ec_tile_eco/cone.py --old $(TILE_FINAL).v --new $(ECO_TILE)/synth.v \
+	$(PYTHON) flow/ec_tile_eco/cone.py --old $(ECO_START).v --new $(ECO_TILE)/synth.v \
 	    --lef $(ECO_CELL_LEFS) --target '$(ECO_TARGETS)' --edits $@.new --cells $(ECO_TILE)/eco_cells.txt \
 	    | tee $(ECO_TILE)/cone.log
 	@mv $@.new $@
 
 eco_tile_env = TILE_BUILD=$(abspath $(ECO_TILE)) TILE_SDC=$(TILE_SDC_ABS) TILE_NETLIST=$(abspath $(ECO_TILE))/synth.v \
-               ECO_START=$(abspath $(TILE_FINAL)).odb ECO_EDITS=$(abspath $(ECO_TILE))/cone_edits.tcl
+               ECO_START=$(abspath $(ECO_START)).odb ECO_EDITS=$(abspath $(ECO_TILE))/cone_edits.tcl
 
 # $(call eco_tile_stage,STAGE,SCRIPT,INPUT)
 define eco_tile_stage
@@ -147,7 +152,7 @@ $(ECO_TILE)/$(1).odb: $(ECO_TILE)/$(1).inputs
 	@start=$$$$(date +%s); rm -f $(ECO_TILE)/$(1).blocked $(ECO_TILE)/$(1).hold_*.log; \
 	for try in $$$$(seq $(ECO_ROUTE_TRIES)); do \
 	    $(eco_tile_env) ECO_ROUTE_IN=$(abspath $(ECO_TILE))/$(2).def ECO_ROUTE_OUT=$(abspath $(ECO_TILE))/$(1).scratch.def \
-	    ECO_BLOCKED_PINS=$(abspath $(ECO_TILE))/$(1).blocked ECO_PROTECTED=$(abspath $(ECO_TILE))/13_eco_cone.protected taskset -c $(ECO_CPUS) \
+	    ECO_BLOCKED_PINS=$(abspath $(ECO_TILE))/$(1).blocked ECO_PROTECTED=$(abspath $(ECO_TILE))/13_eco_cone.protected ECO_TIGHT=$(abspath $(ECO_TILE))/13_eco_cone.tight taskset -c $(ECO_CPUS) \
 	    $$(call pnr_run,flow/ec_tile_eco/hold_nets.tcl,$(ECO_TILE)/$(1).hold_$$$$try.log) && break; \
 	    grep -o 'No access point for [^ ]*' $(ECO_TILE)/$(1).hold_$$$$try.log | sed 's/No access point for //' \
 	        >> $(ECO_TILE)/$(1).blocked; \
@@ -171,9 +176,9 @@ $(eval $(call eco_tile_stage,16_eco_repair,repair.tcl,$(ECO_TILE)/15_eco_route.o
 $(eval $(call eco_route_stage,17_eco_reroute,16_eco_repair))
 $(eval $(call eco_tile_stage,18_eco_fill,fill.tcl,$(ECO_TILE)/17_eco_reroute.odb))
 
-# The final stage takes the released final stage's name in the change's
-# build folder, so that the released rules for views, GDS and checks serve
-# it unchanged.
+# The released rules for views, GDS and checks serve the final stage
+# through a sub-make. The view script reads the final database under the
+# released stage's name, so that name is linked to it.
 ECO_TILE_FINAL  := $(ECO_TILE)/18_eco_fill
 
 $(ECO_TILE)/12_fill.odb: $(ECO_TILE_FINAL).odb
@@ -181,3 +186,39 @@ $(ECO_TILE)/12_fill.odb: $(ECO_TILE_FINAL).odb
 
 .PHONY: eco-tile eco-tile-views
 eco-tile: $(ECO_TILE)/12_fill.odb
+
+# Views, GDS and the tile's picture come from the released rules, which
+# must not rebuild the final database from the frozen sources.
+eco-tile-views: $(ECO_TILE)/12_fill.odb
+	$(eco_make) -j 3 TILE_FINAL=$(ECO_TILE_FINAL) tile-views
+
+# ----------------------------------------------------------------------------
+# Top: the released database timed with the ECO tile and merged again
+# ----------------------------------------------------------------------------
+
+ECO_TOP         := $(ECO_BUILD)/arvika_ec
+ECO_TOP_VIEWS   := $(ECO_TILE)/views
+ECO_TOP_VIEW_FILES := $(ECO_TOP_VIEWS)/ec_tile.lef $(foreach corner,$(TOP_CORNERS),$(ECO_TOP_VIEWS)/ec_tile_$(corner).lib)
+ECO_TOP_START   := $(BUILD)/arvika_ec/11_eco
+ECO_TOP_FINAL   := $(ECO_TOP)/12_retime
+
+$(ECO_TOP_FINAL).inputs: FORCE
+	$(call content_stamp,$(ECO_TOP_START).odb $(ECO_TOP_START).spef $(ECO_TOP_VIEW_FILES) \
+	    flow/arvika_ec_eco/retime.tcl $(TOP_COMMON) $(TOP_SDC),retime)
+
+$(ECO_TOP_FINAL).odb: $(ECO_TOP_FINAL).inputs
+	@echo "stage eco top 12_retime"
+	taskset -c $(TOP_CPUS) env TOP_BUILD=$(abspath $(ECO_TOP)) TOP_SDC=$(abspath $(TOP_SDC)) \
+	TOP_NETLIST=$(abspath $(TOP))/synth.v TILE_VIEWS=$(abspath $(ECO_TOP_VIEWS)) \
+	ECO_TOP_START=$(abspath $(ECO_TOP_START)).odb \
+	$(call pnr_run,flow/arvika_ec_eco/retime.tcl,$(ECO_TOP_FINAL).log) \
+	    || { rm -f $< $@; tail -20 $(ECO_TOP_FINAL).log; exit 1; }
+	@grep '^retime:' $(ECO_TOP_FINAL).log
+
+# GDS, netlist, parasitics and constraints of the top from the released
+# rules, with the ECO tile's views
+.PHONY: eco-top
+eco-top: $(ECO_TOP_FINAL).odb
+	$(eco_make) TOP_VIEWS=$(ECO_TOP_VIEWS) TOP_FINAL=$(ECO_TOP_FINAL) top-handoff
+
+endif

@@ -21,6 +21,7 @@ read_spef [file rootname $eco_start].spef
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 set protected [open $build_dir/13_eco_cone.protected w]
+set tight [open $build_dir/13_eco_cone.tight w]
 set count 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -35,11 +36,15 @@ foreach net [$block getNets] {
                 puts $protected [$net getName]
                 incr count
             }
+            if {$setup ne "" && $setup < $eco_tight_setup} {
+                puts $tight [$net getName]
+            }
             break
         }
     }
 }
 close $protected
+close $tight
 puts "eco: $count nets within the protected slack"
 
 source $::env(ECO_EDITS)
@@ -105,9 +110,12 @@ foreach cell $eco_cells {
     lappend new_cells [odb::dbInst_create $block $master $name]
 }
 
-# New registers become scan flops, as every flop of the tile is.
+# New registers become scan flops, as every flop of the tile is. Their
+# names take escaped brackets, as the database keeps those of every other
+# register, so that the DEF, the netlist and the parasitics name them alike.
 foreach register $eco_registers {
     lassign $register name master_name
+    set name [string map {[ \\[ ] \\]} $name]
     set twin [regsub $scan_plain $master_name $scan_twin]
     set master [$db findMaster $twin]
     if {$master eq "NULL"} {

@@ -126,6 +126,30 @@ foreach net [$block getNets] {
 }
 puts "hold: $released routed nets near pins of new cells are routed anew, [llength $blocked] pins listed from earlier tries"
 
+# Branch nets of the clock tree drive only clock buffers.
+set spaced_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+    }
+    set branch 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match clkbuf_* [[$iterm getInst] getName]]} {
+            set branch 0
+            break
+        }
+    }
+    if {$branch} {
+        dict set spaced_nets [$net getName] 1
+    }
+}
+set source [open $::env(ECO_TIGHT) r]
+foreach name [split [string trim [read $source]] "\n"] {
+    dict set spaced_nets $name 1
+}
+close $source
+puts "hold: [dict size $spaced_nets] clock branches and tight nets keep a wider spacing"
+
 set held 0
 set boxes 0
 set keep_outs {}
@@ -170,9 +194,13 @@ foreach net [$block getNets] {
 
     # Special wiring carries no spacing rule of its own, so the double
     # spacing of the clock trunk is kept by a blockage around each of its
-    # wires, as wide as the spacing that the rule adds.
+    # wires, as wide as the spacing that the rule adds. The tree's other
+    # branches above the leaves, and the nets with the least slack in the
+    # released tile, get one default spacing more in the same way, because
+    # a new wire beside them adds coupling that their slack cannot take.
     set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL"} {
+    set spaced [expr {$rule ne "NULL" || [dict exists $spaced_nets [$net getName]]}]
+    if {!$spaced} {
         continue
     }
     foreach sbox [$swire getWires] {
@@ -180,10 +208,14 @@ foreach net [$block getNets] {
             continue
         }
         set layer [$sbox getTechLayer]
-        set extra 0
-        set layer_rule [$rule getLayerRule $layer]
-        if {$layer_rule ne "NULL"} {
-            set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+        set extra [$layer getSpacing]
+        if {$rule ne "NULL"} {
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule ne "NULL"} {
+                set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+            }
+        } elseif {[$layer getName] ni $keep_out_layers} {
+            set extra 0
         }
         if {$extra > 0} {
             lappend keep_outs [odb::dbObstruction_create $block $layer \
@@ -192,7 +224,7 @@ foreach net [$block getNets] {
         }
     }
 }
-puts "hold: [llength $keep_outs] blockages keep the clock trunk's spacing"
+puts "hold: [llength $keep_outs] blockages keep the wider spacing"
 puts "hold: $held nets held as $boxes special shapes, [llength $open] nets to route"
 
 # ----------------------------------------------------------------------------

@@ -31,8 +31,13 @@ set eco_hold_margin  $hold_margin
 set eco_protect_setup 40
 set eco_protect_hold  15
 
+# Nets with less setup slack than this keep new wires one spacing further
+# away on the upper layers (ps).
+set eco_tight_setup   10
+
 # Distance from a new cell's pin, and from a pin that an earlier try left
 # without access, within which a routed wire is taken up again (dbu)
+set keep_out_layers {M3 M4 M5}
 set pin_reach       36
 set blocked_reach   72
 
