@@ -8,7 +8,7 @@ ECO_BUILD       ?= $(BUILD)/eco
 ECO_SRC         := $(ECO_BUILD)/src
 ECO_TREES       := rtl model tb tests
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
-ECO_TEST_PATCHES := $(filter eco/%-tests-%.patch,$(ECO_PATCHES))
+ECO_TEST_PATCHES := $(foreach patch,$(ECO_PATCHES),$(if $(findstring -tests-,$(patch)),$(patch)))
 ECO_CPUS        ?= 0-7
 
 # A sub-make runs the rules of the released levels on the build folder of
