@@ -431,7 +431,7 @@
 +tests/unit/ec_tile_rounding_tb.sv
 --- a/tests/unit/ec_tile_rounding_tb.sv
 +++ b/tests/unit/ec_tile_rounding_tb.sv
-@@ -0,0 +1,237 @@
+@@ -0,0 +1,246 @@
 +// ============================================================================
 +// ec_tile_rounding_tb.sv : tile test of the coefficient update's symmetry
 +// ============================================================================
@@ -483,6 +483,10 @@
 +
 +  always #5 clk = !clk;
 +
++  int edge_count = 0;
++
++  always @(posedge clk) edge_count <= edge_count + 1;
++
 +  // --------------------------------------------------------------------------
 +  // Held transmit word and regressors
 +  // --------------------------------------------------------------------------
@@ -525,6 +529,10 @@
 +      1:       return s * s;
 +      default: return level(decision) * s;
 +    endcase
++  endfunction
++
++  function automatic int magnitude(input int value);
++    return (value < 0) ? -value : value;
 +  endfunction
 +
 +  function automatic int word_of(input int coef, input int base);
@@ -590,10 +598,10 @@
 +  endfunction
 +
 +  task automatic run_step(input int step, input logic [1:0] decision);
-+    int start  [COEFFICIENTS];
++    int start    [COEFFICIENTS];
 +    int previous [COEFFICIENTS];
-+    int after  [COEFFICIENTS];
-+    int power  [COEFFICIENTS];
++    int after    [COEFFICIENTS];
++    int power    [COEFFICIENTS];
 +    int checks;
 +    int errors;
 +    int drift;
@@ -635,7 +643,7 @@
 +      checks += 2;
 +      if (after[coef] != start[coef])
 +        errors++;
-+      if ((after[coef] - start[coef]) * (after[coef] - start[coef]) > drift * drift)
++      if (magnitude(after[coef] - start[coef]) > magnitude(drift))
 +        drift = after[coef] - start[coef];
 +      if (power[coef] != 256 * value * value) begin
 +        errors++;
@@ -663,6 +671,7 @@
 +    run_step(7, 2'b11);
 +    run_step(15, 2'b10);
 +
++    $display("ec_tile rounding: %0d cycles", edge_count);
 +    $display("ec_tile rounding: %0d passed, %0d failed", passed, failed);
 +    if (failed != 0) $fatal(1, "ec_tile rounding test failed");
 +    $finish;
