@@ -59,7 +59,7 @@
    task automatic read_every_coefficient();
      for (int t = 0; t < TILES; t++)
        for (int index = 0; index < 6 * TAPS; index++)
-@@ -1526,6 +1551,176 @@
+@@ -1526,6 +1551,184 @@
    endtask
  
    // ==========================================================================
@@ -70,11 +70,12 @@
 +  // of 32 + v/4 gives y = 512 + 4v, d = d_t = +1 and err_value v, so every
 +  // regressor is 1, every power estimate stays at 256 (sh = 8) and an update
 +  // adds p x 2^(step - 8) rounded, with p = v. A sample of 32 gives no error.
-+  localparam int MARKS = 7;
++  localparam int MARKS    = 7;
 +  localparam int MARK_GAP = 12;
 +
 +  int mark_value [MARKS] = '{4, -20, 12, -4, 20, -12, 4};
 +  int rounding_checks = 0;
++  int rounding_misses = 0;
 +
 +  // Increment of each mark at the steps in use, worked from the rule
 +  function automatic int mark_increment(input int step, input int mark);
@@ -138,8 +139,10 @@
 +    logic [31:0] data;
 +    read_register(address, data, OKAY);
 +    rounding_checks++;
-+    if (data !== expected)
++    if (data !== expected) begin
++      rounding_misses++;
 +      fail($sformatf("rounding: %h reads %h, the rule gives %h", address, data, expected));
++    end
 +  endtask
 +
 +  // Accumulators of the largest shifts: b and c of tiles 0 and 3
@@ -152,7 +155,8 @@
 +  task automatic run_rounding();
 +    int tiles [2] = '{0, 3};
 +    int powers [3] = '{32'h8000, 32'hffff, 20736};
-+    int checked;
++    int checks;
++    int misses;
 +
 +    // Ties and both rails, on marked errors
 +    $display("rounding: marked errors %0d %0d %0d %0d %0d %0d %0d at shift 8",
@@ -181,8 +185,10 @@
 +    for (int index = 0; index < 3 * TAPS; index++)
 +      expect_register(tile_address(11, coefficient_offset(index)), 32'd0);
 +    expect_register(tile_address(0, POW_A), 32'd256);
-+    $display("rounding: %0d registers read as the rule gives after the marks", rounding_checks);
-+    checked = rounding_checks;
++    $display("rounding: %0d of %0d registers as the rule gives after the marks",
++             rounding_checks - rounding_misses, rounding_checks);
++    checks = rounding_checks;
++    misses = rounding_misses;
 +
 +    // Shifts of 29 and 30. With L = 0 and every symbol +3, a sample of -128
 +    // saturates the first error at -512, so p = -4,608 for b and +4,608 for
@@ -211,11 +217,13 @@
 +        expect_register(tile_address(tiles[i], coefficient_offset(index)), largest_start(tiles[i], index));
 +    foreach (tiles[i])
 +      read_tile_coefficients(tiles[i]);
-+    $display("rounding: %0d registers read as the rule gives at the largest shifts", rounding_checks - checked);
++    $display("rounding: %0d of %0d registers as the rule gives at the largest shifts",
++             rounding_checks - checks - (rounding_misses - misses), rounding_checks - checks);
 +
-+    // No shift: step 15 with power estimates of 0 and 1 gives r = 0 at the
-+    // first update, which the model comparison checks. A sample of 33 gives
-+    // err_value 4 until the coefficients move.
++    // No shift: step 15 with power estimates of 0 and 1 gives r = 0 in the
++    // first two updates, because sh follows the estimate one edge late. Only
++    // the model comparison checks this part. A sample of 33 gives err_value
++    // 4 until the coefficients move.
 +    $display("rounding: step 15 with power estimates of 0 and 1");
 +    directed_symbol = 2'b11;
 +    directed_sample = 33;
@@ -236,7 +244,7 @@
    // Main
    // ==========================================================================
  
-@@ -1551,6 +1746,7 @@
+@@ -1551,6 +1754,7 @@
        "errors":     run_errors();
        "collisions": run_collisions();
        "registers":  run_registers();
