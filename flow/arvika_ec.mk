@@ -143,7 +143,7 @@ $(TOP_PICTURE): $(TOP_FINAL).odb
 # by hand after a change of the outline or the grid.
 .PHONY: top-bump-sources
 top-bump-sources: $(TOP_FINAL).odb
-	$(PYTHON) scripts/bump_sources.py $(TOP_FINAL).def signoff/arvika_ec.toml
+	$(PYTHON) scripts/bump_sources.py $(TOP_FINAL).def signoff/arvika_ec.common.toml
 
 # ----------------------------------------------------------------------------
 # Sign-off
