@@ -1,0 +1,57 @@
+# ============================================================================
+# ec_tile_eco.toml : sign-off configuration of the tile's rounding ECO
+# ============================================================================
+include = ["signoff/ec_tile.limits.toml", "signoff/ec_tile.common.toml", "signoff/ec_tile_eco.frozen.toml"]
+design  = "designs/ec_tile_eco.json"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+# The patched tile is synthesized again, and its changed cones are copied
+# into the routed database of release 1.1.
+[files]
+synth = "build/eco/ec_tile/synth.v"
+def   = "build/eco/ec_tile/12_fill.def"
+gds   = "build/eco/ec_tile/views/ec_tile.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+
+# The names under except stand in the included list, which make
+# eco-frozen-list writes from the ECO's cell list.
+[frozen]
+start  = "build/ec_tile/12_fill.def"
+keep   = ["ports", "pins", "outline", "clock_tree", "placement"]
+reason = "the ECO replaces the fan-in cones of the coefficient accumulators, so the gates of the old cones are removed from their places, and the nine increment flops that it adds are new sinks of the clock tree"
+
+# ----------------------------------------------------------------------------
+# Goals of the ECO
+# ----------------------------------------------------------------------------
+
+# No more cells can go than the old cones hold (3,151 in the trial).
+[[goal]]
+figure = "cells_removed"
+max    = 3151
+
+# Every unchanged cell is locked while the new cells are placed.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# These two bounds are first values, from the placed trial of the ECO (3,978
+# cells added: the new cones' 3,719 cells, the nine flops and 250 repair
+# buffers, and 3,991 nets changed before routing). They must be set again
+# from the routed trial before the final run.
+[[goal]]
+figure = "cells_added"
+max    = 4000
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 4100
