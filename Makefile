@@ -42,20 +42,21 @@ ci:
 
 ci-flow: $(CI_TARGETS)
 
-# Every level from synthesis to GDS, then the sign-off command on each level
-# and the project's own checks. All of them run, and any failure fails,
-# an own check that cannot be made included.
+# Every level of release 1.1 and then of the ECO from synthesis to GDS, the
+# sign-off command on each of the four, one whole run at a time, and the
+# project's own checks on the release's and the ECO's results. All of them
+# run, and any failure fails, an own check that cannot be made included.
 # SIGNOFF_ARGS passes options to each sign-off run (--release, --record).
-SIGNOFF_LEVELS  ?= tile-signoff top-signoff
+SIGNOFF_LEVELS  ?= tile-signoff top-signoff eco-tile-signoff eco-top-signoff
+SIGNOFF_CHECKS  ?= own-checks eco-own-checks
 SIGNOFF_ARGS    ?=
 export SIGNOFF_ARGS
 
 signoff:
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    $(MAKE) $$level || status=1; \
+	for target in $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS); do \
+	    $(MAKE) $$target || status=1; \
 	done; \
-	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

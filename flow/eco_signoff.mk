@@ -2,7 +2,20 @@
 # eco_signoff.mk : sign-off and own checks of the rounding ECO
 # ============================================================================
 
-.PHONY: eco-frozen-list
+ECO_TILE_SIGNOFF := $(ECO_BUILD)/signoff-tile/full
+ECO_TOP_SIGNOFF  := $(ECO_BUILD)/signoff-top/full
+
+.PHONY: eco-tile-signoff eco-top-signoff eco-own-checks eco-frozen-list eco-frozen-check
+
+# ----------------------------------------------------------------------------
+# Sub-make on the ECO's results
+# ----------------------------------------------------------------------------
+
+# The ECO's layout stages write their results under the names of the released
+# final stages. A sub-make on the ECO's build folder runs without the released
+# layout stages, because their rules would otherwise lay the tile and the top
+# out again from synthesis there. A missing final database then stops it.
+eco_result_make = $(eco_make) TILE_SCRIPTS= TOP_SCRIPTS= GATE_LIB_DIR=$(GATE_LIB_DIR)
 
 # ----------------------------------------------------------------------------
 # Frozen cell list
@@ -51,3 +64,47 @@ eco-frozen-list:
 	    }' $(ECO_CELL_LIST) > $(ECO_FROZEN_LIST).new || { rm -f $(ECO_FROZEN_LIST).new; exit 1; }
 	@mv $(ECO_FROZEN_LIST).new $(ECO_FROZEN_LIST)
 	@sed -n 6p $(ECO_FROZEN_LIST)
+
+# A list written from another cell list fails the frozen check after the
+# whole run, so it is caught here first. Seen to fail on the cell list with
+# one flop fewer:
+#   make eco-frozen-check ECO_CELL_LIST=build/eco/bad_cells.txt
+eco-frozen-check:
+	@[ -s $(ECO_CELL_LIST) ] || { echo "FAIL eco_frozen_list: no $(ECO_CELL_LIST)"; exit 1; }
+	@listed=$$(sed -n 's/^# Cell list sha256 //p' $(ECO_FROZEN_LIST)); \
+	actual=$$(sha256sum < $(ECO_CELL_LIST) | cut -c1-64); \
+	if [ "$$listed" = "$$actual" ]; then \
+	    echo "PASS eco_frozen_list: $(ECO_FROZEN_LIST) is written from $(ECO_CELL_LIST)"; \
+	else \
+	    echo "FAIL eco_frozen_list: $(ECO_FROZEN_LIST) is written from another cell list; run make eco-frozen-list and commit it"; \
+	    exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+eco-tile-signoff: eco-tile-views eco-frozen-check
+	signoff run signoff/ec_tile_eco.toml $(SIGNOFF_ARGS) --out $(ECO_TILE_SIGNOFF) 2>&1 \
+	    | tee $(ECO_BUILD)/ec_tile/signoff.log
+
+eco-top-signoff: eco-top
+	signoff run signoff/arvika_ec_eco.toml $(SIGNOFF_ARGS) --out $(ECO_TOP_SIGNOFF) 2>&1 \
+	    | tee $(ECO_BUILD)/arvika_ec/signoff.log
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# The released checks on the ECO's final layouts, netlists and parasitics,
+# with the reset test on the patched RTL. The RTL list is read by the shell,
+# after the patched copy exists.
+eco-own-checks: $(ECO_SRC)/applied
+	$(eco_result_make) CHECK_STAGE= \
+	    CHECK_TILE_DB=$(ECO_BUILD)/ec_tile/12_fill.odb CHECK_TOP_DB=$(ECO_BUILD)/arvika_ec/11_eco.odb \
+	    CHECK_TILE_NETLIST=$(ECO_BUILD)/ec_tile/views/ec_tile.v \
+	    CHECK_TOP_NETLIST=$(ECO_BUILD)/arvika_ec/final/arvika_ec.v \
+	    CHECK_TILE_SPEF=$(ECO_BUILD)/ec_tile/views/ec_tile.spef \
+	    CHECK_TOP_SPEF=$(ECO_BUILD)/arvika_ec/final/arvika_ec.spef \
+	    CHECK_RTL="$(ECO_SRC)/rtl/ec_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/ec_pkg\.sv$$' | LC_ALL=C sort | tr '\n' ' ')" \
+	    own-checks
