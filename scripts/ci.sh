@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
+jobs=${CI_JOBS:-8}
 passed=0
 failed=0
 failures=()
@@ -45,9 +46,20 @@ signoff_step() {
 step model-selftest  tests/model/run.sh
 step unit-tests      make --no-print-directory unit-tests
 step top-function    signoff_step "$out/top-function" signoff/arvika_ec.toml \
-                     --only lock,design,bench,mutants,coverage -j 8 --out "$out/top-function"
+                     --only lock,design,bench,mutants,coverage -j "$jobs" --out "$out/top-function"
 step tile-function   signoff_step "$out/tile-function" signoff/ec_tile.toml \
-                     --only lock,design,bench,mutants,coverage -j 8 --out "$out/tile-function"
+                     --only lock,design,bench,mutants,coverage -j "$jobs" --out "$out/tile-function"
+
+# ----------------------------------------------------------------------------
+# Function of the ECO, on the patched copy of the sources
+# ----------------------------------------------------------------------------
+step eco-sources         make --no-print-directory eco-sources
+step eco-unit-tests      make --no-print-directory eco-unit-tests
+step eco-model-selftest  make --no-print-directory eco-model-selftest
+step eco-top-function    signoff_step "$out/eco-top-function" signoff/arvika_ec_eco.toml \
+                         --only lock,design,bench,mutants,coverage -j "$jobs" --out "$out/eco-top-function"
+step eco-tile-function   signoff_step "$out/eco-tile-function" signoff/ec_tile_eco.toml \
+                         --only lock,design,bench,mutants,coverage -j "$jobs" --out "$out/eco-tile-function"
 
 # ----------------------------------------------------------------------------
 # Tile flow through global placement, checks and equivalence
