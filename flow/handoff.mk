@@ -10,6 +10,11 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LEVELS  := ec_tile arvika_ec
 
+# Reference model that the hand-off ships, and its description in the
+# manifest
+HANDOFF_MODEL_DIR  ?= model
+HANDOFF_MODEL_VIEW ?= reference model source
+
 # A stand-alone constraint file must give the same port slacks as sign-off
 # within this margin (ps), which covers the rounding of the written delays.
 HANDOFF_TOLERANCE := 0.05
@@ -17,7 +22,7 @@ HANDOFF_TOLERANCE := 0.05
 handoff_env = taskset -c $(HANDOFF_CPUS) env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) \
               CHECK_SEQ_DIR=$(abspath $(GATE_LIB_DIR))
 
-.PHONY: handoff handoff-views handoff-sdc-check integration-tables
+.PHONY: handoff handoff-folder release-1-1-handoff eco-handoff handoff-views handoff-sdc-check integration-tables
 
 # ----------------------------------------------------------------------------
 # Level files
@@ -43,13 +48,40 @@ HANDOFF_TOP     := $(addprefix $(HANDOFF)/arvika_ec/,arvika_ec.gds arvika_ec.v)
 HANDOFF_SPEF    := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).spef)
 HANDOFF_SDC     := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
-HANDOFF_MODEL   := $(addprefix $(HANDOFF)/model/,$(notdir $(wildcard model/*.sv)))
+HANDOFF_MODEL   := $(addprefix $(HANDOFF)/model/,$(notdir $(wildcard $(HANDOFF_MODEL_DIR)/*.sv)))
 HANDOFF_CHECKS  := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_$(level)_$(mode)_$(corner).log)))
 
 handoff-views: $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODEL)
 
-handoff: handoff-views handoff-sdc-check $(HANDOFF)/manifest.csv
+# Every view of this build folder, their checks and the manifest
+handoff-folder: handoff-views handoff-sdc-check $(HANDOFF)/manifest.csv
+
+# ----------------------------------------------------------------------------
+# Releases
+# ----------------------------------------------------------------------------
+
+# Release 1.2, the rounding ECO, is the current hand-off. Release 1.1's stays
+# as it was, in build/handoff.
+handoff: eco-handoff
+
+release-1-1-handoff: handoff-folder
+
+# The ECO's hand-off is made in its own build folder, from the ECO's layouts
+# and views and the patched copy of the model. The frozen model/ lacks the
+# change, so the hand-off stops if the copy equals it, as it did while no
+# patch of eco/ touched the model. Like release 1.1's, it follows make
+# signoff, whose ECO runs give the timing tables that the stand-alone
+# constraints are checked against.
+ECO_HANDOFF_MODEL := $(ECO_SRC)/model
+
+eco-handoff: eco-tile-views eco-top $(ECO_SRC)/applied
+	@if diff -rq model $(ECO_HANDOFF_MODEL) > /dev/null; then \
+	    echo "eco-handoff: $(ECO_HANDOFF_MODEL) equals model/, so no patch of eco/ changes the model"; exit 1; \
+	fi
+	$(eco_result_make) HANDOFF_MODEL_DIR=$(ECO_HANDOFF_MODEL) \
+	    HANDOFF_MODEL_VIEW="reference model source, release 1.2 (model/ with the patches of eco/, from $(ECO_HANDOFF_MODEL))" \
+	    handoff-folder
 
 # ----------------------------------------------------------------------------
 # Layouts, netlists and timing views
@@ -63,7 +95,7 @@ $(HANDOFF)/arvika_ec/%: $(TOP_HANDOFF)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/model/%.sv: model/%.sv
+$(HANDOFF)/model/%.sv: $(HANDOFF_MODEL_DIR)/%.sv
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -152,8 +184,14 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # Manifest
 # ----------------------------------------------------------------------------
 
+# The manifest describes the model by HANDOFF_MODEL_VIEW and fails if the
+# shipped model differs from HANDOFF_MODEL_DIR. Seen to fail on the ECO's
+# hand-off folder, which holds the patched model, against the frozen one:
+#   python3 scripts/handoff_manifest.py --folder build/eco/handoff --run test --commit test \
+#       --csv build/eco/handoff/manifest.csv --table build/eco/handoff/manifest.rst
 $(HANDOFF)/manifest.csv: handoff-views scripts/handoff_manifest.py FORCE
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --run $(HANDOFF_RUN) \
+	    --model-folder $(HANDOFF_MODEL_DIR) --model-view "$(HANDOFF_MODEL_VIEW)" \
 	    --commit "$$(git rev-parse --short HEAD)$$([ -z "$$(git status --porcelain)" ] || echo ' with local changes')" \
 	    --csv $@ --table $(HANDOFF)/manifest.rst
 

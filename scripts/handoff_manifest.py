@@ -21,10 +21,10 @@ VIEWS = [
 ]
 
 
-def describe(path, folder):
+def describe(path, folder, model_view):
     relative = path.relative_to(folder)
     if relative.parts[0] == "model":
-        return "reference model source", "all"
+        return model_view, "all"
     for pattern, view, detail in VIEWS:
         match = re.match(pattern, path.name)
         if match and match.group(1) == relative.parts[0]:
@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--csv", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--model-folder", default="model")
+    parser.add_argument("--model-view", default="reference model source")
     args = parser.parse_args()
 
     folder = Path(args.folder)
@@ -56,7 +58,7 @@ def main():
     for path in sorted(folder.rglob("*")):
         if not path.is_file() or path.name in skipped:
             continue
-        view, detail = describe(path, folder)
+        view, detail = describe(path, folder, args.model_view)
         if view is None:
             unknown.append(str(path.relative_to(folder)))
             continue
@@ -74,6 +76,20 @@ def main():
         return 1
     if not rows:
         print(f"handoff_manifest: {folder} holds no view")
+        return 1
+
+    # The shipped model must be the one that the manifest names.
+    shipped = {path.name: path for path in (folder / "model").glob("*.sv")}
+    source = {path.name: path for path in Path(args.model_folder).glob("*.sv")}
+    if not source:
+        print(f"handoff_manifest: {args.model_folder} holds no model source")
+        return 1
+    if sorted(shipped) != sorted(source):
+        print(f"handoff_manifest: the model files shipped differ from those in {args.model_folder}")
+        return 1
+    changed = [name for name in sorted(source) if digest(shipped[name]) != digest(source[name])]
+    if changed:
+        print(f"handoff_manifest: model files not copied from {args.model_folder}: {', '.join(changed)}")
         return 1
 
     with open(args.csv, "w", newline="") as sink:
@@ -103,7 +119,7 @@ def main():
             f"     - {row['commit']}",
         ]
     Path(args.table).write_text("\n".join(lines) + "\n")
-    print(f"handoff_manifest: {len(rows)} files, run {args.run}, commit {args.commit}")
+    print(f"handoff_manifest: {len(rows)} files, run {args.run}, commit {args.commit}, model from {args.model_folder}")
     return 0
 
 
