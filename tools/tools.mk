@@ -28,6 +28,10 @@ synth_reference  = $(SYNTH) ref --top $(1) -o $(2) $(foreach port,$(3),--remove-
 pnr_run          = $(PNR) -exit $(1) > $(2) 2>&1
 pnr_versions     = $(PNR) -version
 
+# $(call pnr_unreached_pins,LOG): the pins that the detailed router found
+# without access, one INSTANCE/PIN a line
+pnr_unreached_pins = grep -o 'No access point for [^ ]*' $(1) | sed 's/No access point for //'
+
 FLOW_HOOKS      := $(CURDIR)/tools/hooks
 export FLOW_HOOKS
 
