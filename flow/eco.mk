@@ -12,8 +12,12 @@ ECO_TEST_PATCHES := $(foreach patch,$(ECO_PATCHES),$(if $(findstring -tests-,$(p
 ECO_CPUS        ?= 0-7
 
 # A sub-make runs the rules of the released levels on the build folder of
-# the change.
-eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_SUBMAKE=1
+# the change. It has no layout stages of the release, whose rules would
+# otherwise lay both levels out again from the frozen sources there, and
+# its final stages are those of the change.
+eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_SUBMAKE=1 \
+           TILE_SCRIPTS= TOP_SCRIPTS= TILE_FINAL=$(ECO_BUILD)/ec_tile/18_eco_fill \
+           TOP_FINAL=$(ECO_BUILD)/arvika_ec/12_retime TOP_VIEWS=$(ECO_BUILD)/ec_tile/views
 
 .PHONY: eco-sources eco-unit-tests eco-model-selftest eco-release-tests eco-tile-synth
 
@@ -154,8 +158,7 @@ $(ECO_TILE)/$(1).odb: $(ECO_TILE)/$(1).inputs
 	    $(eco_tile_env) ECO_ROUTE_IN=$(abspath $(ECO_TILE))/$(2).def ECO_ROUTE_OUT=$(abspath $(ECO_TILE))/$(1).scratch.def \
 	    ECO_BLOCKED_PINS=$(abspath $(ECO_TILE))/$(1).blocked ECO_PROTECTED=$(abspath $(ECO_TILE))/13_eco_cone.protected ECO_TIGHT=$(abspath $(ECO_TILE))/13_eco_cone.tight taskset -c $(ECO_CPUS) \
 	    $$(call pnr_run,flow/ec_tile_eco/hold_nets.tcl,$(ECO_TILE)/$(1).hold_$$$$try.log) && break; \
-	    grep -o 'No access point for [^ ]*' $(ECO_TILE)/$(1).hold_$$$$try.log | sed 's/No access point for //' \
-	        >> $(ECO_TILE)/$(1).blocked; \
+	    $$(call pnr_unreached_pins,$(ECO_TILE)/$(1).hold_$$$$try.log) >> $(ECO_TILE)/$(1).blocked; \
 	    if [ $$$$try = $(ECO_ROUTE_TRIES) ] || ! [ -s $(ECO_TILE)/$(1).blocked ]; then \
 	        rm -f $$<; tail -20 $(ECO_TILE)/$(1).hold_$$$$try.log; exit 1; \
 	    fi; \
@@ -190,7 +193,27 @@ eco-tile: $(ECO_TILE)/12_fill.odb
 # Views, GDS and the tile's picture come from the released rules, which
 # must not rebuild the final database from the frozen sources.
 eco-tile-views: $(ECO_TILE)/12_fill.odb
-	$(eco_make) -j 3 TILE_FINAL=$(ECO_TILE_FINAL) tile-views
+	$(eco_make) -j 3 tile-views
+
+# The ECO tile's final netlist against the patched RTL, as the placed tile
+# is checked against the frozen RTL, with scan held off and the scan outputs
+# left out of both
+.PHONY: eco-lec
+
+$(ECO_TILE)/reference.v: $(ECO_TILE)/synth.v
+	$(call synth_reference,ec_tile,$@,scan_out,-I $(ECO_SRC)/rtl $(foreach lib,$(call platform_libs,SS),--lib $(lib)) $(ECO_TILE_RTL)) \
+	    > $(ECO_TILE)/reference.log 2>&1 || { tail -20 $(ECO_TILE)/reference.log; exit 1; }
+
+$(ECO_TILE)/18_eco_fill.lec.v: $(ECO_TILE_FINAL).odb flow/ec_tile_eco/lec_netlist.tcl
+	$(eco_tile_env) $(call pnr_run,flow/ec_tile_eco/lec_netlist.tcl,$(ECO_TILE)/lec_netlist.log) \
+	    || { tail -5 $(ECO_TILE)/lec_netlist.log; exit 1; }
+
+eco-lec: $(ECO_TILE)/reference.v $(ECO_TILE)/18_eco_fill.lec.v
+	$(lec_job) $(realpath $(ECO_TILE))/lec ec_tile $(ECO_TILE)/reference.v $(ECO_TILE)/18_eco_fill.lec.v \
+	    $(ECO_TILE)/stages "scan_en: 0" $(call platform_libs,SS)
+	$(call lec_run,$(realpath $(ECO_TILE))/lec,$(realpath $(ECO_TILE))/lec/lec.log) \
+	    || { tail -30 $(realpath $(ECO_TILE))/lec/lec.log; exit 1; }
+	tail -3 $(ECO_TILE)/lec/lec.log
 
 # ----------------------------------------------------------------------------
 # Top: the released database timed with the ECO tile and merged again
@@ -219,6 +242,6 @@ $(ECO_TOP_FINAL).odb: $(ECO_TOP_FINAL).inputs
 # rules, with the ECO tile's views
 .PHONY: eco-top
 eco-top: $(ECO_TOP_FINAL).odb
-	$(eco_make) TOP_VIEWS=$(ECO_TOP_VIEWS) TOP_FINAL=$(ECO_TOP_FINAL) top-handoff
+	$(eco_make) top-handoff
 
 endif

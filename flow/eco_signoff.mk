@@ -15,7 +15,7 @@ ECO_TOP_SIGNOFF  := $(ECO_BUILD)/signoff-top/full
 # final stages. A sub-make on the ECO's build folder runs without the released
 # layout stages, because their rules would otherwise lay the tile and the top
 # out again from synthesis there. A missing final database then stops it.
-eco_result_make = $(eco_make) TILE_SCRIPTS= TOP_SCRIPTS= GATE_LIB_DIR=$(GATE_LIB_DIR)
+eco_result_make = $(eco_make) GATE_LIB_DIR=$(GATE_LIB_DIR)
 
 # ----------------------------------------------------------------------------
 # Frozen cell list
@@ -101,7 +101,7 @@ eco-top-signoff: eco-top
 # after the patched copy exists.
 eco-own-checks: $(ECO_SRC)/applied
 	$(eco_result_make) CHECK_STAGE= \
-	    CHECK_TILE_DB=$(ECO_BUILD)/ec_tile/12_fill.odb CHECK_TOP_DB=$(ECO_BUILD)/arvika_ec/11_eco.odb \
+	    CHECK_TILE_DB=$(ECO_BUILD)/ec_tile/12_fill.odb CHECK_TOP_DB=$(ECO_BUILD)/arvika_ec/12_retime.odb \
 	    CHECK_TILE_NETLIST=$(ECO_BUILD)/ec_tile/views/ec_tile.v \
 	    CHECK_TOP_NETLIST=$(ECO_BUILD)/arvika_ec/final/arvika_ec.v \
 	    CHECK_TILE_SPEF=$(ECO_BUILD)/ec_tile/views/ec_tile.spef \

@@ -13,7 +13,7 @@ design  = "designs/arvika_ec_eco.json"
 # and merged with the ECO tile's GDS.
 [files]
 synth = "build/arvika_ec/synth.v"
-def   = "build/eco/arvika_ec/11_eco.def"
+def   = "build/eco/arvika_ec/12_retime.def"
 gds   = "build/eco/arvika_ec/final/arvika_ec.gds"
 
 [[macro]]
