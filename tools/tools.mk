@@ -32,6 +32,10 @@ pnr_versions     = $(PNR) -version
 # without access, one INSTANCE/PIN a line
 pnr_unreached_pins = grep -o 'No access point for [^ ]*' $(1) | sed 's/No access point for //'
 
+# $(call pnr_marker_nets,REPORT): the nets of the router's rule markers, one
+# a line, blockages left out
+pnr_marker_nets = sed -n 's/^[[:space:]]*srcs: //p' $(1) | tr ' ' '\n' | sed -n 's/^net://p'
+
 FLOW_HOOKS      := $(CURDIR)/tools/hooks
 export FLOW_HOOKS
 
