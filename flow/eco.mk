@@ -116,7 +116,8 @@ $(ECO_TILE)/cone.inputs: FORCE
 
 $(ECO_TILE)/cone_edits.tcl: $(ECO_TILE)/cone.inputs
 	$(PYTHON) flow/ec_tile_eco/cone.py --old $(ECO_START).v --new $(ECO_TILE)/synth.v \
-	    --lef $(ECO_CELL_LEFS) --target '$(ECO_TARGETS)' --edits $@.new --cells $(ECO_TILE)/eco_cells.txt \
+	    --lef $(ECO_CELL_LEFS) --lib $(call platform_libs,SS) --target '$(ECO_TARGETS)' \
+	    --edits $@.new --cells $(ECO_TILE)/eco_cells.txt \
 	    | tee $(ECO_TILE)/cone.log
 	@mv $@.new $@
 
@@ -144,26 +145,35 @@ $(eval $(call eco_tile_stage,14_eco_place,place.tcl,$(ECO_TILE)/13_eco_cone.odb)
 # held. A try that leaves pins without access lists them, and the next try
 # routes the nets near them anew too.
 ECO_ROUTE_TRIES := 3
-ECO_ROUTE_FILES := flow/ec_tile_eco/hold_nets.tcl flow/ec_tile_eco/splice.py flow/ec_tile_eco/route.tcl
+ECO_ROUTE_FILES := flow/ec_tile_eco/hold_nets.tcl flow/ec_tile_eco/splice.py flow/ec_tile_eco/route.tcl \
+                   $(wildcard tools/hooks/eco/*.tcl)
 
-# $(call eco_route_stage,STAGE,INPUT_STAGE)
+# $(call eco_route_stage,STAGE,INPUT_STAGE,DEF): the cells of DEF are not new
+# to this route
 define eco_route_stage
 $(ECO_TILE)/$(1).inputs: $(ECO_TILE)/$(2).odb FORCE
 	$$(call content_stamp,$(ECO_TILE)/$(2).odb $(ECO_ROUTE_FILES) $(ECO_TILE_COMMON) $(TILE_SDC),$(1))
 
 $(ECO_TILE)/$(1).odb: $(ECO_TILE)/$(1).inputs
 	@echo "stage eco $(1)"
-	@start=$$$$(date +%s); rm -f $(ECO_TILE)/$(1).blocked $(ECO_TILE)/$(1).hold_*.log; \
+	@start=$$$$(date +%s); rm -f $(ECO_TILE)/$(1).blocked $(ECO_TILE)/$(1).blocked_nets $(ECO_TILE)/$(1).scratch.def.markers \
+	    $(ECO_TILE)/$(1).hold_*.log; \
 	for try in $$$$(seq $(ECO_ROUTE_TRIES)); do \
 	    $(eco_tile_env) ECO_ROUTE_IN=$(abspath $(ECO_TILE))/$(2).def ECO_ROUTE_OUT=$(abspath $(ECO_TILE))/$(1).scratch.def \
-	    ECO_BLOCKED_PINS=$(abspath $(ECO_TILE))/$(1).blocked ECO_PROTECTED=$(abspath $(ECO_TILE))/13_eco_cone.protected ECO_TIGHT=$(abspath $(ECO_TILE))/13_eco_cone.tight taskset -c $(ECO_CPUS) \
+	    ECO_BLOCKED_PINS=$(abspath $(ECO_TILE))/$(1).blocked ECO_BLOCKED_NETS=$(abspath $(ECO_TILE))/$(1).blocked_nets \
+	    ECO_PROTECTED=$(abspath $(ECO_TILE))/13_eco_cone.protected ECO_TIGHT=$(abspath $(ECO_TILE))/13_eco_cone.tight \
+	    ECO_ROUTED_BEFORE=$(abspath $(3)) taskset -c $(ECO_CPUS) \
 	    $$(call pnr_run,flow/ec_tile_eco/hold_nets.tcl,$(ECO_TILE)/$(1).hold_$$$$try.log) && break; \
 	    $$(call pnr_unreached_pins,$(ECO_TILE)/$(1).hold_$$$$try.log) >> $(ECO_TILE)/$(1).blocked; \
-	    if [ $$$$try = $(ECO_ROUTE_TRIES) ] || ! [ -s $(ECO_TILE)/$(1).blocked ]; then \
+	    [ -s $(ECO_TILE)/$(1).scratch.def.markers ] && $$(call pnr_marker_nets,$(ECO_TILE)/$(1).scratch.def.markers) \
+	        >> $(ECO_TILE)/$(1).blocked_nets; \
+	    touch $(ECO_TILE)/$(1).blocked_nets; \
+	    if [ $$$$try = $(ECO_ROUTE_TRIES) ] || ! [ -s $(ECO_TILE)/$(1).blocked -o -s $(ECO_TILE)/$(1).blocked_nets ]; then \
 	        rm -f $$<; tail -20 $(ECO_TILE)/$(1).hold_$$$$try.log; exit 1; \
 	    fi; \
-	    sort -u -o $(ECO_TILE)/$(1).blocked $(ECO_TILE)/$(1).blocked; \
-	    echo "try $$$$try: $$$$(wc -l < $(ECO_TILE)/$(1).blocked) pins without access"; \
+	    touch $(ECO_TILE)/$(1).blocked; sort -u -o $(ECO_TILE)/$(1).blocked $(ECO_TILE)/$(1).blocked; \
+	    sort -u -o $(ECO_TILE)/$(1).blocked_nets $(ECO_TILE)/$(1).blocked_nets; \
+	    echo "try $$$$try: $$$$(wc -l < $(ECO_TILE)/$(1).blocked) pins without access, $$$$(wc -l < $(ECO_TILE)/$(1).blocked_nets) nets at fault"; \
 	done; \
 	grep '^hold:' $(ECO_TILE)/$(1).hold_*.log | tail -2; \
 	$(PYTHON) flow/ec_tile_eco/splice.py $(ECO_TILE)/$(2).def $(ECO_TILE)/$(1).scratch.def \
@@ -174,9 +184,9 @@ $(ECO_TILE)/$(1).odb: $(ECO_TILE)/$(1).inputs
 	echo "stage eco $(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO_TILE)/$(1).time
 endef
 
-$(eval $(call eco_route_stage,15_eco_route,14_eco_place))
+$(eval $(call eco_route_stage,15_eco_route,14_eco_place,$(ECO_START).def))
 $(eval $(call eco_tile_stage,16_eco_repair,repair.tcl,$(ECO_TILE)/15_eco_route.odb))
-$(eval $(call eco_route_stage,17_eco_reroute,16_eco_repair))
+$(eval $(call eco_route_stage,17_eco_reroute,16_eco_repair,$(ECO_TILE)/15_eco_route.def))
 $(eval $(call eco_tile_stage,18_eco_fill,fill.tcl,$(ECO_TILE)/17_eco_reroute.odb))
 
 # The released rules for views, GDS and checks serve the final stage
@@ -245,3 +255,14 @@ eco-top: $(ECO_TOP_FINAL).odb
 	$(eco_make) top-handoff
 
 endif
+
+# Picture of the ECO tile for the documents, with the change's cells in red
+ECO_PICTURE     := doc/images/ec_tile_eco.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_BUILD)/ec_tile/18_eco_fill.odb flow/ec_tile_eco/image.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/ec_tile_eco/image.py $(ECO_BUILD)/ec_tile/18_eco_fill.def $(ECO_BUILD)/ec_tile/eco_cells.txt 500 $@ \
+	    $(ECO_CELL_LEFS)

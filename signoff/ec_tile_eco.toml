@@ -30,12 +30,14 @@ reason = "the ECO replaces the fan-in cones of the coefficient accumulators, so 
 # Goals of the ECO
 # ----------------------------------------------------------------------------
 
-# No more cells can go than the old cones hold (3,151 in the trial).
+# Bounds from the cone and the routed trial (specification, section 11).
+# No more cells can go than the old cones hold.
 [[goal]]
 figure = "cells_removed"
 max    = 3151
 
-# Every unchanged cell is locked while the new cells are placed.
+# Every unchanged cell is locked while the new cells are placed and
+# repaired, and repair sizes only new cells.
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -44,14 +46,15 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# These two bounds are first values, from the placed trial of the ECO (3,978
-# cells added: the new cones' 3,719 cells, the nine flops and 250 repair
-# buffers, and 3,991 nets changed before routing). They must be set again
-# from the routed trial before the final run.
+# The new cones' 694 cells and the nine flops, with a quarter more for the
+# repair buffers (the trial's repair added 141).
 [[goal]]
 figure = "cells_added"
-max    = 4000
+max    = 880
 
+# One net for each new cell, the 595 leaves that the cones read, and the
+# 533 routed nets that the trial's two routes took up near new pins, with
+# a fifth more for the repairs' nets.
 [[goal]]
 figure = "nets_rerouted"
-max    = 4100
+max    = 2200

@@ -39,13 +39,26 @@ if {[llength $open] == 0} {
 # with such a wire is routed anew too, unless it is a clock net or was near
 # its timing limits in the released tile. Pins that an earlier try of this
 # stage left without access are listed, and nets near them go as well.
-set start [eco_start_cells]
+# New means new since the route before, so a later route does not take up
+# the neighbours of the cells that the first one wired already.
+set start [eco_start_cells $::env(ECO_ROUTED_BEFORE)]
 set protected [dict create]
 set source [open $::env(ECO_PROTECTED) r]
 foreach name [split [string trim [read $source]] "\n"] {
     dict set protected $name 1
 }
 close $source
+
+# Nets at fault in a marker that an earlier try left are routed anew too,
+# unless they are clock nets.
+set faulty [dict create]
+if {[file exists $::env(ECO_BLOCKED_NETS)]} {
+    set source [open $::env(ECO_BLOCKED_NETS) r]
+    foreach name [split [string trim [read $source]] "\n"] {
+        dict set faulty $name 1
+    }
+    close $source
+}
 
 set blocked {}
 if {[file exists $::env(ECO_BLOCKED_PINS)]} {
@@ -110,8 +123,15 @@ set shapes [odb::dbWireShapeItr]
 set near_layers {M1 M2 V1}
 set released 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"
-        || [dict exists $protected [$net getName]]} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    if {[dict exists $faulty [$net getName]]} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+        continue
+    }
+    if {[dict exists $protected [$net getName]]} {
         continue
     }
     $shapes begin [$net getWire]
@@ -243,6 +263,10 @@ detailed_route -output_drc $::env(ECO_ROUTE_OUT).drc -bottom_routing_layer $min_
 # lie inside them.
 foreach keep_out $keep_outs {
     odb::dbObstruction_destroy $keep_out
+}
+set ::route_markers_file $::env(ECO_ROUTE_OUT).markers
+if {![run_hook eco/route_markers]} {
+    error "hold: no report of the rule markers for this router"
 }
 if {![run_hook route_check]} {
     error "hold: no check of the routed wires for this router"

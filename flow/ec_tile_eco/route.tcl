@@ -14,6 +14,12 @@ foreach lib [corner_libs $setup_corner] {
     read_liberty $lib
 }
 read_def $build_dir/$stage.spliced.def
+
+# The supply rules live in the database, not in the DEF, so they are set
+# again for the cells that repair and fill add later.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]

@@ -17,9 +17,11 @@ set eco_start_def   [file rootname $eco_start].def
 set eco_place_rounds 30
 set eco_place_density 0.70
 
-# Repair aims past zero by the released routed margin, since extraction
-# after the route moves the cone's paths by a few picoseconds.
-set eco_setup_margin $route_setup_margin
+# Repair aims 20 ps past zero. The router's own extraction reads the new
+# paths about 13 ps slower than the hand-off extraction, and of the aims
+# tried on the routed change (4, 20, 25 and 35 ps) 20 left the most slack
+# on the new increment and update paths at the hand-off extraction.
+set eco_setup_margin 20
 set eco_hold_margin  $hold_margin
 
 # ----------------------------------------------------------------------------
@@ -45,11 +47,15 @@ set blocked_reach   72
 # Cells of the start
 # ----------------------------------------------------------------------------
 
-# Names of the placed cells of the released tile, fillers left out
-proc eco_start_cells {} {
+# Names of the placed cells of the released tile, or of another DEF,
+# fillers left out
+proc eco_start_cells {{def ""}} {
     global eco_start_def
+    if {$def eq ""} {
+        set def $eco_start_def
+    }
     set names [dict create]
-    set source [open $eco_start_def r]
+    set source [open $def r]
     set inside 0
     while {[gets $source line] >= 0} {
         if {[regexp {^COMPONENTS } $line]} {
@@ -64,7 +70,7 @@ proc eco_start_cells {} {
     }
     close $source
     if {[dict size $names] == 0} {
-        error "eco: no cells read from $eco_start_def"
+        error "eco: no cells read from $def"
     }
     return $names
 }
