@@ -116,8 +116,7 @@ $(ECO_TILE)/cone.inputs: FORCE
 
 $(ECO_TILE)/cone_edits.tcl: $(ECO_TILE)/cone.inputs
 	$(PYTHON) flow/ec_tile_eco/cone.py --old $(ECO_START).v --new $(ECO_TILE)/synth.v \
-	    --lef $(ECO_CELL_LEFS) --lib $(call platform_libs,SS) --target '$(ECO_TARGETS)' \
-	    --edits $@.new --cells $(ECO_TILE)/eco_cells.txt \
+	    --lef $(ECO_CELL_LEFS) --target '$(ECO_TARGETS)' --edits $@.new --cells $(ECO_TILE)/eco_cells.txt \
 	    | tee $(ECO_TILE)/cone.log
 	@mv $@.new $@
 

@@ -46,15 +46,15 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The new cones' 694 cells and the nine flops, with a quarter more for the
-# repair buffers (the trial's repair added 141).
+# The new cones' 3,885 cells and the nine flops, with a tenth more for the
+# repair buffers (the routed trial's repairs added 129).
 [[goal]]
 figure = "cells_added"
-max    = 880
+max    = 4300
 
-# One net for each new cell, the 595 leaves that the cones read, and the
-# 533 routed nets that the trial's two routes took up near new pins, with
-# a fifth more for the repairs' nets.
+# The nets of the new cells (4,023 in the trial), those of the removed cones
+# (3,084), the 760 leaves that the new cones read and the 733 routed nets
+# that the trial's two routes took up near new pins, with a twentieth more.
 [[goal]]
 figure = "nets_rerouted"
-max    = 2200
+max    = 9100

@@ -12,8 +12,6 @@ edits are written as Tcl lists for the layout stage, and the cells as a
 plain list."""
 
 import argparse
-import gzip
-import random
 import re
 import sys
 from collections import defaultdict
@@ -153,83 +151,6 @@ class Netlist:
 
 
 # ----------------------------------------------------------------------------
-# Signals by simulation
-# ----------------------------------------------------------------------------
-
-PATTERNS = 256
-MASK = (1 << PATTERNS) - 1
-
-
-def read_functions(paths):
-    """Output functions of the combinational cells: {master: {pin: expr}}."""
-    functions = {}
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        cell = None
-        pin = None
-        with opener(path, "rt") as lib:
-            for line in lib:
-                match = re.match(r"\s*cell\s*\(\s*(\S+?)\s*\)", line)
-                if match:
-                    cell = match.group(1)
-                    continue
-                match = re.match(r"\s*pin\s*\(\s*(\S+?)\s*\)", line)
-                if match:
-                    pin = match.group(1)
-                    continue
-                match = re.match(r'\s*function\s*:\s*"(.*)"', line)
-                if match and cell and pin:
-                    expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
-                    functions.setdefault(cell, {})[pin] = compile(expression, cell, "eval")
-    return functions
-
-
-def simulate(netlist, functions, seed_values):
-    """Values of every net over PATTERNS random patterns. Register outputs
-    and input ports take the values that seed_values gives by name."""
-    values = {}
-    for port, direction in netlist.ports.items():
-        if direction == "input":
-            values[port] = seed_values(("port", port))
-    order = []
-    waiting = {}
-    for name, (master, pins) in netlist.cells.items():
-        if netlist.sequential(name):
-            for pin, net in netlist.outputs(name):
-                values[net] = seed_values((name, pin))
-        elif netlist.outputs(name):
-            order.append(name)
-    pending = list(order)
-    progress = True
-    while pending and progress:
-        progress = False
-        later = []
-        for name in pending:
-            master, pins = netlist.cells[name]
-            inputs = netlist.inputs(name)
-            if any(net not in values for _, net in inputs):
-                later.append(name)
-                continue
-            scope = {pin: values[net] for pin, net in inputs}
-            for pin, net in netlist.outputs(name):
-                function = functions.get(master, {}).get(pin)
-                if function is None:
-                    if master.startswith("TIEHI"):
-                        values[net] = MASK
-                        continue
-                    if master.startswith("TIELO"):
-                        values[net] = 0
-                        continue
-                    raise SystemExit(f"cone: no function for {master}/{pin}")
-                values[net] = eval(function, {}, scope) & MASK
-            progress = True
-        pending = later
-    if pending:
-        raise SystemExit(f"cone: {len(pending)} cells could not be evaluated, first {pending[0]}")
-    return values
-
-
-# ----------------------------------------------------------------------------
 # Cones
 # ----------------------------------------------------------------------------
 
@@ -267,19 +188,15 @@ def fan_in(netlist, registers, cuts=None):
     return cone, leaves
 
 
-def dead_cells(netlist, cone, targets, used):
+def dead_cells(netlist, cone, targets):
     """Cells of the old cone that drive nothing once the targets' data pins
-    take the new cone. Nets in used feed the new cone and stay."""
+    take the new cone."""
     replaced = {(name, pin) for name in targets for pin, _ in data_pins(netlist, name)}
     dead = set(cone)
     changed = True
     while changed:
         changed = False
         for cell in list(dead):
-            if any(net in used for _, net in netlist.outputs(cell)):
-                dead.discard(cell)
-                changed = True
-                continue
             for _, net in netlist.outputs(cell):
                 for sink in netlist.sinks.get(net, []):
                     if sink in replaced or sink[0] in dead:
@@ -295,8 +212,6 @@ def dead_cells(netlist, cone, targets, used):
 def routed_leaf(old, leaf, new_registers):
     """Net of the routed netlist that carries a leaf signal. An input port is
     taken behind its port buffer, so that the port's load stays as it was."""
-    if leaf[0] == "net":
-        return leaf[1]
     cell, pin = leaf[:2]
     if len(leaf) == 3:
         # The data input of an unchanged register, taken ahead of the
@@ -341,7 +256,6 @@ def main():
     parser.add_argument("--old", required=True, help="routed netlist")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--lib", nargs="+", required=True, help="Liberty files with the cells' functions")
     parser.add_argument("--target", action="append", required=True, help="register name pattern")
     parser.add_argument("--edits", required=True, help="Tcl lists for the layout stage")
     parser.add_argument("--cells", required=True, help="removed and added cells")
@@ -365,50 +279,19 @@ def main():
         raise SystemExit(f"cone: {len(gone)} routed registers are not in the new netlist, first {gone[0]}")
     targets = changed + new_registers
 
-    # A net of the new netlist that carries the same signal as a net of the
-    # routed one ends the new cone there, so the routed logic behind it is
-    # kept. Signals are compared by simulation over random register and port
-    # values; the equivalence check proves the result afterwards.
-    functions = read_functions(args.lib)
-    draws = random.Random(1)
-    seeds = {}
-
-    def seed_values(key):
-        if key not in seeds:
-            seeds[key] = draws.getrandbits(PATTERNS)
-        return seeds[key]
-
-    old_values = simulate(old, functions, seed_values)
-    for name in new_registers:
-        for pin, _ in new.outputs(name):
-            seed_values((name, pin))
-    new_values = simulate(new, functions, seed_values)
-
-    by_value = {}
-    for net, value in old_values.items():
-        if value in (0, MASK) or old.driver.get(net, ("port",))[0] == "port":
-            continue
-        driver = old.driver[net][0]
-        if old.sequential(driver):
-            continue
-        # A net ahead of repair buffers is preferred to the nets behind them.
-        if value not in by_value or BUFFER.match(old.cells[old.driver[by_value[value]][0]][0]):
-            by_value[value] = net
-
+    # The data input of a register that keeps its function carries the same
+    # signal in both netlists, so a new cone that reads it stops there and
+    # shares the routed logic behind it.
     cuts = {}
-    for net, value in new_values.items():
-        driver = new.driver.get(net)
-        if driver is None or driver[0] == "port" or new.sequential(driver[0]):
-            continue
-        match = by_value.get(value)
-        if match is not None:
-            cuts[net] = ("net", match)
+    for name in new.cells:
+        if new.sequential(name) and name in old.cells and name not in targets:
+            for pin, net in data_pins(new, name):
+                if new.driver.get(net, ("port",))[0] != "port":
+                    cuts[net] = (name, pin, "data")
 
     new_cone, new_leaves = fan_in(new, targets, cuts)
     old_cone, _ = fan_in(old, changed)
-    used = {leaf[1] for leaf in new_leaves.values() if leaf[0] == "net"}
-    removed = dead_cells(old, old_cone, changed, used)
-    print(f"cone: {len(cuts)} nets of the new netlist match routed nets, {len(used)} of them end the new cone")
+    removed = dead_cells(old, old_cone, changed)
 
     # A new register must feed only the copied cones, or registers outside
     # the targets would need its signal too.

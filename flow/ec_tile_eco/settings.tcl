@@ -17,11 +17,11 @@ set eco_start_def   [file rootname $eco_start].def
 set eco_place_rounds 30
 set eco_place_density 0.70
 
-# Repair aims 20 ps past zero. The router's own extraction reads the new
-# paths about 13 ps slower than the hand-off extraction, and of the aims
-# tried on the routed change (4, 20, 25 and 35 ps) 20 left the most slack
-# on the new increment and update paths at the hand-off extraction.
-set eco_setup_margin 20
+# Repair aims past zero by the released routed margin. Aims of 20, 25 and
+# 35 ps were tried on the routed change and left less sign-off slack on the
+# new increment paths, since the repair then buffered the nets that they
+# share with the products.
+set eco_setup_margin $route_setup_margin
 set eco_hold_margin  $hold_margin
 
 # ----------------------------------------------------------------------------
