@@ -1083,15 +1083,28 @@ and the saturation to 24 bits sees the exact sum.
 11.3 Implementation
 -------------------
 
-The increment ``c`` is formed in the G stage from the next product and the
-next right shift, the values that load ``products`` and ``right_shifts`` at
-the same edge, and it is registered beside them. The U stage adds it as the
-carry-in of the accumulator's adder. The increment thus travels with its
-product, and the loop from the error register to the updated term in use
-stays at 5 cycles (section 2.5). A STEP or POW write cannot give an update
-whose increment belongs to another shift, because both are loaded at the
-same edge from the same registers. The register that the change adds is
-listed below.
+The increment ``c`` is formed in the G stage and registered beside
+``products`` and ``right_shifts``, which load the product and the shift
+that it belongs to at the same edge. The U stage adds it as the carry-in of
+the accumulator's adder. The increment thus travels with its product, and
+the loop from the error register to the updated term in use stays at 5
+cycles (section 2.5). A STEP or POW write cannot give an update whose
+increment belongs to another shift, because all three are loaded at the
+same edge from the same registers.
+
+The increment is formed so that the late signals of the G stage pass few
+gates. Only ``r >= 16`` shifts out a bit of the product, and then bit
+``r-1`` of ``x`` is bit ``r-16`` of the product, selected by the low four
+bits of ``r``. Every product is an odd multiple of the error (1, 3 or 9
+times ``+-e``), so its bits below that one are clear exactly when the
+error's are, and that test is made on the error. Bit ``r-16`` is taken from
+the three positive multiples ``e``, ``3e`` and ``9e`` ahead of the
+regressor select. The negated multiple has that bit inverted exactly when a
+lower bit is set, and the product's sign bit, against the error's, tells
+whether the product was negated. The shift is read as the shift register
+loads it, with its reset value during reset, which does not matter because
+an increment is used only by a valid update. The register that the change
+adds is listed below.
 
 .. list-table:: Register added by release 1.2
    :header-rows: 1
@@ -1111,11 +1124,12 @@ chains.
 
 The path from ``right_shifts`` through the U stage's shifter and adder to
 the accumulators was the block's worst flat setup path on an earlier outline
-(run record *Own checks 2*). An increment formed in the U stage would add
-the select of bit ``r-1``, the OR of the bits below it and the carry-in to
-that path (design review, finding 11). That form is kept only as a timing
-trial, which times the patched cone in the routed tile at SS and compares
-the U stage's slack before and after (run record *ECO 1*).
+(run record *Own checks 2*). An increment formed in the U stage adds the
+select of bit ``r-1``, the OR of the bits below it and the carry-in to that
+path (design review, finding 11). A trial with that form, copied into the
+routed tile by the ECO stages, left the U stage +12.4 ps at SS against
++20.8 ps in release 1.1, short of the release's flat margin of +20.8 ps, so
+the increment is formed in the G stage (run record *ECO 1*).
 
 11.4 ECO rule
 -------------
@@ -1160,17 +1174,29 @@ The tile's ECO is a scripted stage on the released routed database
 6. Timing is repaired, the tile is filled, and the ECO tile's GDS, netlist,
    LEF, SPEF and Liberty views (SS, TT, FF) are written.
 
-The ECO tile's final database keeps the released final stage's name
-(``build/eco/ec_tile/12_fill``), so that the release's rules for the views,
-the GDS and the checks serve it in the change's build folder. The cells that
-the ECO removes and adds are listed in ``build/eco/ec_tile/eco_cells.txt``,
-one per line as ``removed NAME`` or ``added NAME``.
+A new cone ends at register outputs, at ports behind their buffers and at
+the data input of every unchanged register, which carries the same signal
+in both netlists. Each new register takes the clock leaf, the scan enable
+and the chain place of the nearest routed register of its clock. A routed
+net with a wire within 36 nm of a new cell's pin is routed again with the
+changed nets, unless it is a clock net or had less than 40 ps of setup or
+15 ps of hold slack in release 1.1. The clock tree's branches and the nets
+with less than 10 ps of setup slack keep new wires one spacing further away.
+
+The ECO tile's final database is ``build/eco/ec_tile/18_eco_fill``, linked
+under the released final stage's name (``12_fill``) for the view script. A
+sub-make on the change's build folder, without the release's layout stages,
+runs the release's rules for the views, the GDS and the checks. The cells
+that the ECO removes and adds are listed in
+``build/eco/ec_tile/eco_cells.txt``, one per line as ``removed NAME`` or
+``added NAME``.
 
 The top is not synthesized again. Its released database
 (``build/arvika_ec/11_eco``) is timed again with the ECO tile's views, and
-its GDS is merged again with the ECO tile's GDS. The ECO top's final
-database is ``build/eco/arvika_ec/11_eco``, with its GDS, netlist and SPEF
-in ``build/eco/arvika_ec/final``.
+its GDS is merged again with the ECO tile's GDS. With the ECO tile's views
+its setup and hold keep positive slack, so its database is taken over
+unchanged as ``build/eco/arvika_ec/12_retime``, with its GDS, netlist and
+SPEF in ``build/eco/arvika_ec/final``.
 
 11.5 Sign-off of the change
 ---------------------------
@@ -1178,9 +1204,13 @@ in ``build/eco/arvika_ec/final``.
 Each level of the change has a sign-off configuration of its own, which
 includes the level's locked limits (``signoff/ec_tile.limits.toml`` and
 ``signoff/arvika_ec.limits.toml``), so every limit of release 1.1 holds
-unchanged. Its ``[frozen]`` table takes the released routed database as its
-start (``build/ec_tile/12_fill.def`` and ``build/arvika_ec/11_eco.def``) and
-keeps the items below, each exception with its reason.
+unchanged. The tile's ``[frozen]`` table takes the released routed database
+as its start (``build/ec_tile/12_fill.def``) and keeps the items below, each
+exception with its reason. The top's routed DEF does not change, and the
+sign-off command takes a start equal to the final layout for no comparison,
+so the top's table starts from the released netlist
+(``build/arvika_ec/11_eco.v``) and keeps its ports, its netlist (every cell
+and connection) and its clock tree.
 
 .. list-table:: Items kept by the frozen table
    :header-rows: 1
@@ -1205,10 +1235,34 @@ keeps the items below, each exception with its reason.
      - no start cell moved or removed
      - the removed cone cells, which the cone swap deletes
 
-The configuration's own goals bound the figures of the frozen check (cells
-added, removed and moved, and nets rerouted). They are derived from the
-cone's size and from the trial (run record *ECO 1*), and set before the
-final run.
+The configurations' own goals bound the figures of the frozen check. They
+are derived below from the cone's size and from the routed trial of the ECO
+(run record *ECO 1*), and were set before the final run.
+
+.. list-table:: Goals of the frozen figures
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - tile, cells removed
+     - at most 3,151
+     - the old cones' cells; no other cell may go
+   * - tile, cells moved and resized
+     - 0
+     - every start cell is locked, and repair sizes only new cells
+   * - tile, cells added
+     - at most 4,300
+     - the new cones' 3,885 cells and 9 flops, and a tenth more for repair
+       (129 in the trial)
+   * - tile, nets rerouted
+     - at most 9,100
+     - one net for each added cell (4,023), the removed cones' 3,084 nets,
+       the 760 leaves of the new cones and the 733 nets that the trial's
+       routes took up near new pins, and a twentieth more
+   * - top, cells added, removed and resized
+     - 0
+     - the top needs no change with the ECO tile's views
 
 No margin of release 1.2 may fall below that of release 1.1. The timing
 and clock figures that bound it are listed below, from run record *Release
