@@ -94,8 +94,13 @@ eco-release-tests: $(ECO_RELEASE_SRC)/applied
 # The release's synthesis script and settings on the patched sources
 ECO_TILE_RTL    = $(addprefix $(ECO_SRC)/,$(TILE_RTL))
 
-eco-tile-synth: $(ECO_SRC)/applied
-	$(eco_make) TILE_RTL="$(ECO_TILE_RTL)" $(ECO_BUILD)/ec_tile/synth.v
+eco-tile-synth: $(ECO_BUILD)/ec_tile/synth.v
+
+# The sub-make synthesizes again only when the patched sources change.
+ifndef ECO_SUBMAKE
+$(ECO_BUILD)/ec_tile/synth.v: $(ECO_SRC)/applied FORCE
+	$(eco_make) TILE_RTL="$(ECO_TILE_RTL)" $@
+endif
 
 # The change's own rules are left out of the sub-make, where the released
 # names point into the change's build folder.
@@ -111,7 +116,7 @@ ECO_TARGETS     := ^u_adapt\.accumulators\[
 ECO_CELL_LEFS    = $(shell echo 'source $(FLOW_DIR)/common/platform.tcl; puts $$cell_lefs' | FLOW_HOME=$(FLOW_HOME) tclsh)
 ECO_TILE_COMMON := $(TILE_COMMON) flow/ec_tile_eco/settings.tcl
 
-$(ECO_TILE)/cone.inputs: FORCE
+$(ECO_TILE)/cone.inputs: $(ECO_TILE)/synth.v $(ECO_START).odb FORCE
 	$(call content_stamp,$(ECO_TILE)/synth.v $(ECO_START).v $(ECO_START).odb flow/ec_tile_eco/cone.py,$(ECO_TARGETS))
 
 $(ECO_TILE)/cone_edits.tcl: $(ECO_TILE)/cone.inputs
@@ -234,7 +239,7 @@ ECO_TOP_VIEW_FILES := $(ECO_TOP_VIEWS)/ec_tile.lef $(foreach corner,$(TOP_CORNER
 ECO_TOP_START   := $(BUILD)/arvika_ec/11_eco
 ECO_TOP_FINAL   := $(ECO_TOP)/12_retime
 
-$(ECO_TOP_FINAL).inputs: FORCE
+$(ECO_TOP_FINAL).inputs: eco-tile-views $(ECO_TOP_START).odb FORCE
 	$(call content_stamp,$(ECO_TOP_START).odb $(ECO_TOP_START).spef $(ECO_TOP_VIEW_FILES) \
 	    flow/arvika_ec_eco/retime.tcl $(TOP_COMMON) $(TOP_SDC),retime)
 
