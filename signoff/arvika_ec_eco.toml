@@ -1,6 +1,9 @@
 # ============================================================================
 # arvika_ec_eco.toml : sign-off configuration of the top's rounding ECO
 # ============================================================================
+# The lock check binds locked limits only to the configuration of their own
+# name. For this one it compares the locked files, and the include below
+# names the level's limits.
 include = ["signoff/arvika_ec.limits.toml", "signoff/arvika_ec.common.toml"]
 design  = "designs/arvika_ec_eco.json"
 
