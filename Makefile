@@ -42,10 +42,11 @@ ci:
 
 ci-flow: $(CI_TARGETS)
 
-# Every level of release 1.1 and then of the ECO from synthesis to GDS, the
-# sign-off command on each of the four, one whole run at a time, and the
-# project's own checks on the release's and the ECO's results. All of them
-# run, and any failure fails, an own check that cannot be made included.
+# Both levels of release 1.1 from synthesis to GDS, then both levels of the
+# ECO on the released layouts, the sign-off command on each of the four, one
+# whole run at a time, and the project's own checks on the release's and the
+# ECO's results. All of them run, and any failure fails, an own check that
+# cannot be made included.
 # SIGNOFF_ARGS passes options to each sign-off run (--release, --record).
 SIGNOFF_LEVELS  ?= tile-signoff top-signoff eco-tile-signoff eco-top-signoff
 SIGNOFF_CHECKS  ?= own-checks eco-own-checks
