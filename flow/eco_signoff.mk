@@ -25,21 +25,17 @@ eco_result_make = $(eco_make) GATE_LIB_DIR=$(GATE_LIB_DIR)
 # can select, so the ECO configuration includes a list written from the
 # ECO's own cell list: every removed cell, and the added increment flops.
 # Added gates are left out, since the frozen check counts no added cell but a
-# clock sink. The list records the digest of the cell list that it was
-# written from, and is committed with the configuration.
-# Seen to fail on a cell list that lacks one of the nine flops (8 added
-# flops) and on one with a line of another kind:
-#   grep -v 'increments\[8\]' build/eco/ec_tile/eco_cells.txt > build/eco/bad_cells.txt
-#   make eco-frozen-list ECO_CELL_LIST=build/eco/bad_cells.txt ECO_FROZEN_LIST=build/eco/bad.toml
+# clock sink. The list is committed with the configuration.
 ECO_CELL_LIST    := $(ECO_BUILD)/ec_tile/eco_cells.txt
 ECO_FROZEN_LIST  := signoff/ec_tile_eco.frozen.toml
 ECO_ADDED_FLOPS  := u_adapt.increments[
 ECO_FLOP_COUNT   := 9
 
-eco-frozen-list:
-	@[ -s $(ECO_CELL_LIST) ] || { echo "eco-frozen-list: no $(ECO_CELL_LIST)"; exit 1; }
-	@awk -v flops='$(ECO_ADDED_FLOPS)' -v expected=$(ECO_FLOP_COUNT) \
-	    -v source='$(ECO_CELL_LIST)' -v digest="$$(sha256sum < $(ECO_CELL_LIST) | cut -c1-64)" ' \
+# $(call eco_frozen_write,FILE) as a recipe
+define eco_frozen_write
+	@[ -s $(ECO_CELL_LIST) ] || { echo "FAIL eco_frozen_list: no $(ECO_CELL_LIST)"; exit 1; }
+	@mkdir -p $(dir $(1))
+	@awk -v flops='$(ECO_ADDED_FLOPS)' -v expected=$(ECO_FLOP_COUNT) -v source='$(ECO_CELL_LIST)' ' \
 	    $$1 == "removed" && NF == 2 { names[++count] = $$2; removed++; next } \
 	    $$1 == "added" && NF == 2 { if (index($$2, flops) == 1) { names[++count] = $$2; added++ }; next } \
 	    { print "eco-frozen-list: line " NR " of " source " is not read: " $$0 > "/dev/stderr"; bad = 1 } \
@@ -52,7 +48,6 @@ eco-frozen-list:
 	        print "# ec_tile_eco.frozen.toml : cells that the tile ECO removes or clocks"; \
 	        print rule; \
 	        print "# Written by make eco-frozen-list from " source "; do not edit."; \
-	        print "# Cell list sha256 " digest; \
 	        print "# " removed " removed cells of the old cones, " added " added flops"; \
 	        print "[frozen]"; \
 	        print "except = ["; \
@@ -61,22 +56,33 @@ eco-frozen-list:
 	            print "    \"" name "\","; \
 	        } \
 	        print "]"; \
-	    }' $(ECO_CELL_LIST) > $(ECO_FROZEN_LIST).new || { rm -f $(ECO_FROZEN_LIST).new; exit 1; }
-	@mv $(ECO_FROZEN_LIST).new $(ECO_FROZEN_LIST)
-	@sed -n 6p $(ECO_FROZEN_LIST)
+	    }' $(ECO_CELL_LIST) > $(1).new || { rm -f $(1).new; exit 1; }
+	@mv $(1).new $(1)
+endef
 
-# A list written from another cell list fails the frozen check after the
-# whole run, so it is caught here first. Seen to fail on the cell list with
+# Seen to fail on a cell list that lacks one of the nine flops (8 added
+# flops) and on one with a line of another kind:
+#   grep -v 'increments\[8\]' build/eco/ec_tile/eco_cells.txt > build/eco/bad_cells.txt
+#   make eco-frozen-list ECO_CELL_LIST=build/eco/bad_cells.txt ECO_FROZEN_LIST=build/eco/bad.toml
+eco-frozen-list:
+	$(call eco_frozen_write,$(ECO_FROZEN_LIST))
+	@sed -n 5p $(ECO_FROZEN_LIST)
+
+# A list that no longer matches the ECO's cells fails the frozen check only
+# after the whole run, so it is caught here first. The ECO's added gates
+# may change without changing the list. Seen to fail on the cell list with
 # one flop fewer:
 #   make eco-frozen-check ECO_CELL_LIST=build/eco/bad_cells.txt
+ECO_FROZEN_BUILT := $(ECO_BUILD)/ec_tile/frozen.toml
+
 eco-frozen-check:
-	@[ -s $(ECO_CELL_LIST) ] || { echo "FAIL eco_frozen_list: no $(ECO_CELL_LIST)"; exit 1; }
-	@listed=$$(sed -n 's/^# Cell list sha256 //p' $(ECO_FROZEN_LIST)); \
-	actual=$$(sha256sum < $(ECO_CELL_LIST) | cut -c1-64); \
-	if [ "$$listed" = "$$actual" ]; then \
-	    echo "PASS eco_frozen_list: $(ECO_FROZEN_LIST) is written from $(ECO_CELL_LIST)"; \
+	$(call eco_frozen_write,$(ECO_FROZEN_BUILT))
+	@differ=$$(diff <(grep -v '^#' $(ECO_FROZEN_LIST)) <(grep -v '^#' $(ECO_FROZEN_BUILT)) | grep -c '^[<>]'); \
+	if [ "$$differ" = 0 ]; then \
+	    echo "PASS eco_frozen_list: $(ECO_FROZEN_LIST) matches $(ECO_CELL_LIST)"; \
 	else \
-	    echo "FAIL eco_frozen_list: $(ECO_FROZEN_LIST) is written from another cell list; run make eco-frozen-list and commit it"; \
+	    echo "FAIL eco_frozen_list: $$differ lines of $(ECO_FROZEN_LIST) differ from $(ECO_CELL_LIST);" \
+	         "run make eco-frozen-list and commit it"; \
 	    exit 1; \
 	fi
 

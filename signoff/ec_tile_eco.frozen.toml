@@ -2,7 +2,6 @@
 # ec_tile_eco.frozen.toml : cells that the tile ECO removes or clocks
 # ============================================================================
 # Written by make eco-frozen-list from build/eco/ec_tile/eco_cells.txt; do not edit.
-# Cell list sha256 33d81a3713e9550b065f9058699df4d830eedd47fb289dc7b1b49617f317dcae
 # 2932 removed cells of the old cones, 9 added flops
 [frozen]
 except = [
