@@ -14,6 +14,21 @@ arvika_ec,setup_slack_ns,0.053205
 arvika_ec,synth_cells,13050
 arvika_ec,timed_endpoints,34000
 arvika_ec,wire_length_um,355671
+arvika_ec_eco,bench_cycles,17308
+arvika_ec_eco,bench_symbols_per_cycle,25
+arvika_ec_eco,cell_area_um2,3311.26
+arvika_ec_eco,core_area_um2,147767
+arvika_ec_eco,die_area_um2,149088
+arvika_ec_eco,excepted_endpoints,292
+arvika_ec_eco,exceptions,14
+arvika_ec_eco,hold_slack_ns,0.007314
+arvika_ec_eco,max_delays_ns,0.941
+arvika_ec_eco,period_ns,0.941
+arvika_ec_eco,power_mw,289.239
+arvika_ec_eco,setup_slack_ns,0.044377
+arvika_ec_eco,synth_cells,13050
+arvika_ec_eco,timed_endpoints,34000
+arvika_ec_eco,wire_length_um,355671
 ec_tile,bench_cycles,17308
 ec_tile,bench_symbols_per_cycle,25
 ec_tile,cell_area_um2,5213.18
@@ -28,3 +43,17 @@ ec_tile,setup_slack_ns,0.004766
 ec_tile,synth_cells,27935
 ec_tile,timed_endpoints,23640
 ec_tile,wire_length_um,252824
+ec_tile_eco,bench_cycles,17308
+ec_tile_eco,bench_symbols_per_cycle,25
+ec_tile_eco,cell_area_um2,5317.97
+ec_tile_eco,core_area_um2,10092.4
+ec_tile_eco,die_area_um2,10315.1
+ec_tile_eco,excepted_endpoints,0
+ec_tile_eco,exceptions,2
+ec_tile_eco,hold_slack_ns,0.005413
+ec_tile_eco,period_ns,0.941
+ec_tile_eco,power_mw,22.5414
+ec_tile_eco,setup_slack_ns,0.00419
+ec_tile_eco,synth_cells,27701
+ec_tile_eco,timed_endpoints,23676
+ec_tile_eco,wire_length_um,259661
