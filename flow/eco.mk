@@ -146,7 +146,8 @@ $(eval $(call eco_tile_stage,13_eco_cone,cone.tcl,$(ECO_TILE)/cone_edits.tcl))
 $(eval $(call eco_tile_stage,14_eco_place,place.tcl,$(ECO_TILE)/13_eco_cone.odb))
 
 # The changed nets are routed in a scratch session with every other wire
-# held. A try that leaves pins without access lists them, and the next try
+# held, from the lists of protected and tight nets that the cone stage
+# writes, which are inputs of the stage beside its database. A try that leaves pins without access lists them, and the next try
 # routes the nets near them anew too.
 ECO_ROUTE_TRIES := 3
 ECO_ROUTE_FILES := flow/ec_tile_eco/hold_nets.tcl flow/ec_tile_eco/splice.py flow/ec_tile_eco/route.tcl \
@@ -156,7 +157,8 @@ ECO_ROUTE_FILES := flow/ec_tile_eco/hold_nets.tcl flow/ec_tile_eco/splice.py flo
 # to this route
 define eco_route_stage
 $(ECO_TILE)/$(1).inputs: $(ECO_TILE)/$(2).odb FORCE
-	$$(call content_stamp,$(ECO_TILE)/$(2).odb $(ECO_ROUTE_FILES) $(ECO_TILE_COMMON) $(TILE_SDC),$(1))
+	$$(call content_stamp,$(ECO_TILE)/$(2).odb $(ECO_TILE)/13_eco_cone.protected $(ECO_TILE)/13_eco_cone.tight \
+	    $(ECO_ROUTE_FILES) $(ECO_TILE_COMMON) $(TILE_SDC),$(1))
 
 $(ECO_TILE)/$(1).odb: $(ECO_TILE)/$(1).inputs
 	@echo "stage eco $(1)"
