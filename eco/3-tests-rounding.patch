@@ -59,7 +59,7 @@
    task automatic read_every_coefficient();
      for (int t = 0; t < TILES; t++)
        for (int index = 0; index < 6 * TAPS; index++)
-@@ -1526,6 +1551,184 @@
+@@ -1526,6 +1551,216 @@
    endtask
  
    // ==========================================================================
@@ -155,6 +155,7 @@
 +  task automatic run_rounding();
 +    int tiles [2] = '{0, 3};
 +    int powers [3] = '{32'h8000, 32'hffff, 20736};
++    int first_steps [2] = '{0, 7};
 +    int checks;
 +    int misses;
 +
@@ -237,6 +238,37 @@
 +    wait_clk(100);
 +    write_register(CTRL, 32'd0);
 +    read_tile_coefficients(0);
++
++    // Every first bit out, in every tile and coefficient: with every symbol
++    // +1 every regressor is 1, and power estimates written to 0xffff fall
++    // toward 256, so sh runs from 15 down to 8 over the first 90 or so
++    // updates. At step 0 the first bit out is then bit 14 down to 7 of the
++    // product, and at step 7 bit 7 down to 0. Samples of 53 and 11 give
++    // errors of +84 and -84, which take turns every four words, so both
++    // signs meet every shift. Only the model comparison of the read
++    // accumulators checks this part.
++    foreach (first_steps[k]) begin
++      $display("rounding: every tile at step %0d with power estimates of 0xffff", first_steps[k]);
++      directed_symbol = 2'b11;
++      directed_sample = 32;
++      compute_reset(40.0);
++      wait_flag_release(0);
++      for (int t = 0; t < TILES; t++) begin
++        void'(submit(1'b1, tile_address(t, STEP),
++                     {12'd0, 4'(first_steps[k]), 4'd0, 4'(first_steps[k]), 4'd0, 4'(first_steps[k])}, OKAY));
++        for (int index = 0; index < 3 * TAPS; index++)
++          void'(submit(1'b1, tile_address(t, coefficient_offset(3 * TAPS + index)), 32'hffff, OKAY));
++      end
++      write_register(CTRL, 32'd1);
++      wait_valid();
++      for (int word = 0; word < 160; word++) begin
++        directed_sample = ((word / 4) % 2 == 0) ? 53 : 11;
++        wait_clk(1);
++      end
++      directed_sample = 32;
++      write_register(CTRL, 32'd0);
++      read_every_coefficient();
++    end
 +    directed = 1'b0;
 +  endtask
 +
@@ -244,7 +276,7 @@
    // Main
    // ==========================================================================
  
-@@ -1551,6 +1754,7 @@
+@@ -1551,6 +1786,7 @@
        "errors":     run_errors();
        "collisions": run_collisions();
        "registers":  run_registers();
