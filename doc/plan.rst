@@ -1322,8 +1322,10 @@ the change are listed below.
    * - testbench test ``rounding``
      - the change
      - ``x / 2^r`` exactly plus and minus one half, ``r = 0``, ``r`` of 29
-       and 30 (step 0 with ``pw`` written to 0x8000 and to 0xFFFF), and the
-       saturating accumulator at both ends, against the model
+       and 30 (step 0 with ``pw`` written to 0x8000 and to 0xFFFF), the
+       saturating accumulator at both ends, and every first bit out (14
+       down to 0) in every coefficient of every tile, at steps 0 and 7 with
+       ``pw`` written to 0xFFFF, against the model
    * - mutants and coverage
      - the change's RTL
      - the bars of release 1.1 (85% and 70% of the drawn mutants caught,

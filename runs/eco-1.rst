@@ -192,3 +192,82 @@ checks:
 On the change the same test passes all 54,054 checks. The testbench test
 ``rounding`` on release 1.1's RTL with its model ends in BENCH FAIL at the
 limit of 20 mismatches; it was run in a scratch copy and is not committed.
+
+8. The top's setup after the change
+===================================
+
+The top keeps +44.4 ps of setup at sign-off with the ECO tile's views,
+against +53.2 ps in release 1.1, on the same path: from the register of
+``psl_out[369]`` in tile 0 to ``u_decision.stage1_tentative[46]``. The top
+is unchanged, so the 8.8 ps come from the tile's view, whose clock-to-output
+arc of ``psl_out[369]`` at SS is 8.2 ps slower. The port's output wire
+(``net3139``, 55 um on M4 from the register's inverter to the port buffer)
+kept its route, but its capacitance rose from 8.1 to 10.8 fF on the hand-off
+extraction, because new and rerouted wires of the change now run on the
+tracks next to it over most of its length. Its driver has 33 ps of setup
+slack in the tile, against the port budget, so it was neither protected nor
+kept apart.
+
+Keep-outs around long port nets were tried on the route of the change,
+from the cone stage's slack list of the released tile. None is in the flow:
+
+.. list-table:: Port nets kept apart, tried
+   :header-rows: 1
+
+   * - Nets kept one spacing apart, besides the 828 tight nets
+     - Result
+   * - every port net and the net beyond its port buffer within 40 ps
+       (1,684)
+     - route of the change: 1,433 markers after three tries
+   * - the same, 20 um long or more (698)
+     - 1,739 markers after three tries
+   * - output port nets within 40 ps, 20 um long or more (420)
+     - routed; top setup +54.0 ps, but tile setup +0.6 ps: new wires beside
+       the 77 um input wire of ``psx_in[355]`` (13.8 to 16.1 fF)
+   * - that, and input port nets within 20 ps (516)
+     - 651 markers after three tries
+   * - both, 40 um long or more (317)
+     - 176 markers after three tries, 174 after five
+
+The route of the change did not converge with keep-outs around more than
+the outputs, and the outputs alone moved the loss from the top to the
+tile, so the change keeps the route of section 4. While these tries ran,
+the route stages were found not to count the cone stage's lists of
+protected and tight nets among their inputs, so a changed list did not
+route the tile again. They now do; the rebuilt ECO tile's DEF was the same
+byte for byte.
+
+9. A mutant of the change
+=========================
+
+The record run's mutant draw on the ECO top (``make signoff`` at commit
+073fb34) caught 27 of 30 and 19 of 20, above the bars, but mutant 26, an
+inversion of bit 9 of the error in the increment's select of coefficient 0
+in tile 1 (``wide_one[index]``), survived. Bit 9 is the first bit out only
+at ``r = 25``, which no test reached in tile 1. The testbench test
+``rounding`` now ends with two runs in which every tile's power estimates
+are written to 0xffff, at steps 0 and 7, with errors of +84 and -84 in
+turn: as the estimates fall to 256, ``sh`` runs from 15 to 8, so every
+coefficient of every tile sees each first bit from 14 down to 0, and the
+model comparison of all accumulators checks them. The test run grew from
+8,377 to 39,867 clock cycles. The draw on the changed bench (``signoff
+run signoff/arvika_ec_eco.toml --only design,bench,mutants,coverage``,
+commit a83ce7b) caught mutant 26 with ``test=rounding``. The three
+survivors left are those of release 1.1 (24, 30 and 93 in this draw, 24,
+29 and 93 in release 1.1's), for which the review table gives the reason.
+
+10. Equivalence by the project's checker
+========================================
+
+Sign-off's ``equiv`` and ``rtl`` checks pass on the ECO tile. The
+project's own equivalence job (``make eco-lec``) on the ECO tile's final
+netlist against the patched RTL, with the patched synthesis's stages as
+hints, ended:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+
+The same job without the hints ended INCONCLUSIVE (exit 2), with 46
+registers of the reference left without a partner; that is no pass, and
+the job as committed keeps the hints.
