@@ -271,3 +271,102 @@ hints, ended:
 The same job without the hints ended INCONCLUSIVE (exit 2), with 46
 registers of the reference left without a partner; that is no pass, and
 the job as committed keeps the hints.
+
+11. Release run of 1.2
+======================
+
+A clean clone of commit a83ce7b, with an empty build folder and an empty
+HOME, ran ``make signoff SIGNOFF_ARGS=--record`` (run ``release-1-2``) in
+81 minutes on this machine (15 cores): release 1.1's levels from synthesis,
+then the ECO of both levels on them, the sign-off command on the four
+configurations one after another, and the own checks on both releases'
+results. It exited 0. The same command at commit 073fb34, before the
+testbench's first-bit sweep, took 89 minutes and gave the same figures in
+``runs/signoff.csv``, byte for byte, and the same own-check results; its
+mutant draw is the one of section 9. ``make handoff HANDOFF_RUN=release-1-2``
+then wrote release 1.2's hand-off with the patched model.
+
+.. code-block:: text
+
+   SIGNOFF PASS ec_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS arvika_ec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ec_tile_eco: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS arvika_ec_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The lock is not applicable in a clone outside the project's workspace;
+``signoff lock`` in the workspace gave ``LOCK PASS`` (0 of 2 locked files
+missing or changed).
+
+.. code-block:: text
+
+   ec_tile_eco frozen: ports, pins, outline, clock_tree, placement: 0 changes
+   ec_tile_eco goals: cells_removed 2932 (at most 3151), cells_moved 0 (0), cells_resized 0 (0),
+                      cells_added 4023 (at most 4300), nets_rerouted 8800 (at most 9100)
+   arvika_ec_eco frozen: ports, netlist, clock_tree: 0 changes
+   arvika_ec_eco goals: cells_added 0, cells_removed 0, cells_resized 0
+   arvika_ec_eco mutants: 28 of 30 caught (3 proved equivalent), 19 of 20;
+                          survivors 24, 30 (all), 93 (control)
+
+.. list-table:: Release 1.1 and release 1.2 in run release-1-2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Change and cause
+   * - tile setup at SS
+     - +4.77 ps
+     - +4.19 ps
+     - -0.58 ps: the new increment path (section 2)
+   * - tile hold at FF
+     - +5.04 ps
+     - +5.41 ps
+     - +0.37 ps
+   * - top setup at SS
+     - +53.2 ps
+     - +44.4 ps
+     - -8.8 ps: the tile's ``psl_out[369]`` arc (section 8)
+   * - top hold at FF
+     - +7.3 ps
+     - +7.3 ps
+     - none
+   * - flat, func, setup at SS and hold at FF
+     - +20.8 ps, +5.1 ps
+     - +2.5 ps, +5.4 ps
+     - -18.3 ps: the increment path in tile 0, ``powers[34]`` to
+       ``increments[2]``
+   * - flat, shift, setup at SS and hold at FF
+     - +348.0 ps, +5.1 ps
+     - +348.0 ps, +5.4 ps
+     - hold +0.3 ps
+   * - clock insertion and skew, both levels
+     - 553.3 ps, 73.1 ps
+     - 553.3 ps, 73.2 ps
+     - six leaf nets routed again
+   * - tile cell area, utilization
+     - 5,213 um2, 51.7%
+     - 5,318 um2, 52.7%
+     - +105 um2: 3,885 cone cells, 9 flip-flops and 129 repair cells in,
+       2,932 cells out
+   * - tile timed endpoints
+     - 23,640
+     - 23,676
+     - the nine ``increments`` flip-flops
+   * - power at TT, tile and block
+     - 22.16 mW, 284.7 mW
+     - 22.54 mW, 289.2 mW
+     - +0.38 mW a tile
+   * - IR drop, tile and top (``VDD``, ``VSS``)
+     - 0.48%, 0.57%; 1.77%, 1.55%
+     - 0.48%, 0.57%; 1.80%, 1.58%
+     - each tile's power is higher
+   * - SLVT share, register file region, channels
+     - 0%, 21.2%, 4.10 um
+     - 0%, 21.2%, 4.10 um
+     - none
+
+The change misses its bar that no margin may fall below release 1.1's, in
+the tile's setup, the top's setup and the flat setup; the causes are in
+sections 2 and 8. The figures of release 1.2 are the record run's: the
+ECO's own stages repeat exactly at eight threads, and the ECO tile's DEF
+of both runs and of the rebuild in section 8 are the same.

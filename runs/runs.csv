@@ -100,3 +100,8 @@ release-1-1,arvika_ec,sign-off release,53.2,0,7.3,0,0,3311,runs/release-1-1.rst
 liberty-check-2,ec_tile,timing view check,,,,,,,runs/liberty-check-2.rst
 drc-windows-1,ec_tile,design rule deck draws,,,,,0,,runs/drc-windows-1.rst
 drc-windows-1,arvika_ec,design rule deck draws,,,,,0,,runs/drc-windows-1.rst
+eco-1-u-trial,ec_tile,routed change (U stage slack),12.4,,,,,,runs/eco-1.rst
+eco-1-port-outputs,ec_tile,sign-off timing,0.6,0,5.2,,,,runs/eco-1.rst
+eco-1-port-outputs,arvika_ec,sign-off timing,54.0,0,7.3,,,,runs/eco-1.rst
+release-1-2,ec_tile,sign-off (ECO),4.2,0,5.4,0,0,5318,runs/eco-1.rst
+release-1-2,arvika_ec,sign-off (ECO),44.4,0,7.3,0,0,3311,runs/eco-1.rst

@@ -10,6 +10,38 @@ decision pipeline and an AHB-Lite slave at the east end.
 
 ![Arvika-EC, routed top with its twelve tiles](doc/images/arvika_ec_routed.png)
 
+## Release 1.2
+
+Release 1.2 changes one function of release 1.1: the coefficient update's
+right shift rounds to nearest, with ties away from zero, in place of
+toward minus infinity, so that a tile with no echo in its window no longer
+settles with a negative bias (specification, section 11). The change is an
+ECO on the routed layouts of release 1.1. The frozen sources are not
+edited: the RTL, model and test changes are the patches in `eco/`, which
+make applies to a copy under `build/eco/src`. In each tile the fan-in
+cones of the 216 accumulator flip-flops were swapped in the routed
+database (3,885 cells in, 2,932 out), nine scan flip-flops
+(`increments`) were added and stitched into the chains, the changed nets
+were routed with every other wire held, and the tile was repaired and
+filled with every released cell locked. The top was not synthesized or
+placed again: its released database was timed again with the changed
+tile's views and its GDS merged again (run record *ECO 1*,
+`runs/eco-1.rst`).
+
+![Release 1.2 tile, the ECO's cells in red (make eco-picture)](doc/images/ec_tile_eco.png)
+
+A clean clone of commit a83ce7b ran `make signoff SIGNOFF_ARGS=--record`
+(run `release-1-2`): release 1.1 rebuilt from synthesis and then the ECO of
+both levels, with **SIGNOFF PASS** from the sign-off command `signoff` on
+all four configurations, the ECO tile (`signoff/ec_tile_eco.toml`) and the
+ECO top (`signoff/arvika_ec_eco.toml`) among them, and every own check
+passing on the release's and the ECO's results. `signoff/pending` is
+empty. Release 1.2 misses one requirement of the change: three timing
+margins fall below release 1.1's (tile setup by 0.6 ps, top setup by
+8.8 ps, flat setup by 18.3 ps; see the table below and *Status*). The
+hand-off of release 1.2 (`make handoff HANDOFF_RUN=release-1-2`) followed
+in the same clone. The commits after a83ce7b change documents only.
+
 ## Release 1.1
 
 Release 1.1 is the layout that commit 265fd4b builds: the tile of release
@@ -69,6 +101,40 @@ sign-off figures are also in `runs/signoff.csv`, and the run records are in
 
 The flow's own timer's figures per stage are in `runs/runs.csv`.
 
+### Release 1.2 against release 1.1
+
+Each figure of release 1.2 is from the run `release-1-2`, `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit a83ce7b (run record *ECO
+1*, section 11), unless another run is named. The margins of release 1.1
+are the bars of the change (specification, section 11.5). Figures of the
+release's own levels in that run equal release 1.1's.
+
+| Target | Limit or bar | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|---|
+| sign-off verdict, ECO tile (`ec_tile_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, 27 checks passed | release-1-2 |
+| sign-off verdict, ECO top (`arvika_ec_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, 29 checks passed | release-1-2 |
+| own checks on the ECO's results | all pass | all pass | all pass | release-1-2 |
+| tile setup (SS) and hold (FF) | at least +4.8 ps and +5.0 ps | +4.8 ps, +5.0 ps | **+4.2 ps (miss, -0.6 ps)**, +5.4 ps | release-1-2 |
+| top setup (SS) and hold (FF) | at least +53.2 ps and +7.3 ps | +53.2 ps, +7.3 ps | **+44.4 ps (miss, -8.8 ps)**, +7.3 ps | release-1-2 |
+| flat timing, func, setup (SS) and hold (FF) | at least +20.8 ps and +5.1 ps | +20.8 ps, +5.1 ps | **+2.5 ps (miss, -18.3 ps)**, +5.4 ps | release-1-2 |
+| flat timing, shift, setup (SS) and hold (FF) | at least +348.0 ps and +5.1 ps | +348.0 ps, +5.1 ps | +348.0 ps, +5.4 ps | release-1-2 |
+| clock insertion and skew, both levels | 595 ps, 100 ps | 553.3 ps, 73.1 ps | 553.3 ps, 73.2 ps | release-1-2 |
+| U stage setup at SS, trial of the increment there | +20.8 ps aimed | +20.8 ps | +12.4 ps, so the increment is formed in the G stage | *ECO 1*, section 1 |
+| frozen figures, tile | goals of the configuration | - | 4,023 cells added (at most 4,300), 2,932 removed (3,151), 0 moved, 0 resized, 8,800 nets rerouted (9,100); ports, pins, outline, clock tree and placement kept | release-1-2 |
+| frozen figures, top | ports, netlist, clock tree kept; 0 cells added, removed or resized | - | as the bar | release-1-2 |
+| clock leaf nets routed again in the tile | recorded | - | 6 (`clknet_leaf_93_clk`, 116, 125, 127, 128, 129), mean clock arrival 0.1 ps later | *ECO 1*, section 4 |
+| tile cell area and utilization | 52%, within 1 point | 5,213 um2, 51.7% | 5,318 um2, 52.7% | release-1-2 |
+| power (TT, workload) | none set | 22.16 mW a tile, 284.7 mW the block | 22.54 mW a tile, 289.2 mW the block | release-1-2 |
+| static IR drop, tile and top | 1.0% and 2.0% | 0.48/0.57%, 1.77/1.55% | 0.48/0.57%, 1.80/1.58% (`VDD`/`VSS`) | release-1-2 |
+| SLVT share, register file region | 32%, 50% | 0% tile, 21.2% | 0% tile, 21.2% | release-1-2 |
+| scan chains | every chain shifts | 8 x 683 (tile) | 683 x 5, 684, 690, 684 (tile); 8,595 x 4, 8,596, 8,608, 8,679, 8,608 and 80 (top) | release-1-2 |
+| mutants caught, tile | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release-1-2 |
+| mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (the survivors are release 1.1's) | release-1-2 |
+| coverage, tile and top | 90% of lines and branches | 100%/100%, 98.5%/97.35% | 100%/100%, 98.5%/97.35% | release-1-2 |
+| pair test `e`, `-e` (2,000 pairs, steps 0, 7, 15) | exact return | fails at steps 0 and 7 | passes, 54,054 checks | *ECO 1*, section 7 |
+| equivalence, ECO tile netlist with the patched RTL | proved | - | sign-off `equiv` and `rtl` pass; the project's job EQUIVALENT | release-1-2, *ECO 1*, section 10 |
+| hand-off SDC files against sign-off | 0.05 ps | 12 of 12 | 12 of 12 | release-1-2 (`make handoff`) |
+
 ## Test
 
 ```
@@ -77,7 +143,9 @@ make ci
 
 runs, from a clean checkout, the model's self-test, the unit tests, the
 sign-off command's lock, design, bench, mutant and coverage checks of both
-levels, the tile's flow through global placement with its constraint, supply
+levels, the same for release 1.2 (its patched sources, unit tests, model
+self-test and the sign-off command's function checks of both ECO
+configurations), the tile's flow through global placement with its constraint, supply
 and floorplan checks and the equivalence of the placed netlist with the RTL,
 the copies of the sequential libraries that the own timing checks read,
 the top's synthesis, and the early constraint checks of both levels. It ends
@@ -92,9 +160,12 @@ Every result is rebuilt from the committed files; `build/` starts empty.
 |---|---|
 | `make tile-views` | tile from synthesis to fill, its GDS, LEF, netlist, SPEF with via resistance, and Liberty views (SS, TT, FF, one session each, checks raised to the routed tile's) |
 | `make top-handoff` | top on the tile's views, from synthesis to the routed change, its GDS with the tiles merged, netlist, SPEF with via resistance and SDC per mode |
-| `make signoff` | both of the above, `signoff run` on the tile and then on the top, and the own checks; `SIGNOFF_ARGS` passes options such as `--release` |
+| `make eco-tile-views` | release 1.2's tile: the patched synthesis, the cone swap on the released routed tile, placement, held route, repair and fill (stages 13 to 18 in `build/eco/ec_tile`), and its views |
+| `make eco-top` | release 1.2's top: the released top timed again with the ECO tile's views, its GDS merged again, netlist, SPEF and SDC |
+| `make eco-lec` | the equivalence job of the ECO tile's final netlist with the patched RTL |
+| `make signoff` | release 1.1's levels, then release 1.2's, `signoff run` on the four configurations one after another, and the own checks on the results of both releases; `SIGNOFF_ARGS` passes options such as `--release` |
 | `make own-checks` | the project's own checks on the final results (scan shift, insertion and skew, flat timing, floorplan targets, four-state reset test) |
-| `make handoff` | every hand-off view into `build/handoff`, the stand-alone SDC of each level, mode and corner checked against the sign-off runs, and the manifest (after `make signoff`; `HANDOFF_RUN` names the run) |
+| `make handoff` | release 1.2's hand-off (`build/eco/handoff`, with the patched model; `make release-1-1-handoff` gives release 1.1's in `build/handoff`): the stand-alone SDC of each level, mode and corner checked against the sign-off runs, and the manifest (after `make signoff`; `HANDOFF_RUN` names the run) |
 | `make liberty-check` | the tile's Liberty views against the routed tile, port by port |
 | `make gate-libraries` | copies of the kit's sequential libraries whose clock gates pass the clock with the test enable held, which every own timing check reads (in `build/liberty`) |
 | `make integration-tables` | the layout tables of the integration notes, from the routed DEFs |
@@ -127,11 +198,27 @@ Released and signed off: the specification, the reference model, the RTL
 of both levels (frozen), the testbench, the constraints of both modes, both
 levels routed to GDS with their hand-off views and notes, the whole sign-off
 of each level with the release bars (SIGNOFF PASS), and every own check.
+Release 1.2 adds the rounding change as an ECO on both levels, with SIGNOFF
+PASS on both ECO configurations and every own check passing on its
+results.
 
 Open and weak points:
 
-- Timing margins are thin: the tile keeps +4.8 ps of setup and +5.0 ps of
-  hold at sign-off, the top +53.2 ps and +7.3 ps.
+- Release 1.2 misses the change's bar that no margin falls below release
+  1.1's, in three figures. The tile's setup fell from +4.8 to +4.2 ps and
+  flat setup from +20.8 to +2.5 ps, both on the new increment path from
+  `powers` to `increments` (the shift's logic of release 1.1 and the
+  increment's select in series, in the G stage); forming the increment in
+  the U stage had cost that stage 8.4 ps in the trial, so it would have
+  missed the flat bar as well. The top's setup fell from +53.2 to +44.4 ps,
+  because new wires of the change run beside the tile's 55 um output wire
+  of `psl_out[369]` and slow its clock-to-output arc by 8.2 ps. Keep-outs
+  around the port nets either did not route or moved the loss into the
+  tile (run record *ECO 1*, sections 2, 6 and 8). The specification's
+  limits hold at every level.
+- Timing margins are thin: the tile keeps +4.2 ps of setup and +5.4 ps of
+  hold at sign-off in release 1.2 (+4.8 and +5.0 ps in release 1.1), the
+  top +44.4 ps and +7.3 ps (+53.2 and +7.3 ps).
 - The tile's Liberty views are raised to the routed tile's checks at one
   input slew (20 ps) and load (3 fF). At slews of 5 and 60 ps they flatter
   the routed tile by at most 2.95 ps of setup and 0.47 ps of hold (run
@@ -151,4 +238,7 @@ Open and weak points:
   (`make gate-libraries`); an integrator's timer must do the same in shift
   (integration notes, section 1.2).
 - Sign-off's design rule deck runs on a sample of windows (36 of 117 in the tile, 306 of 1,526 in the top). Further draws with `--seed` passed and put 92 of the tile's windows and 603 of the top's under the deck (run record *DRC windows 1*); the rest were checked only by the router's own checker.
-- Three mutants of the top's draw survive (24, 29 and 93); the review table gives for each why no test can show it at the specification's clock ratio and formats.
+- Three mutants of the top's draw survive (24, 29 and 93; 24, 30 and 93 in the draw on release 1.2's RTL); the review table gives for each why no test can show it at the specification's clock ratio and formats.
+- The ECO's route holds every other wire as special wiring, which keeps no
+  non-default spacing; the clock tree's branches and the nets under 10 ps
+  of slack get blockages in its place (run record *ECO 1*, section 4).
