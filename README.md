@@ -150,7 +150,8 @@ and floorplan checks and the equivalence of the placed netlist with the RTL,
 the copies of the sequential libraries that the own timing checks read,
 the top's synthesis, and the early constraint checks of both levels. It ends
 with one line `ci: N passed, N failed`. `.ci/run` calls it. It takes about
-13 minutes on 15 cores.
+21 minutes on 15 cores (14 steps; a clean clone of commit 7755b5f with an
+empty HOME, beside a hand-off run on three cores).
 
 ## Build and sign-off
 
