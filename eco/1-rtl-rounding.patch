@@ -1,10 +1,9 @@
 --- a/rtl/ec_adapt.sv
 +++ b/rtl/ec_adapt.sv
-@@ -109,11 +109,14 @@
+@@ -109,11 +109,13 @@
    logic [COEFFICIENTS-1:0]                     negative;
    logic [COEFFICIENTS-1:0][PRODUCT_WIDTH-1:0]  product_next;
    logic [COEFFICIENTS-1:0][RIGHT_WIDTH-1:0]    right_shift_next;
-+  logic [COEFFICIENTS-1:0][RIGHT_WIDTH-1:0]    right_shift_load;
 +  logic [COEFFICIENTS-1:0]                     increment_next;
  
    logic                                        gradient_valid;
@@ -15,86 +14,101 @@
  
    logic decision_three;
    logic decision_negative;
-@@ -159,21 +162,74 @@
-     assign product_next[coef]     = negative[coef] ? minus : plus;
-     assign right_shift_next[coef] = RIGHT_WIDTH'(MAX_STEP) - RIGHT_WIDTH'(steps[coef / TAPS])
+@@ -161,6 +163,85 @@
                                    + RIGHT_WIDTH'(leading_one(powers[coef]));
-+    assign right_shift_load[coef] = reset ? RIGHT_RESET : right_shift_next[coef];
-+  end
-+
+   end
+ 
 +  // The scaled gradient rounds to nearest with ties away from zero: the
 +  // increment is the first bit shifted out, unless the product is negative
 +  // and every bit below that one is clear. The U stage's adder and shifter
 +  // leave no room for it, so it is formed here and travels with its
-+  // product. Only a shift of 16 or more drops a bit of the product, and
-+  // then the first bit out is product bit shift - 16. Every product is an
-+  // odd multiple of the error, so the bits below it are tested on the
++  // product. Only a shift of 16 or more drops a bit of the product, that is
++  // a leading one of the power estimate at sh > step, and then the first
++  // bit out is product bit sh - step - 1. The shift register's sum is not
++  // waited for: the leading one is taken as a one-hot word, and moving it
++  // down by step + 1 places marks the first bit out directly. Every product
++  // is an odd multiple of the error, so the bits below it are tested on the
 +  // error, and the first bit is taken from the three positive multiples
 +  // ahead of the regressor select. A negated multiple has that bit inverted
-+  // exactly when a bit below it is set, and the product's sign bit tells
-+  // whether it was negated. The shift is read as the register loads it,
-+  // reset included, because the increment is not used until an update is
-+  // valid.
-+  localparam int INDEX_WIDTH = RIGHT_WIDTH - 1;
-+  localparam int BITS        = 1 << INDEX_WIDTH;
++  // exactly when a bit below it is set. Whether the multiple was negated is
++  // the product's sign against the error's, and the product's sign, which
++  // comes last, selects between the two results. The increment is not used
++  // until an update is valid, so reset does not enter it.
++  localparam int BITS  = POWER_WIDTH;
++  localparam int MARKS = BITS - 1;
 +
-+  logic [BITS-1:0] wide_one;
-+  logic [BITS-1:0] wide_three;
-+  logic [BITS-1:0] wide_nine;
++  logic [MARKS-1:0] wide_one;
++  logic [MARKS-1:0] wide_three;
++  logic [MARKS-1:0] wide_nine;
++  logic [MARKS-1:0] wide_below;
 +
-+  assign wide_one   = BITS'(error_one);
-+  assign wide_three = BITS'(error_three);
-+  assign wide_nine  = BITS'(error_nine);
++  assign wide_one   = MARKS'(error_one);
++  assign wide_three = MARKS'(error_three);
++  assign wide_nine  = MARKS'(error_nine);
++
++  // Bit k is set when a bit of the error below bit k is set
++  for (genvar k = 0; k < MARKS; k++) begin : g_below
++    if (k == 0) begin : g_none
++      assign wide_below[k] = 1'b0;
++    end else begin : g_some
++      assign wide_below[k] = |wide_one[k-1:0];
++    end
++  end
 +
 +  for (genvar coef = 0; coef < COEFFICIENTS; coef++) begin : g_increment
-+    logic                   dropping;
-+    logic [INDEX_WIDTH-1:0] index;
-+    logic [BITS-1:0]        below;
-+    logic [2:0]             firsts;
-+    logic                   rest;
-+    logic                   first;
-+    logic                   product_sign;
-+    logic                   negated;
++    logic [BITS-1:1]   leading;
++    logic [MARKS-1:0]  out_mark;
++    logic [2:0]        firsts;
++    logic              first_bit;
++    logic              rest;
++    logic              error_sign;
++    logic              product_sign;
 +
-+    assign dropping     = right_shift_load[coef][RIGHT_WIDTH-1];
-+    assign index        = right_shift_load[coef][INDEX_WIDTH-1:0];
-+    assign below        = (BITS'(1) << index) - BITS'(1);
++    // One-hot leading one of the power estimate. An estimate below 2 has
++    // none above bit 0, and bit 0 is never dropped.
++    for (genvar k = 1; k < BITS; k++) begin : g_leading
++      if (k == BITS - 1) begin : g_top
++        assign leading[k] = powers[coef][k];
++      end else begin : g_below_top
++        assign leading[k] = powers[coef][k] && !(|powers[coef][BITS-1:k+1]);
++      end
++    end
 +
-+    assign firsts[0]    = wide_one[index];
-+    assign firsts[1]    = wide_three[index];
-+    assign firsts[2]    = wide_nine[index];
-+    assign rest         = |(wide_one & below);
++    // Bit k marks product bit k as the first bit out; none is marked when
++    // no bit is dropped
++    assign out_mark     = leading[BITS-1:1] >> steps[coef / TAPS];
 +
-+    assign product_sign = product_next[coef][PRODUCT_WIDTH-1];
-+    assign negated      = product_sign ^ error_one[PRODUCT_WIDTH-1];
-+    assign first        = (magnitude_index[coef][1] ? firsts[2]
++    assign firsts[0]    = |(out_mark & wide_one);
++    assign firsts[1]    = |(out_mark & wide_three);
++    assign firsts[2]    = |(out_mark & wide_nine);
++    assign rest         = |(out_mark & wide_below);
++    assign first_bit    = magnitude_index[coef][1] ? firsts[2]
 +                        : magnitude_index[coef][0] ? firsts[1]
-+                        : firsts[0]) ^ (negated && rest);
++                        : firsts[0];
 +
-+    assign increment_next[coef] = dropping && first && (!product_sign || rest);
-   end
- 
++    // A product of sign 0 rounds up on its first bit out, which is the
++    // multiple's inverted when the error is negative and a bit below is
++    // set. A product of sign 1 rounds up only when a bit below is set too,
++    // and its first bit out is then the multiple's inverted when the error
++    // is positive.
++    assign error_sign   = error_one[PRODUCT_WIDTH-1];
++    assign product_sign = product_next[coef][PRODUCT_WIDTH-1];
++    assign increment_next[coef] = product_sign ? rest && (first_bit == error_sign)
++                                               : first_bit ^ (error_sign && rest);
++  end
++
    always_ff @(posedge clk) begin
      if (reset) begin
        gradient_valid <= 1'b0;
--      right_shifts   <= {COEFFICIENTS{RIGHT_RESET}};
-     end else begin
-       gradient_valid <= error_valid;
--      right_shifts   <= right_shift_next;
-     end
-   end
+@@ -173,6 +254,7 @@
  
    always_ff @(posedge clk) begin
--    products    <= product_next;
--    power_class <= magnitude_index;
-+    right_shifts <= right_shift_load;
-+    products     <= product_next;
-+    increments   <= increment_next;
-+    power_class  <= magnitude_index;
+     products    <= product_next;
++    increments  <= increment_next;
+     power_class <= magnitude_index;
    end
  
-   // --------------------------------------------------------------------------
-@@ -189,7 +245,7 @@
+@@ -189,7 +271,7 @@
      logic [POWER_WIDTH-1:0]           power_next;
  
      assign scaled   = signed'({products[coef], MAX_STEP'(0)}) >>> right_shifts[coef];

@@ -59,7 +59,7 @@
    task automatic read_every_coefficient();
      for (int t = 0; t < TILES; t++)
        for (int index = 0; index < 6 * TAPS; index++)
-@@ -1526,6 +1551,216 @@
+@@ -1526,6 +1551,250 @@
    endtask
  
    // ==========================================================================
@@ -221,6 +221,40 @@
 +    $display("rounding: %0d of %0d registers as the rule gives at the largest shifts",
 +             rounding_checks - checks - (rounding_misses - misses), rounding_checks - checks);
 +
++    // The same shifts with a positive error. With the coefficients of b
++    // and c at 0, a sample of +127 gives a first error of +508, whose
++    // nine-fold multiple 4,572 has bit 12 set and bit 13 clear. An estimate
++    // falling from 0x8000 passes 0x7fff to 0x6000, where bit 13 is set
++    // under the leading one at bit 14: the first bit out is then product
++    // bit 13, and a leading one taken at bit 13 as well would add 1 where
++    // every update adds 0.
++    checks = rounding_checks;
++    misses = rounding_misses;
++    $display("rounding: step 0 with power estimates of 0x8000, 0xffff and 20736, positive error");
++    directed_symbol = 2'b10;
++    directed_sample = 127;
++    compute_reset(40.0);
++    wait_flag_release(0);
++    void'(submit(1'b1, LEVEL, 32'd0, OKAY));
++    foreach (tiles[i])
++      for (int index = TAPS; index < 3 * TAPS; index++) begin
++        void'(submit(1'b1, tile_address(tiles[i], coefficient_offset(3 * TAPS + index)),
++                     powers[(index + i) % 3], OKAY));
++        void'(submit(1'b1, tile_address(tiles[i], coefficient_offset(index)),
++                     32'd0, OKAY));
++      end
++    write_register(CTRL, 32'd1);
++    wait_valid();
++    wait_clk(150);
++    write_register(CTRL, 32'd0);
++    foreach (tiles[i])
++      for (int index = TAPS; index < 3 * TAPS; index++)
++        expect_register(tile_address(tiles[i], coefficient_offset(index)), 32'd0);
++    foreach (tiles[i])
++      read_tile_coefficients(tiles[i]);
++    $display("rounding: %0d of %0d registers as the rule gives at the largest shifts, positive error",
++             rounding_checks - checks - (rounding_misses - misses), rounding_checks - checks);
++
 +    // No shift: step 15 with power estimates of 0 and 1 gives r = 0 in the
 +    // first two updates, because sh follows the estimate one edge late. Only
 +    // the model comparison checks this part. A sample of 33 gives err_value
@@ -276,7 +310,7 @@
    // Main
    // ==========================================================================
  
-@@ -1551,6 +1786,7 @@
+@@ -1551,6 +1820,7 @@
        "errors":     run_errors();
        "collisions": run_collisions();
        "registers":  run_registers();
