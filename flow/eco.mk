@@ -125,8 +125,27 @@ $(ECO_TILE)/cone_edits.tcl: $(ECO_TILE)/cone.inputs
 	    | tee $(ECO_TILE)/cone.log
 	@mv $@.new $@
 
+# Setup slack of the tile's output ports at the released top, whose
+# weakest ports the route of the change keeps its wires apart from
+ECO_TOP_OUTPUTS := $(ECO_TILE)/top_outputs.txt
+ECO_RELEASED_TOP := $(TOP_FINAL)
+
+$(ECO_TOP_OUTPUTS).inputs: $(ECO_RELEASED_TOP).odb FORCE
+	$(call content_stamp,$(ECO_RELEASED_TOP).odb $(ECO_RELEASED_TOP).spef $(TILE_VIEWS)/ec_tile_SS.lib \
+	    flow/ec_tile_eco/top_outputs.tcl $(TOP_COMMON) $(TOP_SDC),top outputs)
+
+$(ECO_TOP_OUTPUTS): $(ECO_TOP_OUTPUTS).inputs
+	taskset -c $(TOP_CPUS) env TOP_BUILD=$(abspath $(ECO_TILE)) TOP_SDC=$(abspath $(TOP_SDC)) \
+	TOP_NETLIST=$(abspath $(TOP))/synth.v TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
+	ECO_TOP_START=$(abspath $(ECO_RELEASED_TOP)).odb ECO_TOP_OUTPUTS=$(abspath $@).new \
+	$(call pnr_run,flow/ec_tile_eco/top_outputs.tcl,$(ECO_TILE)/top_outputs.log) \
+	    || { rm -f $< $@; tail -20 $(ECO_TILE)/top_outputs.log; exit 1; }
+	@grep '^top_outputs:' $(ECO_TILE)/top_outputs.log
+	@mv $@.new $@
+
 eco_tile_env = TILE_BUILD=$(abspath $(ECO_TILE)) TILE_SDC=$(TILE_SDC_ABS) TILE_NETLIST=$(abspath $(ECO_TILE))/synth.v \
-               ECO_START=$(abspath $(ECO_START)).odb ECO_EDITS=$(abspath $(ECO_TILE))/cone_edits.tcl
+               ECO_START=$(abspath $(ECO_START)).odb ECO_EDITS=$(abspath $(ECO_TILE))/cone_edits.tcl \
+               ECO_TOP_OUTPUTS=$(abspath $(ECO_TOP_OUTPUTS))
 
 # $(call eco_tile_stage,STAGE,SCRIPT,INPUT)
 define eco_tile_stage
@@ -142,7 +161,7 @@ $(ECO_TILE)/$(1).odb: $(ECO_TILE)/$(1).inputs
 	echo "stage eco $(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO_TILE)/$(1).time
 endef
 
-$(eval $(call eco_tile_stage,13_eco_cone,cone.tcl,$(ECO_TILE)/cone_edits.tcl))
+$(eval $(call eco_tile_stage,13_eco_cone,cone.tcl,$(ECO_TILE)/cone_edits.tcl $(ECO_TOP_OUTPUTS)))
 $(eval $(call eco_tile_stage,14_eco_place,place.tcl,$(ECO_TILE)/13_eco_cone.odb))
 
 # The changed nets are routed in a scratch session with every other wire

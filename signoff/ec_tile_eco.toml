@@ -49,15 +49,16 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The new cones' 3,885 cells and the nine flops, with a tenth more for the
-# repair buffers (the routed trial's repairs added 129).
+# The new cones' 4,161 cells, the nine flops and the four buffers that
+# isolate port nets, with a tenth more for the repair buffers (the routed
+# trial's repairs added 55).
 [[goal]]
 figure = "cells_added"
-max    = 4300
+max    = 4600
 
-# The nets of the new cells (4,023 in the trial), those of the removed cones
-# (3,084), the 760 leaves that the new cones read and the 733 routed nets
-# that the trial's two routes took up near new pins, with a twentieth more.
+# The routed trial's 8,897: the nets of the new cells, those of the removed
+# cones (3,084), the 658 leaves that the new cones read and the 767 routed
+# nets that its two routes took up near new pins, with a twentieth more.
 [[goal]]
 figure = "nets_rerouted"
-max    = 9100
+max    = 9400

@@ -17,6 +17,12 @@ set eco_start_def   [file rootname $eco_start].def
 set eco_place_rounds 30
 set eco_place_density 0.70
 
+# Released nets behind an input port's buffer whose driver has less setup
+# slack than this (ps) feed the new cones through a buffer of their own,
+# placed at the driver.
+set eco_isolate_setup    30
+set eco_isolation_buffer BUFx4f_ASAP7_75t_$vt_primary
+
 # Repair aims past zero by the released routed margin. Aims of 20, 25 and
 # 35 ps were tried on the routed change and left less sign-off slack on the
 # new increment paths, since the repair then buffered the nets that they
@@ -36,6 +42,12 @@ set eco_protect_hold  15
 # Nets with less setup slack than this keep new wires one spacing further
 # away on the upper layers (ps).
 set eco_tight_setup   10
+
+# Output ports of the tile whose paths at the top of the release have less
+# setup slack than this (ps) keep new wires one spacing further away too.
+# The release's top margin is 53.2 ps and the change cost 8.8 ps on its
+# worst port, so ports from 70 ps up keep the margin whatever lies beside.
+set eco_top_output_setup 70
 
 # Distance from a new cell's pin, and from a pin that an earlier try left
 # without access, within which a routed wire is taken up again (dbu)
@@ -100,8 +112,9 @@ proc eco_unlock {statuses} {
 # Changed nets
 # ----------------------------------------------------------------------------
 
-# Pins of every routed net, with their cells' masters, so that a net that
-# repair changed can be found afterwards.
+# Pins of every routed net, with their cells' masters and places, so that
+# a net that repair changed, or whose cell the legalizer moved, can be found
+# afterwards.
 proc eco_routed_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -111,15 +124,15 @@ proc eco_routed_pins {} {
         set terms {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend terms "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]"
+            lappend terms "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]@[$inst getLocation]"
         }
         dict set pins [$net getName] [lsort $terms]
     }
     return $pins
 }
 
-# A routed net whose pins or cells differ from the snapshot loses its wire,
-# so that the route stage takes it as changed.
+# A routed net whose pins, cells or places differ from the snapshot loses
+# its wire, so that the route stage takes it as changed.
 proc eco_unroute_changed {before} {
     set count 0
     set block [ord::get_db_block]
@@ -131,7 +144,7 @@ proc eco_unroute_changed {before} {
         set now {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend now "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]"
+            lappend now "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]@[$inst getLocation]"
         }
         if {[lsort $now] ne $terms && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
