@@ -247,8 +247,8 @@ first review.
        cell locked and no register added, the ECO cannot win the time back
      - serious
      - the increment is formed in the G stage from the error's multiples,
-       the shift as its register loads it and the next product's sign, and
-       registered in ``increments`` (one scan
+       a one-hot leading one of the power estimate moved by the step and
+       the next product's sign, and registered in ``increments`` (one scan
        flip-flop per coefficient, stitched into the tile's chains and
        listed under the frozen table's exceptions). A trial of the patched
        cone in the routed tile is timed at SS before the ECO script

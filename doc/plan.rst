@@ -1094,17 +1094,22 @@ same edge from the same registers.
 
 The increment is formed so that the late signals of the G stage pass few
 gates. Only ``r >= 16`` shifts out a bit of the product, and then bit
-``r-1`` of ``x`` is bit ``r-16`` of the product, selected by the low four
-bits of ``r``. Every product is an odd multiple of the error (1, 3 or 9
-times ``+-e``), so its bits below that one are clear exactly when the
-error's are, and that test is made on the error. Bit ``r-16`` is taken from
-the three positive multiples ``e``, ``3e`` and ``9e`` ahead of the
-regressor select. The negated multiple has that bit inverted exactly when a
-lower bit is set, and the product's sign bit, against the error's, tells
-whether the product was negated. The shift is read as the shift register
-loads it, with its reset value during reset, which does not matter because
-an increment is used only by a valid update. The register that the change
-adds is listed below.
+``r-1`` of ``x`` is bit ``r-16`` of the product. The leading one of the
+power estimate, which gives ``sh``, is formed as a one-hot word, and that
+word moved right by the step marks the first bit out directly, so the
+increment does not wait for the shift register's input, whose adder
+settles late. Every product is an odd multiple of the error (1, 3 or 9
+times ``+-e``), so its bits below the first bit out are clear exactly when
+the error's are, and that test is made on the error under the same mark.
+The first bit is taken from the three positive multiples ``e``, ``3e`` and
+``9e`` ahead of the regressor select. The negated multiple has that bit
+inverted exactly when a lower bit is set, and the product's sign bit,
+against the error's, tells whether the product was negated. An increment is
+used only by a valid update. The register that the change adds is listed
+below. An earlier form, which read the shift as its register loads it,
+stays as ``eco/trial/g-loaded-shift.patch``. Its increment paths were the
+tile's worst at sign-off, with 4.2 ps of setup slack; with the one-hot mark
+they are no longer among the tile's five worst (run record *ECO 1*).
 
 .. list-table:: Register added by release 1.2
    :header-rows: 1
@@ -1181,7 +1186,15 @@ and the chain place of the nearest routed register of its clock. A routed
 net with a wire within 36 nm of a new cell's pin is routed again with the
 changed nets, unless it is a clock net or had less than 40 ps of setup or
 15 ps of hold slack in release 1.1. The clock tree's branches and the nets
-with less than 10 ps of setup slack keep new wires one spacing further away.
+with less than 10 ps of setup slack keep new wires one spacing further away,
+and so do the nets of the tile's output ports whose paths at the released
+top have less than 70 ps of setup slack (37 ports), ahead of their port
+buffers and behind them: coupling beside them slows the top's paths and not
+the tile's. A released net that a port's input buffer drives, with less
+than 30 ps of setup slack, feeds the new cones through a buffer of its own
+at the port buffer (four nets), so that its port path keeps its load. When
+repair or legalization moves a new cell, the nets on its pins lose their
+wires and are routed again.
 
 The ECO tile's final database is ``build/eco/ec_tile/18_eco_fill``, linked
 under the released final stage's name (``12_fill``) for the view script. A
@@ -1252,14 +1265,14 @@ are derived below from the cone's size and from the routed trial of the ECO
      - 0
      - every start cell is locked, and repair sizes only new cells
    * - tile, cells added
-     - at most 4,300
-     - the new cones' 3,885 cells and 9 flops, and a tenth more for repair
-       (129 in the trial)
+     - at most 4,600
+     - the new cones' 4,161 cells, 9 flops and 4 port-net buffers, and a
+       tenth more for repair (55 in the trial)
    * - tile, nets rerouted
-     - at most 9,100
-     - one net for each added cell (4,023), the removed cones' 3,084 nets,
-       the 760 leaves of the new cones and the 733 nets that the trial's
-       routes took up near new pins, and a twentieth more
+     - at most 9,400
+     - the trial's 8,897: the nets of the added cells, the removed cones'
+       3,084 nets, the 658 leaves of the new cones and the 767 nets that
+       the trial's routes took up near new pins, and a twentieth more
    * - top, cells added, removed and resized
      - 0
      - the top needs no change with the ECO tile's views
@@ -1325,7 +1338,10 @@ the change are listed below.
        and 30 (step 0 with ``pw`` written to 0x8000 and to 0xFFFF), the
        saturating accumulator at both ends, and every first bit out (14
        down to 0) in every coefficient of every tile, at steps 0 and 7 with
-       ``pw`` written to 0xFFFF, against the model
+       ``pw`` written to 0xFFFF, against the model. ``r`` of 29 and 30 once
+       more with a positive error of +508, where an estimate falling from
+       0x8000 has bit 13 set under its leading one and every update of b
+       and c must add 0
    * - mutants and coverage
      - the change's RTL
      - the bars of release 1.1 (85% and 70% of the drawn mutants caught,

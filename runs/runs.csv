@@ -105,3 +105,5 @@ eco-1-port-outputs,ec_tile,sign-off timing,0.6,0,5.2,,,,runs/eco-1.rst
 eco-1-port-outputs,arvika_ec,sign-off timing,54.0,0,7.3,,,,runs/eco-1.rst
 release-1-2,ec_tile,sign-off (ECO),4.2,0,5.4,0,0,5318,runs/eco-1.rst
 release-1-2,arvika_ec,sign-off (ECO),44.4,0,7.3,0,0,3311,runs/eco-1.rst
+release-1-2b,ec_tile,sign-off (ECO),4.9,0,5.3,0,0,5342,runs/eco-1.rst
+release-1-2b,arvika_ec,sign-off (ECO),54.8,0,7.3,0,0,3311,runs/eco-1.rst

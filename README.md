@@ -20,27 +20,31 @@ ECO on the routed layouts of release 1.1. The frozen sources are not
 edited: the RTL, model and test changes are the patches in `eco/`, which
 make applies to a copy under `build/eco/src`. In each tile the fan-in
 cones of the 216 accumulator flip-flops were swapped in the routed
-database (3,885 cells in, 2,932 out), nine scan flip-flops
+database (4,161 cells in, 2,932 out), nine scan flip-flops
 (`increments`) were added and stitched into the chains, the changed nets
-were routed with every other wire held, and the tile was repaired and
-filled with every released cell locked. The top was not synthesized or
-placed again: its released database was timed again with the changed
-tile's views and its GDS merged again (run record *ECO 1*,
-`runs/eco-1.rst`).
+were routed with every other wire held and kept one spacing away from the
+nets of the 37 output ports that are weakest at the top, and the tile was
+repaired and filled with every released cell locked. The top was not
+synthesized or placed again: its released database was timed again with
+the changed tile's views and its GDS merged again (run record *ECO 1*,
+`runs/eco-1.rst`). This is the change's second layout; the first (run
+`release-1-2`, commit a83ce7b) missed three margins of release 1.1 and is
+replaced.
 
 ![Release 1.2 tile, the ECO's cells in red (make eco-picture)](doc/images/ec_tile_eco.png)
 
-A clean clone of commit a83ce7b ran `make signoff SIGNOFF_ARGS=--record`
-(run `release-1-2`): release 1.1 rebuilt from synthesis and then the ECO of
-both levels, with **SIGNOFF PASS** from the sign-off command `signoff` on
-all four configurations, the ECO tile (`signoff/ec_tile_eco.toml`) and the
-ECO top (`signoff/arvika_ec_eco.toml`) among them, and every own check
-passing on the release's and the ECO's results. `signoff/pending` is
-empty. Release 1.2 misses one requirement of the change: three timing
-margins fall below release 1.1's (tile setup by 0.6 ps, top setup by
-8.8 ps, flat setup by 18.3 ps; see the table below and *Status*). The
-hand-off of release 1.2 (`make handoff HANDOFF_RUN=release-1-2`) followed
-in the same clone. The commits after a83ce7b change documents only.
+A clean clone of commit 56d6bae ran `make signoff SIGNOFF_ARGS=--record`
+(run `release-1-2b`, 105 minutes): release 1.1 rebuilt from synthesis and
+then the ECO of both levels, with **SIGNOFF PASS** from the sign-off
+command `signoff` on all four configurations, the ECO tile
+(`signoff/ec_tile_eco.toml`) and the ECO top (`signoff/arvika_ec_eco.toml`)
+among them, and every own check passing on the release's and the ECO's
+results. `signoff/pending` is empty. Release 1.2 misses one requirement of
+the change: flat setup at func SS is +10.4 ps against release 1.1's
++20.8 ps; every other margin is at or above release 1.1's (see the table
+below and *Status*). The hand-off of release 1.2 (`make handoff
+HANDOFF_RUN=release-1-2b`) followed in the same clone. The commits after
+56d6bae change documents only.
 
 ## Release 1.1
 
@@ -103,37 +107,36 @@ The flow's own timer's figures per stage are in `runs/runs.csv`.
 
 ### Release 1.2 against release 1.1
 
-Each figure of release 1.2 is from the run `release-1-2`, `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit a83ce7b (run record *ECO
-1*, section 11), unless another run is named. The margins of release 1.1
+Each figure of release 1.2 is from the run `release-1-2b`, `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit 56d6bae (run record *ECO
+1*, section 13), unless another run is named. The margins of release 1.1
 are the bars of the change (specification, section 11.5). Figures of the
 release's own levels in that run equal release 1.1's.
 
 | Target | Limit or bar | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|
-| sign-off verdict, ECO tile (`ec_tile_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, 27 checks passed | release-1-2 |
-| sign-off verdict, ECO top (`arvika_ec_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, 29 checks passed | release-1-2 |
-| own checks on the ECO's results | all pass | all pass | all pass | release-1-2 |
-| tile setup (SS) and hold (FF) | at least +4.8 ps and +5.0 ps | +4.8 ps, +5.0 ps | **+4.2 ps (miss, -0.6 ps)**, +5.4 ps | release-1-2 |
-| top setup (SS) and hold (FF) | at least +53.2 ps and +7.3 ps | +53.2 ps, +7.3 ps | **+44.4 ps (miss, -8.8 ps)**, +7.3 ps | release-1-2 |
-| flat timing, func, setup (SS) and hold (FF) | at least +20.8 ps and +5.1 ps | +20.8 ps, +5.1 ps | **+2.5 ps (miss, -18.3 ps)**, +5.4 ps | release-1-2 |
-| flat timing, shift, setup (SS) and hold (FF) | at least +348.0 ps and +5.1 ps | +348.0 ps, +5.1 ps | +348.0 ps, +5.4 ps | release-1-2 |
-| clock insertion and skew, both levels | 595 ps, 100 ps | 553.3 ps, 73.1 ps | 553.3 ps, 73.2 ps | release-1-2 |
+| sign-off verdict, ECO tile (`ec_tile_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, 27 checks passed | release-1-2b |
+| sign-off verdict, ECO top (`arvika_ec_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, 29 checks passed | release-1-2b |
+| own checks on the ECO's results | all pass | all pass | all pass | release-1-2b |
+| tile setup (SS) and hold (FF) | at least +4.8 ps and +5.0 ps | +4.8 ps, +5.0 ps | +4.9 ps, +5.3 ps | release-1-2b |
+| top setup (SS) and hold (FF) | at least +53.2 ps and +7.3 ps | +53.2 ps, +7.3 ps | +54.8 ps, +7.3 ps | release-1-2b |
+| flat timing, func, setup (SS) and hold (FF) | at least +20.8 ps and +5.1 ps | +20.8 ps, +5.1 ps | **+10.4 ps (miss, -10.4 ps)**, +5.3 ps | release-1-2b |
+| flat timing, shift, setup (SS) and hold (FF) | at least +348.0 ps and +5.1 ps | +348.0 ps, +5.1 ps | +348.0 ps, +5.3 ps | release-1-2b |
+| clock insertion and skew, both levels | 595 ps, 100 ps | 553.3 ps, 73.1 ps | 553.2 ps, 73.0 ps | release-1-2b |
 | U stage setup at SS, trial of the increment there | +20.8 ps aimed | +20.8 ps | +12.4 ps, so the increment is formed in the G stage | *ECO 1*, section 1 |
-| frozen figures, tile | goals of the configuration | - | 4,023 cells added (at most 4,300), 2,932 removed (3,151), 0 moved, 0 resized, 8,800 nets rerouted (9,100); ports, pins, outline, clock tree and placement kept | release-1-2 |
-| frozen figures, top | ports, netlist, clock tree kept; 0 cells added, removed or resized | - | as the bar | release-1-2 |
-| clock leaf nets routed again in the tile | recorded | - | 6 (`clknet_leaf_93_clk`, 116, 125, 127, 128, 129), mean clock arrival 0.1 ps later | *ECO 1*, section 4 |
-| tile cell area and utilization | 52%, within 1 point | 5,213 um2, 51.7% | 5,318 um2, 52.7% | release-1-2 |
-| power (TT, workload) | none set | 22.16 mW a tile, 284.7 mW the block | 22.54 mW a tile, 289.2 mW the block | release-1-2 |
-| static IR drop, tile and top | 1.0% and 2.0% | 0.48/0.57%, 1.77/1.55% | 0.48/0.57%, 1.80/1.58% (`VDD`/`VSS`) | release-1-2 |
-| SLVT share, register file region | 32%, 50% | 0% tile, 21.2% | 0% tile, 21.2% | release-1-2 |
-| scan chains | every chain shifts | 8 x 683 (tile) | 683 x 5, 684, 690, 684 (tile); 8,595 x 4, 8,596, 8,608, 8,679, 8,608 and 80 (top) | release-1-2 |
-| mutants caught, tile | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release-1-2 |
-| mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (the survivors are release 1.1's) | release-1-2 |
-| coverage, tile and top | 90% of lines and branches | 100%/100%, 98.5%/97.35% | 100%/100%, 98.5%/97.35% | release-1-2 |
+| frozen figures, tile | goals of the configuration | - | 4,229 cells added (at most 4,600), 2,932 removed (3,151), 0 moved, 0 resized, 8,897 nets rerouted (9,400); ports, pins, outline, clock tree and placement kept | release-1-2b |
+| frozen figures, top | ports, netlist, clock tree kept; 0 cells added, removed or resized | - | as the bar | release-1-2b |
+| tile cell area and utilization | 52%, within 1 point | 5,213 um2, 51.7% | 5,342 um2, 52.9% | release-1-2b |
+| power (TT, workload) | none set | 22.16 mW a tile, 284.7 mW the block | 22.43 mW a tile, 287.9 mW the block | release-1-2b |
+| static IR drop, worst rail, tile and top | 1.0% and 2.0% | 0.57%, 1.77% | 0.57%, 1.79% | release-1-2b |
+| SLVT share, register file region | 32%, 50% | 0% tile, 21.2% | 0% tile, 21.2% | release-1-2b |
+| scan chains | every chain shifts | 8 x 683 (tile) | 683 x 6, 692, 683 (tile); 8,595 x 4, 8,596 x 3, 8,703 and 80 (top) | release-1-2b |
+| mutants caught, tile | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release-1-2b |
+| mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (the survivors are release 1.1's) | release-1-2b |
+| coverage, tile and top | 90% of lines and branches | 100%/100%, 98.5%/97.35% | 100%/100%, 98.55%/97.42% | release-1-2b |
 | pair test `e`, `-e` (2,000 pairs, steps 0, 7, 15) | exact return | fails at steps 0 and 7 | passes, 54,054 checks | *ECO 1*, section 7 |
-| equivalence, ECO tile netlist with the patched RTL | proved | - | sign-off `equiv` and `rtl` pass; the project's job EQUIVALENT | release-1-2, *ECO 1*, section 10 |
-| hand-off SDC files against sign-off | 0.05 ps | 12 of 12 | 12 of 12 | release-1-2 (`make handoff`) |
+| equivalence, ECO tile netlist with the patched RTL | proved | - | sign-off `equiv` and `rtl` pass | release-1-2b |
+| hand-off SDC files against sign-off | 0.05 ps | 12 of 12 | see the hand-off run | release-1-2b (`make handoff`) |
 
 ## Test
 
@@ -201,25 +204,22 @@ levels routed to GDS with their hand-off views and notes, the whole sign-off
 of each level with the release bars (SIGNOFF PASS), and every own check.
 Release 1.2 adds the rounding change as an ECO on both levels, with SIGNOFF
 PASS on both ECO configurations and every own check passing on its
-results.
+results (run `release-1-2b`).
 
 Open and weak points:
 
 - Release 1.2 misses the change's bar that no margin falls below release
-  1.1's, in three figures. The tile's setup fell from +4.8 to +4.2 ps and
-  flat setup from +20.8 to +2.5 ps, both on the new increment path from
-  `powers` to `increments` (the shift's logic of release 1.1 and the
-  increment's select in series, in the G stage); forming the increment in
-  the U stage had cost that stage 8.4 ps in the trial, so it would have
-  missed the flat bar as well. The top's setup fell from +53.2 to +44.4 ps,
-  because new wires of the change run beside the tile's 55 um output wire
-  of `psl_out[369]` and slow its clock-to-output arc by 8.2 ps. Keep-outs
-  around the port nets either did not route or moved the loss into the
-  tile (run record *ECO 1*, sections 2, 6 and 8). The specification's
-  limits hold at every level.
-- Timing margins are thin: the tile keeps +4.2 ps of setup and +5.4 ps of
+  1.1's in one figure: flat setup at func SS fell from +20.8 to +10.4 ps,
+  on the increment path of tile 1 (`error_value[1]` to `increments[6]`).
+  The cones that the change re-synthesizes and places among locked cells
+  come out slower than the release's own placement: in the trials the U
+  stage kept +1.9 to +11.7 ps flat, and forming the increment there had
+  cost it 8.4 ps (run record *ECO 1*, sections 1 and 12). The
+  specification's limits hold at every level.
+- Timing margins are thin: the tile keeps +4.9 ps of setup and +5.3 ps of
   hold at sign-off in release 1.2 (+4.8 and +5.0 ps in release 1.1), the
-  top +44.4 ps and +7.3 ps (+53.2 and +7.3 ps).
+  top +54.8 ps and +7.3 ps (+53.2 and +7.3 ps). In the trials a change of
+  the ECO's route alone moved the tile's figures by up to 3 ps.
 - The tile's Liberty views are raised to the routed tile's checks at one
   input slew (20 ps) and load (3 fF). At slews of 5 and 60 ps they flatter
   the routed tile by at most 2.95 ps of setup and 0.47 ps of hold (run
