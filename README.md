@@ -136,7 +136,7 @@ release's own levels in that run equal release 1.1's.
 | coverage, tile and top | 90% of lines and branches | 100%/100%, 98.5%/97.35% | 100%/100%, 98.55%/97.42% | release-1-2b |
 | pair test `e`, `-e` (2,000 pairs, steps 0, 7, 15) | exact return | fails at steps 0 and 7 | passes, 54,054 checks | *ECO 1*, section 7 |
 | equivalence, ECO tile netlist with the patched RTL | proved | - | sign-off `equiv` and `rtl` pass | release-1-2b |
-| hand-off SDC files against sign-off | 0.05 ps | 12 of 12 | see the hand-off run | release-1-2b (`make handoff`) |
+| hand-off SDC files against sign-off | 0.05 ps | 12 of 12 | 12 of 12 | release-1-2b (`make handoff`) |
 
 ## Test
 
@@ -153,8 +153,8 @@ and floorplan checks and the equivalence of the placed netlist with the RTL,
 the copies of the sequential libraries that the own timing checks read,
 the top's synthesis, and the early constraint checks of both levels. It ends
 with one line `ci: N passed, N failed`. `.ci/run` calls it. It takes about
-21 minutes on 15 cores (14 steps; a clean clone of commit 7755b5f with an
-empty HOME, beside a hand-off run on three cores).
+23 minutes on 15 cores (14 passed, 0 failed; `.ci/run` in a clean clone of
+commit 56d6bae with an empty HOME, beside a hand-off run on three cores).
 
 ## Build and sign-off
 
