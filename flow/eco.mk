@@ -132,7 +132,7 @@ ECO_RELEASED_TOP := $(TOP_FINAL)
 
 $(ECO_TOP_OUTPUTS).inputs: $(ECO_RELEASED_TOP).odb FORCE
 	$(call content_stamp,$(ECO_RELEASED_TOP).odb $(ECO_RELEASED_TOP).spef $(TILE_VIEWS)/ec_tile_SS.lib \
-	    flow/ec_tile_eco/top_outputs.tcl $(TOP_COMMON) $(TOP_SDC),top outputs)
+	    flow/ec_tile_eco/top_outputs.tcl flow/arvika_ec_eco/released_top.tcl $(TOP_COMMON) $(TOP_SDC),top outputs)
 
 $(ECO_TOP_OUTPUTS): $(ECO_TOP_OUTPUTS).inputs
 	taskset -c $(TOP_CPUS) env TOP_BUILD=$(abspath $(ECO_TILE)) TOP_SDC=$(abspath $(TOP_SDC)) \
@@ -262,7 +262,7 @@ ECO_TOP_FINAL   := $(ECO_TOP)/12_retime
 
 $(ECO_TOP_FINAL).inputs: eco-tile-views $(ECO_TOP_START).odb FORCE
 	$(call content_stamp,$(ECO_TOP_START).odb $(ECO_TOP_START).spef $(ECO_TOP_VIEW_FILES) \
-	    flow/arvika_ec_eco/retime.tcl $(TOP_COMMON) $(TOP_SDC),retime)
+	    flow/arvika_ec_eco/retime.tcl flow/arvika_ec_eco/released_top.tcl $(TOP_COMMON) $(TOP_SDC),retime)
 
 $(ECO_TOP_FINAL).odb: $(ECO_TOP_FINAL).inputs
 	@echo "stage eco top 12_retime"

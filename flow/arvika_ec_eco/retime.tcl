@@ -3,28 +3,14 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/arvika_ec/settings.tcl
+source $::env(FLOW_DIR)/arvika_ec_eco/released_top.tcl
 
 # The top is not synthesized or placed again. Its routed database of the
 # release is timed with the new tile views, and it is taken over unchanged
 # when every check keeps its margin, since the tile's pins, outline and
 # clock tree did not change.
 set start [file rootname $::env(ECO_TOP_START)]
-set ::clock_tree_built 1
-define_corners {*}$repair_corners
-foreach corner $repair_corners {
-    foreach lib [concat [corner_libs $corner] [list [trunk_lib $corner] [tile_lib $corner]]] {
-        read_liberty -corner $corner $lib
-    }
-}
-read_db $start.odb
-if {[[ord::get_db] findMaster $trunk_cell] eq "NULL"} {
-    read_lef $trunk_lef
-}
-read_top_constraints $sdc_file
-set_mesh_rc
-set_propagated_clock [all_clocks]
-set_thread_count $threads
-read_spef $start.spef
+eco_load_released_top $start $repair_corners
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -8,19 +8,9 @@
 
 source $::env(FLOW_DIR)/arvika_ec/settings.tcl
 
-set ::clock_tree_built 1
-foreach lib [concat [corner_libs SS] [list [trunk_lib SS] [tile_lib SS]]] {
-    read_liberty $lib
-}
-read_db $::env(ECO_TOP_START)
-if {[[ord::get_db] findMaster $trunk_cell] eq "NULL"} {
-    read_lef $trunk_lef
-}
-read_top_constraints $sdc_file
-set_mesh_rc
-set_propagated_clock [all_clocks]
-set_thread_count $threads
-read_spef [file rootname $::env(ECO_TOP_START)].spef
+source $::env(FLOW_DIR)/arvika_ec_eco/released_top.tcl
+
+eco_load_released_top [file rootname $::env(ECO_TOP_START)] SS
 
 set least [dict create]
 set tiles [get_cells -filter "ref_name == $tile_master"]
