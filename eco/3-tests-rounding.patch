@@ -59,7 +59,7 @@
    task automatic read_every_coefficient();
      for (int t = 0; t < TILES; t++)
        for (int index = 0; index < 6 * TAPS; index++)
-@@ -1526,6 +1551,250 @@
+@@ -1526,6 +1551,257 @@
    endtask
  
    // ==========================================================================
@@ -156,6 +156,8 @@
 +    int tiles [2] = '{0, 3};
 +    int powers [3] = '{32'h8000, 32'hffff, 20736};
 +    int first_steps [2] = '{0, 7};
++    logic [1:0] sweep_symbols [2] = '{2'b11, 2'b01};
++    int sweep_signs [2] = '{1, -1};
 +    int checks;
 +    int misses;
 +
@@ -279,29 +281,34 @@
 +    // updates. At step 0 the first bit out is then bit 14 down to 7 of the
 +    // product, and at step 7 bit 7 down to 0. Samples of 53 and 11 give
 +    // errors of +84 and -84, which take turns every four words, so both
-+    // signs meet every shift. Only the model comparison of the read
-+    // accumulators checks this part.
-+    foreach (first_steps[k]) begin
-+      $display("rounding: every tile at step %0d with power estimates of 0xffff", first_steps[k]);
-+      directed_symbol = 2'b11;
-+      directed_sample = 32;
-+      compute_reset(40.0);
-+      wait_flag_release(0);
-+      for (int t = 0; t < TILES; t++) begin
-+        void'(submit(1'b1, tile_address(t, STEP),
-+                     {12'd0, 4'(first_steps[k]), 4'd0, 4'(first_steps[k]), 4'd0, 4'(first_steps[k])}, OKAY));
-+        for (int index = 0; index < 3 * TAPS; index++)
-+          void'(submit(1'b1, tile_address(t, coefficient_offset(3 * TAPS + index)), 32'hffff, OKAY));
++    // signs meet every shift. The same runs with every symbol -1 and the
++    // samples negated give every linear regressor -1, so that the negated
++    // products meet every shift and both error signs too. Only the model
++    // comparison of the read accumulators checks this part.
++    foreach (sweep_symbols[s]) begin
++      foreach (first_steps[k]) begin
++        $display("rounding: every tile at step %0d with power estimates of 0xffff, symbols %s",
++                 first_steps[k], (sweep_signs[s] > 0) ? "+1" : "-1");
++        directed_symbol = sweep_symbols[s];
++        directed_sample = 32 * sweep_signs[s];
++        compute_reset(40.0);
++        wait_flag_release(0);
++        for (int t = 0; t < TILES; t++) begin
++          void'(submit(1'b1, tile_address(t, STEP),
++                       {12'd0, 4'(first_steps[k]), 4'd0, 4'(first_steps[k]), 4'd0, 4'(first_steps[k])}, OKAY));
++          for (int index = 0; index < 3 * TAPS; index++)
++            void'(submit(1'b1, tile_address(t, coefficient_offset(3 * TAPS + index)), 32'hffff, OKAY));
++        end
++        write_register(CTRL, 32'd1);
++        wait_valid();
++        for (int word = 0; word < 160; word++) begin
++          directed_sample = (((word / 4) % 2 == 0) ? 53 : 11) * sweep_signs[s];
++          wait_clk(1);
++        end
++        directed_sample = 32 * sweep_signs[s];
++        write_register(CTRL, 32'd0);
++        read_every_coefficient();
 +      end
-+      write_register(CTRL, 32'd1);
-+      wait_valid();
-+      for (int word = 0; word < 160; word++) begin
-+        directed_sample = ((word / 4) % 2 == 0) ? 53 : 11;
-+        wait_clk(1);
-+      end
-+      directed_sample = 32;
-+      write_register(CTRL, 32'd0);
-+      read_every_coefficient();
 +    end
 +    directed = 1'b0;
 +  endtask
@@ -310,7 +317,16 @@
    // Main
    // ==========================================================================
  
-@@ -1551,6 +1820,7 @@
+@@ -1534,7 +1810,7 @@
+   initial begin
+     #(0.001);
+     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
+-      watchdog_ns = 60000.0;
++      watchdog_ns = 100000.0;
+     fork
+       begin
+         #(watchdog_ns);
+@@ -1551,6 +1827,7 @@
        "errors":     run_errors();
        "collisions": run_collisions();
        "registers":  run_registers();
