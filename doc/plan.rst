@@ -1110,6 +1110,14 @@ below. An earlier form, which read the shift as its register loads it,
 stays as ``eco/trial/g-loaded-shift.patch``. Its increment paths were the
 tile's worst at sign-off, with 4.2 ps of setup slack; with the one-hot mark
 they are no longer among the tile's five worst (run record *ECO 1*).
+A later form, ``eco/trial/c-late-select.patch``, takes the product's sign
+from the error's sign and the regressor's sign, and selects the increment
+last by the regressor's magnitude and sign. It removes the released
+product negation from the increment path, but the change's cone then
+copies the regressor's sign select, whose new cells load the released
+regressor nets; with the trial scripts of
+``eco/trial/flow-focused-repair.diff`` its best flat setup was +14.5 ps,
+and no sign-off run was made on it (run record *ECO 1*, section 14).
 
 .. list-table:: Register added by release 1.2
    :header-rows: 1
@@ -1338,7 +1346,10 @@ the change are listed below.
        and 30 (step 0 with ``pw`` written to 0x8000 and to 0xFFFF), the
        saturating accumulator at both ends, and every first bit out (14
        down to 0) in every coefficient of every tile, at steps 0 and 7 with
-       ``pw`` written to 0xFFFF, against the model. ``r`` of 29 and 30 once
+       ``pw`` written to 0xFFFF, against the model, once with every symbol
+       +1 and once with every symbol -1, so that both signs of the error
+       meet both signs of a linear regressor at every shift. ``r`` of 29
+       and 30 once
        more with a positive error of +508, where an estimate falling from
        0x8000 has bit 13 set under its leading one and every update of b
        and c must add 0

@@ -584,3 +584,168 @@ func SS, +10.4 ps against release 1.1's +20.8 ps. Every other margin is at
 or above release 1.1's. The trials of section 12 put the flat loss in the
 re-synthesized and re-placed cones (U stage +1.9 to +11.7 ps flat in the
 trials) and in the increment path; no trial reached +20.8 ps.
+
+14. Third layout trials (not released)
+======================================
+
+The flat setup bar of +20.8 ps was tried again on a new machine, from
+commit b6f69ec with release 1.1 rebuilt from synthesis. The released
+second layout came out as in run ``release-1-2b``: flat func setup
++10.4 ps at SS on ``error_value[1]`` to ``increments[6]``. A timing run
+with the own flat check's loading (``scripts/flat_design.tcl``) and a
+report of the worst path into each register group, written for these
+trials and not committed, split it up:
+
+.. list-table:: Flat func setup at SS by register group, second layout and release 1.1 (ps)
+   :header-rows: 1
+
+   * - Group (end registers)
+     - Release 1.1
+     - Second layout
+   * - U stage (``accumulators``)
+     - +20.8
+     - +13.2
+   * - increment (``increments``)
+     - -
+     - +10.4
+   * - power update (``powers``)
+     - +34.2
+     - +11.3
+   * - G stage (``products``)
+     - +100.5
+     - -
+
+14.1 Causes
+-----------
+
+- Increment: the path runs through release 1.1's error multiples and
+  product negation into the data net of ``products`` bit 13, which the new
+  cone reads as the product's sign, and then through two new gates. The
+  released logic ahead of that net leaves too little.
+- Power update: the new cones add three pins to each power estimate's
+  register output (fanout 8 to 11, 6.6 to 8.7 fF at the placement
+  estimate). Its update runs through a ripple of weak full adders (FAx1)
+  whose every stage slows with the slew at the register: the register's
+  own delay grew by 11.6 ps and the ripple added 11.8 ps more (23.4 ps on
+  ``powers[51]`` to ``powers[62]``).
+- U stage: its placement repair stopped early. The released tile has
+  ends that miss at the placement estimate (``scan_out[2]`` at
+  -16.9 ps), which the repair cannot change, and with a larger aim it took
+  its later steps back (a trial at 25 ps left the U stage at -13.0 ps).
+
+14.2 Trials
+-----------
+
+Each trial ran the ECO of both levels in a build folder of its own and the
+flat check at func SS. The files of the last form tried are kept:
+``eco/trial/c-late-select.patch`` (RTL) and
+``eco/trial/flow-focused-repair.diff`` (the tile ECO's scripts, trial 10).
+
+.. list-table:: Third layout trials (flat func setup at SS, ps, worst path into each group)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - A
+     - the product's sign taken as the error's sign, inverted for a negated
+       regressor, in place of the data net of ``products`` bit 13 (a zero
+       error marks no bit, so its increment is 0 either way)
+     - the cone copies the regressor's sign select (4,260 cells); at
+       placement the increment path starts at ``error_base[4]`` through
+       two inverters of fanout 24 and 22. The route left 12 markers at a
+       new OA331 gate that reads one net on two pins, below released cells,
+       in all three tries
+   * - 1, 3
+     - A, every new cell padded by one site, register nets with new pins
+       read through a buffer, placement repair aimed 25 ps
+     - the route failed at the same spot (14 markers); with the larger aim
+       the repair took its steps back at ``scan_out[2]`` and left the U
+       stage at -13.0 ps at placement
+   * - 4
+     - the placement repair sees only the paths into the cone's registers
+       (the released ends taken out of setup timing for the repair alone,
+       and put back before any report)
+     - U stage +55.1, increment +60.7 at placement, but a released port
+       path fell to -57.9 ps: the repair buffered a released net whose wire
+       the change had taken up. With every net that feeds a released timed
+       input held during the repair: U stage +26.0, increment +6.4; the
+       increment then runs through the released net of the regressor's
+       magnitude (an inverter of fanout 19) and ten new gates after it
+   * - 5
+     - the late-select form (``eco/trial/c-late-select.patch``): the
+       increment formed for each magnitude and for either sign, selected
+       last by the regressor's magnitude and sign
+     - U stage +43.7, increment +62.5, power update +10.5 at placement;
+       the route failed at the same OA331 gate (11 markers)
+   * - 6
+     - 5, with two free sites beside each new cell of six or more inputs
+       (401 cells)
+     - routed; flat +13.1 (power update), U stage +22.5, increment +37.7,
+       products +60.1
+   * - 7
+     - 6, with the buffer of a register net also taking over the released
+       loads of 100 ps or more (register nets under 45 ps)
+     - flat +14.5 (U stage), power update +17.1, increment +52.0, products
+       +48.2
+   * - 8
+     - 7, placement repair aimed 35 ps and the routed repair aimed 25 ps
+       at the cone's paths alone
+     - U stage +36.8, increment +44.1, power update +17.2, but products
+       -7.0: flat fails
+   * - 9
+     - 8, register nets under 100 ps buffered, routed repair aimed 40 ps
+     - power update +44.0, U stage +35.7, increment +44.3, products +10.3
+   * - 10
+     - 9, with the new cells on held released nets kept at their size
+       during the repair
+     - products -2.8: flat fails. Frozen figures (``signoff run
+       signoff/ec_tile_eco.toml --only frozen,goals`` on its tile):
+       4,523 cells added, 2,932 removed, 9,284 nets rerouted, frozen
+       check passed
+
+The U stage of the re-placed cones lost 20 to 30 ps between the placement
+estimate and the flat timing in trials 6 and 7. Aiming the routed repair
+at the cone's paths recovered it (trials 8 to 10), but then the released
+path into ``products`` fell below zero: its nets carry the new cells of
+the copied regressor select (a word register's output at 12.7 fF, the
+magnitude net's inverter at fanout 19), and the routed change slowed them
+further. The best flat figure of the trials is +14.5 ps (trial 7), still
+below +20.8 ps, and none of them had a sign-off run. Release 1.2 therefore
+stays the second layout of run ``release-1-2b``. What the trials point to
+for a next layout: the regressor's sign from a released register's data
+net instead of a copied select, so that the copy and its loads on the
+regressor's nets go; two free sites beside complex gates; register nets of
+the power estimates read through a buffer that also takes over their slow
+released loads; and the setup repair aimed at the cone's paths, with the
+released paths' loads held.
+
+14.3 Mutant of the late-select form, and the negated sweep
+----------------------------------------------------------
+
+The tile's mutant draw on the late-select form (``--only
+design,bench,mutants,coverage``, with that form as the RTL patch) passed,
+but mutant 10 survived: ``!firsts[m]`` stuck at 1 in the negated
+candidate of coefficient 2, which rounds a negated product of a positive
+error up on a first bit out of the positive multiple. The rounding test
+met negated products only at the largest shifts, where nothing is
+rounded up. Its sweep of every first bit out now runs a second time with
+every symbol -1 and the samples negated, so that every linear regressor
+is -1 and the negated products meet every shift with errors of both
+signs. The test then runs 74,809 cycles, and its watchdog in the patched
+testbench was raised from 60 to 100 us. In a four-state run of the test
+``rounding`` with the mutant written into a scratch copy, the model
+comparison failed on 20 samples; the unchanged late-select form and the
+released one-hot form both passed it.
+
+With the longer test, ``signoff run --only design,bench,mutants,coverage``
+of both ECO configurations at commit 2ee28e8, on the released one-hot form
+(run ``mutants-1-2c``), passed every check it ran:
+
+.. code-block:: text
+
+   ec_tile_eco    mutants 30 of 30 caught (1 proved equivalent), 20 of 20; coverage 151 of 151, 68 of 68
+   arvika_ec_eco  mutants 28 of 30 caught (3 proved equivalent), 19 of 20;
+                  survivors 24, 29 (all), 93 (control), those of release 1.1;
+                  coverage 98.55% (339 of 344), 97.42% (151 of 155)
+   SIGNOFF PARTIAL (not signed off): 4 passed on each, the others not run

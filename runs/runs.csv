@@ -107,3 +107,10 @@ release-1-2,ec_tile,sign-off (ECO),4.2,0,5.4,0,0,5318,runs/eco-1.rst
 release-1-2,arvika_ec,sign-off (ECO),44.4,0,7.3,0,0,3311,runs/eco-1.rst
 release-1-2b,ec_tile,sign-off (ECO),4.9,0,5.3,0,0,5342,runs/eco-1.rst
 release-1-2b,arvika_ec,sign-off (ECO),54.8,0,7.3,0,0,3311,runs/eco-1.rst
+eco-trial-6,arvika_ec,flat func setup SS (ECO trial; not released),13.1,,,,,,runs/eco-1.rst
+eco-trial-7,arvika_ec,flat func setup SS (ECO trial; not released),14.5,,,,,,runs/eco-1.rst
+eco-trial-8,arvika_ec,flat func setup SS (ECO trial; not released),-7.0,,,,,,runs/eco-1.rst
+eco-trial-9,arvika_ec,flat func setup SS (ECO trial; not released),10.3,,,,,,runs/eco-1.rst
+eco-trial-10,arvika_ec,flat func setup SS (ECO trial; not released),-2.8,,,,,,runs/eco-1.rst
+mutants-1-2c,ec_tile,mutants and coverage (ECO; --only),,,,,,,runs/eco-1.rst
+mutants-1-2c,arvika_ec,mutants and coverage (ECO; --only),,,,,,,runs/eco-1.rst

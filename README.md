@@ -43,8 +43,12 @@ results. `signoff/pending` is empty. Release 1.2 misses one requirement of
 the change: flat setup at func SS is +10.4 ps against release 1.1's
 +20.8 ps; every other margin is at or above release 1.1's (see the table
 below and *Status*). The hand-off of release 1.2 (`make handoff
-HANDOFF_RUN=release-1-2b`) followed in the same clone. The commits after
-56d6bae change documents only.
+HANDOFF_RUN=release-1-2b`) followed in the same clone. After 56d6bae,
+commit 8e23f75 moved the ECO's loading of the released top into one
+procedure (the port slacks and the re-timing it gives are unchanged,
+checked by a rebuild), commit 2ee28e8 extended the rounding test (its
+mutant draws are named in the table), and the others change documents and
+the trial files under `eco/trial`.
 
 ## Release 1.1
 
@@ -109,7 +113,10 @@ The flow's own timer's figures per stage are in `runs/runs.csv`.
 
 Each figure of release 1.2 is from the run `release-1-2b`, `make signoff
 SIGNOFF_ARGS=--record` in a clean clone of commit 56d6bae (run record *ECO
-1*, section 13), unless another run is named. The margins of release 1.1
+1*, section 13), unless another run is named. Run `mutants-1-2c` is `signoff run
+--only design,bench,mutants,coverage` of both ECO configurations at commit
+2ee28e8, whose rounding test is longer (run record *ECO 1*, section 14.3);
+its coverage equals `release-1-2b`'s. The margins of release 1.1
 are the bars of the change (specification, section 11.5). Figures of the
 release's own levels in that run equal release 1.1's.
 
@@ -131,8 +138,8 @@ release's own levels in that run equal release 1.1's.
 | static IR drop, worst rail, tile and top | 1.0% and 2.0% | 0.57%, 1.77% | 0.57%, 1.79% | release-1-2b |
 | SLVT share, register file region | 32%, 50% | 0% tile, 21.2% | 0% tile, 21.2% | release-1-2b |
 | scan chains | every chain shifts | 8 x 683 (tile) | 683 x 6, 692, 683 (tile); 8,595 x 4, 8,596 x 3, 8,703 and 80 (top) | release-1-2b |
-| mutants caught, tile | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release-1-2b |
-| mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (the survivors are release 1.1's) | release-1-2b |
+| mutants caught, tile | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (with the rounding test of 2ee28e8) | release-1-2b; mutants-1-2c |
+| mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (the survivors are release 1.1's; the same with the rounding test of 2ee28e8) | release-1-2b; mutants-1-2c |
 | coverage, tile and top | 90% of lines and branches | 100%/100%, 98.5%/97.35% | 100%/100%, 98.55%/97.42% | release-1-2b |
 | pair test `e`, `-e` (2,000 pairs, steps 0, 7, 15) | exact return | fails at steps 0 and 7 | passes, 54,054 checks | *ECO 1*, section 7 |
 | equivalence, ECO tile netlist with the patched RTL | proved | - | sign-off `equiv` and `rtl` pass | release-1-2b |
@@ -214,8 +221,14 @@ Open and weak points:
   The cones that the change re-synthesizes and places among locked cells
   come out slower than the release's own placement: in the trials the U
   stage kept +1.9 to +11.7 ps flat, and forming the increment there had
-  cost it 8.4 ps (run record *ECO 1*, sections 1 and 12). The
-  specification's limits hold at every level.
+  cost it 8.4 ps (run record *ECO 1*, sections 1 and 12). A third round
+  of trials (section 14: the product's sign from the error and the
+  regressor, the increment selected last, padding beside complex gates,
+  buffered power-estimate nets and a repair aimed at the cone's paths)
+  reached +14.5 ps at best, and where its repair lifted the U stage above
+  +35 ps, the released path into `products` fell to between -7.0 and
+  +10.3 ps; none of its layouts was signed off. The specification's
+  limits hold at every level.
 - Timing margins are thin: the tile keeps +4.9 ps of setup and +5.3 ps of
   hold at sign-off in release 1.2 (+4.8 and +5.0 ps in release 1.1), the
   top +54.8 ps and +7.3 ps (+53.2 and +7.3 ps). In the trials a change of
