@@ -1117,7 +1117,13 @@ product negation from the increment path, but the change's cone then
 copies the regressor's sign select, whose new cells load the released
 regressor nets; with the trial scripts of
 ``eco/trial/flow-focused-repair.diff`` its best flat setup was +14.5 ps,
-and no sign-off run was made on it (run record *ECO 1*, section 14).
+and no sign-off run was made on it (run record *ECO 1*, section 14). A
+further round reached the flat bar with either form, with the registers
+that the new cones read taken through buffers and the setup repair aimed
+at the cone's paths, but every such
+layout left the tile above its utilization bound of 52% within one point
+(53.2% to 53.35%), so it was not released (run record *ECO 1*, section
+15).
 
 .. list-table:: Register added by release 1.2
    :header-rows: 1

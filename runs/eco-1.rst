@@ -6,7 +6,9 @@ The change of release 1.2 (specification, section 11) made as an ECO on the
 routed databases of release 1.1. Sections 1 to 11 record the first layout
 of the change, signed off in run ``release-1-2``; sections 12 and 13 record
 the second, which replaces it, with the increment formed from a one-hot
-leading one and the route kept apart from the top's weakest ports. Every figure of this record is setup slack
+leading one and the route kept apart from the top's weakest ports.
+Sections 14 and 15 record trials of further layouts for the flat setup
+bar, none of them released. Every figure of this record is setup slack
 at SS with 28 ps of uncertainty and the 5% derates, on the hand-off
 extraction (with the cut resistance, as sign-off reads the layout) unless
 another extraction or a sign-off run is named. The router's own extraction
@@ -749,3 +751,154 @@ of both ECO configurations at commit 2ee28e8, on the released one-hot form
                   survivors 24, 29 (all), 93 (control), those of release 1.1;
                   coverage 98.55% (339 of 344), 97.42% (151 of 155)
    SIGNOFF PARTIAL (not signed off): 4 passed on each, the others not run
+
+15. Fourth layout trials (not released)
+=======================================
+
+The trials of section 14 were taken up again from commit 0c7faab, on the
+same machine, with release 1.1's databases of section 14. Each trial ran
+the ECO of both levels in a build folder of its own (``make ECO_BUILD=...
+eco-tile eco-tile-views eco-top``, eight threads, about ten minutes) and
+the own flat check at func SS, with the worst path into each register group
+found as in section 14. The area figures are the own check's cell area
+(``scripts/floorplan_targets.tcl``: every cell but taps, fillers and
+decaps) over the core of 10,092.4 um2; the utilization bound of 52% within
+one point allows at most 5,349.3 um2. The trials' scripts start from those
+of trial 10 (``eco/trial/flow-focused-repair.diff``); their changes are
+described below and were not committed, since none of them was released.
+
+15.1 The path into the products
+-------------------------------
+
+Trial 10's scripts and RTL run again in a new folder (trial 11) gave the
+same flat figure, -2.8 ps on ``older.word[46]`` to ``products[39]``, path
+for path; the ECO stages repeat at a fixed thread count. On that path the
+word register's output carried 12.7 fF (136.6 ps) against 4.5 fF (92.9 ps)
+in the second layout, with the same three pins: the next flop's scan
+input, the released inverter of the regressor select and a new inverter of
+the copied select, which the placement had put far from the register. The
+slack at the released inverter's pin was 128 ps in the tile's own timing
+(85 ps flat), above trial 10's register limit of 100 ps, so the net was
+not read through a buffer.
+
+15.2 Trials
+-----------
+
+.. list-table:: Fourth layout trials (flat func setup at SS, ps; utilization by the own check)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - 12
+     - trial 10 (late-select form), register nets read through a buffer
+       below 150 ps of kept slack, and released loads with 150 ps or more
+       moved behind it (107 buffers)
+     - flat +21.6 on ``accumulators[36]`` to ``terms_l[111]``, a released
+       path whose register now drives a buffer and three released pins
+       (2.7 fF against 1.2 fF); U stage +39.7, increment +45.9, power
+       update +47.8, products +64.2; flat FF hold +5.3, shift +348.0 and
+       +5.3. Tile at sign-off (``--only slack,clocks,frozen``): setup
+       +4.97, hold +5.35, 4,509 cells added, 9,294 nets rerouted; top
+       (``--only slack``): +54.4 and +7.3. But the tile's utilization is
+       53.2% (5,371.0 um2): the own check fails
+   * - 13
+     - 12 with the repair's area recovery after the setup repair
+     - the setup repair rebuilt 232 cones of logic (39.0 um2 of new
+       gates); 53.2% at placement. Stopped
+   * - 14
+     - 12 with buffers of the smallest drive, loads moved when their
+       slack exceeds the net's least by 40 ps, and repair aims of 25 and
+       30 ps
+     - 53.1% at placement. Stopped
+   * - 15
+     - 14 with the setup repair bounded to a utilization of 52.9%
+     - the repair stopped at once with an error: it counts 53.5% where the
+       own check counts 52.96%, taps included. Dropped
+   * - 16
+     - 14 with area recovery that rebuilds no logic, at aims 35/40 and
+       25/30
+     - 53.2% and 53.1% at placement. Stopped
+   * - 17
+     - 16 with the setup repair rebuilding no logic (and delay cells as the
+       register buffers)
+     - 277 buffers in place of the rebuilt cones, 53.2% at placement.
+       Stopped
+   * - 18
+     - 16 (25/30) with the released one-hot form
+     - the setup repair rebuilt 400 cones, 53.3% at placement. Stopped
+   * - 19
+     - one-hot form with the register buffers of trial 14, no padding,
+       the repair aimed at the cone at placement (released margin of 4 ps)
+       and on the routed change (30 ps, and 20 ps in a second run), and
+       area recovery that rebuilds no logic after each
+     - routed; flat +29.5 (increment; U stage +35.9, power update +49.3,
+       products +80.9) and +26.2 (U stage); hold +20.3 and +20.9 at SS.
+       Utilization 53.35% and 53.28% (5,384.5 and 5,377.6 um2): the
+       repairs added 325 rebuilt gates (35.5 um2) and 196 buffers
+       (20.9 um2)
+   * - 20
+     - one-hot form, no padding, register limit 100 ps, the released
+       repair at placement, the aimed repair only on the routed change
+       (10 and 15 ps)
+     - 52.92% at placement, but the route left 3 markers (a short beside
+       ``clknet_leaf_14_clk``) in all three tries
+   * - 21
+     - 20 with the padding of six-input cells again
+     - 52.95% after the routed repair, but the second route left 7
+       markers: the repair had sized up three cells (an AO22, an AO32 and
+       a buffer), legalization moved them by one or two rows, and their
+       pins lay under held wires
+   * - 22
+     - 21, the padding kept in the repair's legalization too
+     - the same three pins without access. Dropped
+   * - 23
+     - 21, sizing bounded to the cells' footprints
+     - the repair still sized the same cells up, and the same pins had no
+       access
+   * - 24
+     - 21, the routed repair without sizing (buffers, threshold and pin
+       swaps)
+     - at 15 ps one marker left (cut spacing on a released net); at 10 ps
+       routed, but flat +8.3 (U stage;
+       increment +12.7) and 53.01% (5,349.8 um2)
+
+15.3 What the trials show
+-------------------------
+
+- The flat setup bar can be reached: trials 12 and 19 gave +21.6 ps and
+  +26.2 to +29.5 ps, with the power-estimate and error registers read
+  through buffers (the power update at +44 to +49 ps, the products at +64 to
+  +83 ps) and the U stage's setup repair aimed at the cone's paths.
+- None of them fits the tile's utilization bound. The cone swap alone
+  leaves about 5,335 um2 (one-hot form) or 5,337 um2 (late-select form)
+  before any register is read through a buffer, so the buffers and every
+  repair of the change have 12 to 14 um2 between them. The repair that lifts the U stage to +26 ps or more added 22 to
+  42 um2 in every trial, at every aim tried; the cheaper repairs either
+  left the U stage below +20.8 ps or moved sized cells under held wires,
+  where the second route failed.
+- The new cones are 118 um2 larger than the old cones that they replace
+  (one-hot form: 438.9 um2 in, 320.5 um2 out). The patched synthesis is
+  54.8 um2 larger than the released one, so about half of the growth is the
+  increment and its flip-flops; the rest was not broken down (219 of the
+  old cones' 3,151 cells stay, since released logic shares them).
+- A next layout would have to take area back from the cones: new cones
+  that end at released nets proved equal (as in the trial of section 12,
+  whose cone had 2,061 cells), with the register reads through buffers and
+  the aimed repair of these trials, so that the repair's 20 to 40 um2 fit.
+  That was not tried in this round.
+
+15.4 Equivalence of the second layout
+-------------------------------------
+
+``make eco-lec`` on the second layout (the ECO tile of run
+``release-1-2b``, rebuilt from commit 0c7faab) ended:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
+   with registers free (not paired one to one), assuming inputs held at constants: scan_en=0;
+   ... instances dropped: 0 in the golden, 1828 in the candidate
+
+The 1,828 instances dropped from the final netlist are its tap cells
+(``TAPCELL_ASAP7_75t_L``), which have no function.

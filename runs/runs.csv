@@ -114,3 +114,20 @@ eco-trial-9,arvika_ec,flat func setup SS (ECO trial; not released),10.3,,,,,,run
 eco-trial-10,arvika_ec,flat func setup SS (ECO trial; not released),-2.8,,,,,,runs/eco-1.rst
 mutants-1-2c,ec_tile,mutants and coverage (ECO; --only),,,,,,,runs/eco-1.rst
 mutants-1-2c,arvika_ec,mutants and coverage (ECO; --only),,,,,,,runs/eco-1.rst
+eco-trial-11,arvika_ec,flat func setup SS (ECO trial; not released),-2.8,,,,,,runs/eco-1.rst
+eco-trial-12,arvika_ec,flat func setup SS (ECO trial; not released),21.6,,19.4,,,,runs/eco-1.rst
+eco-trial-12,ec_tile,ECO tile final cell area (trial; utilization 53.2%),,,,,,5371.0,runs/eco-1.rst
+eco-trial-13,ec_tile,ECO placement cell area (trial; stopped),,,,,,5367.5,runs/eco-1.rst
+eco-trial-14,ec_tile,ECO placement cell area (trial; stopped),,,,,,5357.8,runs/eco-1.rst
+eco-trial-16,ec_tile,ECO placement cell area (trial; aims 35/40; stopped),,,,,,5370.7,runs/eco-1.rst
+eco-trial-16b,ec_tile,ECO placement cell area (trial; aims 25/30; stopped),,,,,,5355.7,runs/eco-1.rst
+eco-trial-17,ec_tile,ECO placement cell area (trial; stopped),,,,,,5367.6,runs/eco-1.rst
+eco-trial-18,ec_tile,ECO placement cell area (trial; stopped),,,,,,5380.9,runs/eco-1.rst
+eco-trial-19,arvika_ec,flat func setup SS (ECO trial; routed aim 30 ps; not released),29.5,,20.3,,,,runs/eco-1.rst
+eco-trial-19,ec_tile,ECO tile final cell area (trial; utilization 53.35%),,,,,,5384.5,runs/eco-1.rst
+eco-trial-19b,arvika_ec,flat func setup SS (ECO trial; routed aim 20 ps; not released),26.2,,20.9,,,,runs/eco-1.rst
+eco-trial-19b,ec_tile,ECO tile final cell area (trial; utilization 53.28%),,,,,,5377.6,runs/eco-1.rst
+eco-trial-20,ec_tile,ECO route (trial; 3 markers left; area at placement),,,,,3,5341.0,runs/eco-1.rst
+eco-trial-21,ec_tile,ECO second route (trial; 7 markers left),,,,,7,5344.7,runs/eco-1.rst
+eco-trial-24,arvika_ec,flat func setup SS (ECO trial; not released),8.3,,20.2,,,,runs/eco-1.rst
+eco-trial-24,ec_tile,ECO tile final cell area (trial; utilization 53.01%),,,,,,5349.8,runs/eco-1.rst

@@ -48,7 +48,10 @@ commit 8e23f75 moved the ECO's loading of the released top into one
 procedure (the port slacks and the re-timing it gives are unchanged,
 checked by a rebuild), commit 2ee28e8 extended the rounding test (its
 mutant draws are named in the table), and the others change documents and
-the trial files under `eco/trial`.
+the trial files under `eco/trial`. A fourth round of layout trials after
+0c7faab reached the flat bar (+21.6 to +29.5 ps) only with tile
+utilizations of 53.2% to 53.35%, above the bound of 52% within one point,
+so none of them was released either (run record *ECO 1*, section 15).
 
 ## Release 1.1
 
@@ -142,7 +145,7 @@ release's own levels in that run equal release 1.1's.
 | mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (the survivors are release 1.1's; the same with the rounding test of 2ee28e8) | release-1-2b; mutants-1-2c |
 | coverage, tile and top | 90% of lines and branches | 100%/100%, 98.5%/97.35% | 100%/100%, 98.55%/97.42% | release-1-2b |
 | pair test `e`, `-e` (2,000 pairs, steps 0, 7, 15) | exact return | fails at steps 0 and 7 | passes, 54,054 checks | *ECO 1*, section 7 |
-| equivalence, ECO tile netlist with the patched RTL | proved | - | sign-off `equiv` and `rtl` pass | release-1-2b |
+| equivalence, ECO tile netlist with the patched RTL | proved | - | sign-off `equiv` and `rtl` pass; `make eco-lec` EQUIVALENT on the same layout rebuilt from 0c7faab (*ECO 1*, section 15.4) | release-1-2b |
 | hand-off SDC files against sign-off | 0.05 ps | 12 of 12 | 12 of 12 | release-1-2b (`make handoff`) |
 
 ## Test
@@ -228,8 +231,17 @@ Open and weak points:
   buffered power-estimate nets and a repair aimed at the cone's paths)
   reached +14.5 ps at best, and where its repair lifted the U stage above
   +35 ps, the released path into `products` fell to between -7.0 and
-  +10.3 ps; none of its layouts was signed off. The specification's
-  limits hold at every level.
+  +10.3 ps; none of its layouts was signed off. A fourth round (section
+  15) met the flat bar with the power-estimate, error and symbol registers
+  read through buffers and the repair aimed at the cone (+21.6 ps with the
+  late-select form, +26.2 and +29.5 ps with the released form), but only
+  at tile utilizations of 53.2% to 53.35% against the bound of 52% within
+  one point: the cone swap leaves 12 to 14 um2 for every buffer and repair
+  of the change, and the repair that lifts the U stage took 22 to 42 um2.
+  Cheaper repairs left the U stage below +20.8 ps or sized cells under
+  held wires, where the second route failed. A next layout would have to
+  take area back from the new cones (cones that end at released nets
+  proved equal). The specification's limits hold at every level.
 - Timing margins are thin: the tile keeps +4.9 ps of setup and +5.3 ps of
   hold at sign-off in release 1.2 (+4.8 and +5.0 ps in release 1.1), the
   top +54.8 ps and +7.3 ps (+53.2 and +7.3 ps). In the trials a change of
