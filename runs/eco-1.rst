@@ -862,6 +862,16 @@ not read through a buffer.
      - at 15 ps one marker left (cut spacing on a released net); at 10 ps
        routed, but flat +8.3 (U stage;
        increment +12.7) and 53.01% (5,349.8 um2)
+   * - 25
+     - 21 at 15 and 25 ps, the cells that the routed repair added or sized
+       kept one site from their neighbours in its legalization
+     - the second route still left 13 and 3 markers
+   * - 26
+     - 25, and the second route also takes up the held wires over the pins
+       of cells that the repair sized or moved (before, only of cells that
+       it added)
+     - both routed, at 52.96% and 52.95% (5,344.7 and 5,344.2 um2), but
+       flat +3.0 and -1.4 ps (U stage; increment +11.1 and +2.3)
 
 15.3 What the trials show
 -------------------------
@@ -874,9 +884,11 @@ not read through a buffer.
   leaves about 5,335 um2 (one-hot form) or 5,337 um2 (late-select form)
   before any register is read through a buffer, so the buffers and every
   repair of the change have 12 to 14 um2 between them. The repair that lifts the U stage to +26 ps or more added 22 to
-  42 um2 in every trial, at every aim tried; the cheaper repairs either
-  left the U stage below +20.8 ps or moved sized cells under held wires,
-  where the second route failed.
+  42 um2 in every trial, at every aim tried. The cheaper repairs left the
+  U stage below +20.8 ps: a repair of the routed change alone, with the
+  placement repaired as in the release, routed within the bound once the
+  second route also took up the wires over the cells that the repair sized
+  or moved (trial 26), but left the U stage at -1.4 to +3.0 ps.
 - The new cones are 118 um2 larger than the old cones that they replace
   (one-hot form: 438.9 um2 in, 320.5 um2 out). The patched synthesis is
   54.8 um2 larger than the released one, so about half of the growth is the

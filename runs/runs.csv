@@ -131,3 +131,7 @@ eco-trial-20,ec_tile,ECO route (trial; 3 markers left; area at placement),,,,,3,
 eco-trial-21,ec_tile,ECO second route (trial; 7 markers left),,,,,7,5344.7,runs/eco-1.rst
 eco-trial-24,arvika_ec,flat func setup SS (ECO trial; not released),8.3,,20.2,,,,runs/eco-1.rst
 eco-trial-24,ec_tile,ECO tile final cell area (trial; utilization 53.01%),,,,,,5349.8,runs/eco-1.rst
+eco-trial-26,arvika_ec,flat func setup SS (ECO trial; routed aim 15 ps; not released),3.0,,19.8,,,,runs/eco-1.rst
+eco-trial-26,ec_tile,ECO tile final cell area (trial; utilization 52.96%),,,,,,5344.7,runs/eco-1.rst
+eco-trial-26b,arvika_ec,flat func setup SS (ECO trial; routed aim 25 ps; not released),-1.4,,20.3,,,,runs/eco-1.rst
+eco-trial-26b,ec_tile,ECO tile final cell area (trial; utilization 52.95%),,,,,,5344.2,runs/eco-1.rst

@@ -238,8 +238,8 @@ Open and weak points:
   at tile utilizations of 53.2% to 53.35% against the bound of 52% within
   one point: the cone swap leaves 12 to 14 um2 for every buffer and repair
   of the change, and the repair that lifts the U stage took 22 to 42 um2.
-  Cheaper repairs left the U stage below +20.8 ps or sized cells under
-  held wires, where the second route failed. A next layout would have to
+  Cheaper repairs, of the routed change alone, fitted the bound (52.95%)
+  but left the U stage at -1.4 to +8.3 ps. A next layout would have to
   take area back from the new cones (cones that end at released nets
   proved equal). The specification's limits hold at every level.
 - Timing margins are thin: the tile keeps +4.9 ps of setup and +5.3 ps of
