@@ -898,7 +898,14 @@ not read through a buffer.
   that end at released nets proved equal (as in the trial of section 12,
   whose cone had 2,061 cells), with the register reads through buffers and
   the aimed repair of these trials, so that the repair's 20 to 40 um2 fit.
-  That was not tried in this round.
+  A quicker form of it was measured on the cone alone and not laid out:
+  nets whose gates, pins and leaves equal those of a net of the released
+  synthesis gate for gate, taken from the routed cell of the same name.
+  It matched 6,024 nets, but the cone still had 3,600 cells (406.8 um2)
+  for 2,632 removed (301.6 um2), so the growth fell only from 118 to
+  105 um2: the patched synthesis builds the U stage's shifters and adders
+  anew, and they seldom equal the released ones gate for gate. A match by
+  function needs a proof for each net.
 
 15.4 Equivalence of the second layout
 -------------------------------------
