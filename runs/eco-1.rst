@@ -894,18 +894,17 @@ not read through a buffer.
   54.8 um2 larger than the released one, so about half of the growth is the
   increment and its flip-flops; the rest was not broken down (219 of the
   old cones' 3,151 cells stay, since released logic shares them).
-- A next layout would have to take area back from the cones: new cones
-  that end at released nets proved equal (as in the trial of section 12,
-  whose cone had 2,061 cells), with the register reads through buffers and
-  the aimed repair of these trials, so that the repair's 20 to 40 um2 fit.
-  A quicker form of it was measured on the cone alone and not laid out:
-  nets whose gates, pins and leaves equal those of a net of the released
-  synthesis gate for gate, taken from the routed cell of the same name.
-  It matched 6,024 nets, but the cone still had 3,600 cells (406.8 um2)
-  for 2,632 removed (301.6 um2), so the growth fell only from 118 to
-  105 um2: the patched synthesis builds the U stage's shifters and adders
-  anew, and they seldom equal the released ones gate for gate. A match by
-  function needs a proof for each net.
+- Taking the cones' inputs from released nets of the same logic does not
+  free the area. Measured on the cone alone, not laid out: nets whose
+  gates, pins and leaves equal a net of the released synthesis gate for
+  gate (6,024 matched) gave a cone of 3,600 cells (406.8 um2) for 2,632
+  removed (301.6 um2); nets of equal simulated signals (256 random
+  patterns, 15,988 matched, no proof) gave 1,110 cells (127.9 um2) for 168
+  removed (21.8 um2), since the old cones' cells then stay where the new
+  cones read them. The growth stays at 105 to 106 um2 against 118 um2: it
+  is the new adders, saturation and increment, not copies of released
+  logic. A next layout needs the U stage's setup from placement rather
+  than from repair area, or a smaller increment.
 
 15.4 Equivalence of the second layout
 -------------------------------------

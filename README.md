@@ -239,9 +239,11 @@ Open and weak points:
   one point: the cone swap leaves 12 to 14 um2 for every buffer and repair
   of the change, and the repair that lifts the U stage took 22 to 42 um2.
   Cheaper repairs, of the routed change alone, fitted the bound (52.95%)
-  but left the U stage at -1.4 to +8.3 ps. A next layout would have to
-  take area back from the new cones (cones that end at released nets
-  proved equal). The specification's limits hold at every level.
+  but left the U stage at -1.4 to +8.3 ps. Cones that take their
+  inputs from released nets of the same logic did not free area in a
+  measurement (the growth stays at 105 um2 or more), so a next layout
+  needs the U stage's setup from placement rather than from repair area,
+  or a smaller increment. The specification's limits hold at every level.
 - Timing margins are thin: the tile keeps +4.9 ps of setup and +5.3 ps of
   hold at sign-off in release 1.2 (+4.8 and +5.0 ps in release 1.1), the
   top +54.8 ps and +7.3 ps (+53.2 and +7.3 ps). In the trials a change of
