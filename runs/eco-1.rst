@@ -904,7 +904,13 @@ not read through a buffer.
   cones read them. The growth stays at 105 to 106 um2 against 118 um2: it
   is the new adders, saturation and increment, not copies of released
   logic. A next layout needs the U stage's setup from placement rather
-  than from repair area, or a smaller increment.
+  than from repair area, or a smaller increment: the first form, which
+  takes the first bit out by the shift at the data input of
+  ``right_shifts`` in place of a shifted one-hot word for each
+  coefficient, had a cone of 3,885 cells against the one-hot form's 4,161
+  (section 2), and that shift reaches ``right_shifts`` with +158 to
+  +198 ps flat in these trials, so its select could be read through a
+  buffer as the registers are.
 
 15.4 Equivalence of the second layout
 -------------------------------------
