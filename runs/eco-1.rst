@@ -872,6 +872,15 @@ not read through a buffer.
        it added)
      - both routed, at 52.96% and 52.95% (5,344.7 and 5,344.2 um2), but
        flat +3.0 and -1.4 ps (U stage; increment +11.1 and +2.3)
+   * - 27
+     - the first form (``eco/trial/g-loaded-shift.patch``, the first bit
+       out selected by the shift at the data input of ``right_shifts``)
+       with the scripts of trial 19 at 20 ps
+     - cone 3,885 cells; routed at 52.74% (5,323.1 um2), but flat
+       -74.9 ps on ``powers[2]`` to ``increments[0]`` (-312.2 ps at the
+       placement estimate before repair, -65.8 ps after), U stage -8.5,
+       while the shift reaches ``right_shifts`` with +170.9 ps: its select
+       of the first bit out, read from the shift's nets, is too slow
 
 15.3 What the trials show
 -------------------------
@@ -908,9 +917,12 @@ not read through a buffer.
   takes the first bit out by the shift at the data input of
   ``right_shifts`` in place of a shifted one-hot word for each
   coefficient, had a cone of 3,885 cells against the one-hot form's 4,161
-  (section 2), and that shift reaches ``right_shifts`` with +158 to
-  +198 ps flat in these trials, so its select could be read through a
-  buffer as the registers are.
+  (section 2). With the scripts of trial 19 it fitted the bound at 52.74%
+  (trial 27), but its select of the first bit out, behind the shift's
+  nets, missed by 74.9 ps flat although the shift itself reaches
+  ``right_shifts`` with +170.9 ps: that select would need a faster form
+  (the shift's nets read through buffers, the first bit selected from a
+  decoded index) before it can serve.
 
 15.4 Equivalence of the second layout
 -------------------------------------

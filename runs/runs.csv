@@ -135,3 +135,5 @@ eco-trial-26,arvika_ec,flat func setup SS (ECO trial; routed aim 15 ps; not rele
 eco-trial-26,ec_tile,ECO tile final cell area (trial; utilization 52.96%),,,,,,5344.7,runs/eco-1.rst
 eco-trial-26b,arvika_ec,flat func setup SS (ECO trial; routed aim 25 ps; not released),-1.4,,20.3,,,,runs/eco-1.rst
 eco-trial-26b,ec_tile,ECO tile final cell area (trial; utilization 52.95%),,,,,,5344.2,runs/eco-1.rst
+eco-trial-27,arvika_ec,flat func setup SS (ECO trial; first form; not released),-74.9,-5077.3,19.4,,,,runs/eco-1.rst
+eco-trial-27,ec_tile,ECO tile final cell area (trial; utilization 52.74%),,,,,,5323.1,runs/eco-1.rst
