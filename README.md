@@ -162,10 +162,10 @@ configurations), the tile's flow through global placement with its constraint, s
 and floorplan checks and the equivalence of the placed netlist with the RTL,
 the copies of the sequential libraries that the own timing checks read,
 the top's synthesis, and the early constraint checks of both levels. It ends
-with one line `ci: N passed, N failed`. `.ci/run` calls it. It took 27
+with one line `ci: N passed, N failed`. `.ci/run` calls it. It took 26
 minutes on 15 cores (14 passed, 0 failed; `.ci/run` in a clean clone of
-commit 2ee28e8 with an empty HOME, beside two mutant draws of the sign-off
-command for part of the time).
+commit b30ffbe with an empty HOME, beside layout trials of the ECO for part
+of the time).
 
 ## Build and sign-off
 
