@@ -1122,8 +1122,13 @@ further round reached the flat bar with either form, with the registers
 that the new cones read taken through buffers and the setup repair aimed
 at the cone's paths, but every such
 layout left the tile above its utilization bound of 52% within one point
-(53.2% to 53.35%), so it was not released (run record *ECO 1*, section
-15).
+(53.2% to 53.35%). A smaller form, ``eco/trial/e-decoded-index.patch``,
+forms the position ``sh - step - 1`` from the leading one and the step and
+decodes it to the one-hot mark, in place of moving a one-hot leading one by
+the step for each coefficient (31.6 um2 less in synthesis); with those
+scripts it met the flat setup bar within the bound, but missed two hold
+bars of release 1.1 on released paths, so it was not released either (run
+record *ECO 1*, section 15).
 
 .. list-table:: Register added by release 1.2
    :header-rows: 1

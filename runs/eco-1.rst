@@ -881,28 +881,61 @@ not read through a buffer.
        placement estimate before repair, -65.8 ps after), U stage -8.5,
        while the shift reaches ``right_shifts`` with +170.9 ps: its select
        of the first bit out, read from the shift's nets, is too slow
+   * - 28
+     - a smaller one-hot form (``eco/trial/e-decoded-index.patch``): the
+       position ``sh - step - 1`` formed from the leading one and the step
+       and decoded to the one-hot mark, in place of moving a one-hot
+       leading one by the step for each coefficient; the scripts of trial
+       19 at 20 ps, with the register limit of 150 ps
+     - synthesis 31.6 um2 smaller than the one-hot form's (4,296.8 against
+       4,328.5 um2), cone 3,949 cells; the second route left 3 markers
+   * - 29
+     - 28 with the padding of six-input cells
+     - the first route left a pin without access in all tries
+   * - 30
+     - 28 with the repair's cells padded by one site and the second route
+       taking up the wires over sized or moved cells (trials 25 and 26)
+     - routed. Flat func SS +22.4 ps (increment, ``powers[116]`` to
+       ``increments[7]``; U stage +30.9, power update +49.9, products
+       +43.0); utilization 52.96% (5,344.7 um2). Tile at sign-off
+       (``--only slack,frozen``): setup +5.31, hold +4.35 on the port path
+       of ``ft_in[11]``; 4,265 cells added, 8,972 nets rerouted, frozen
+       check passed. Top (``--only slack``): +55.5 and +7.3. Flat FF hold
+       +5.0 on a scan path (``newer.word[45]`` to
+       ``g_entry[0].word[28]``, whose launch clock came 0.3 ps earlier than
+       in the second layout through the extraction of the tile's clock
+       nets); shift +348.0 and +5.0. Two hold bars missed: tile +4.35
+       against +5.0, flat +5.0 against +5.1
 
 15.3 What the trials show
 -------------------------
 
-- The flat setup bar can be reached: trials 12 and 19 gave +21.6 ps and
-  +26.2 to +29.5 ps, with the power-estimate and error registers read
-  through buffers (the power update at +44 to +49 ps, the products at +64 to
-  +83 ps) and the U stage's setup repair aimed at the cone's paths.
-- None of them fits the tile's utilization bound. The cone swap alone
-  leaves about 5,335 um2 (one-hot form) or 5,337 um2 (late-select form)
-  before any register is read through a buffer, so the buffers and every
-  repair of the change have 12 to 14 um2 between them. The repair that lifts the U stage to +26 ps or more added 22 to
-  42 um2 in every trial, at every aim tried. The cheaper repairs left the
-  U stage below +20.8 ps: a repair of the routed change alone, with the
-  placement repaired as in the release, routed within the bound once the
-  second route also took up the wires over the cells that the repair sized
-  or moved (trial 26), but left the U stage at -1.4 to +3.0 ps.
-- The new cones are 118 um2 larger than the old cones that they replace
-  (one-hot form: 438.9 um2 in, 320.5 um2 out). The patched synthesis is
-  54.8 um2 larger than the released one, so about half of the growth is the
-  increment and its flip-flops; the rest was not broken down (219 of the
-  old cones' 3,151 cells stay, since released logic shares them).
+- The flat setup bar and the utilization bound can be met together:
+  trial 30, with the smaller increment of ``eco/trial/e-decoded-index.patch``,
+  gave +22.4 ps flat at 52.96%. Its scripts are those of trial 19 at 20 ps
+  with the additions of trials 14, 25 and 26: the power-estimate, error and
+  other register outputs that the new cones read taken through a buffer of
+  the smallest drive at the register when their kept loads have less than
+  150 ps, with the loads 40 ps or more above the least moved behind it; no
+  padding of six-input cells; the setup repair aimed at the cone's paths
+  at placement (released margin) and on the routed change (20 ps), each
+  followed by an area recovery that rebuilds no logic; the cells that the
+  routed repair adds or sizes padded by one site; and the second route
+  taking up the held wires over cells that the repair sized or moved.
+  None of these was committed to the ECO's scripts, since trial 30 misses
+  two hold bars by 0.65 and 0.1 ps and so was not released.
+- Those hold misses lie on released paths that the change's repair cannot
+  touch: the port path of ``ft_in[11]`` (a trial of section 12 missed
+  there too, at +4.35 ps, when the port budgets' reference clock arrived
+  1.6 ps earlier; whether the same moved here was not examined), and a
+  scan path whose launch clock moved by 0.3 ps. A next layout would keep
+  the form and scripts of trial 30 and find what moves these two paths,
+  for instance the clock leaves that the new flip-flops take.
+- The repair that lifts the U stage costs area: with the one-hot form it
+  added 22 to 42 um2 in every trial, over the 12 to 14 um2 that the cone
+  swap leaves, and a repair of the routed change alone fitted the bound
+  but left the U stage at -1.4 to +8.3 ps. The smaller increment of trial
+  30 frees about 30 um2 for it.
 - Taking the cones' inputs from released nets of the same logic does not
   free the area. Measured on the cone alone, not laid out: nets whose
   gates, pins and leaves equal a net of the released synthesis gate for
@@ -910,19 +943,9 @@ not read through a buffer.
   removed (301.6 um2); nets of equal simulated signals (256 random
   patterns, 15,988 matched, no proof) gave 1,110 cells (127.9 um2) for 168
   removed (21.8 um2), since the old cones' cells then stay where the new
-  cones read them. The growth stays at 105 to 106 um2 against 118 um2: it
-  is the new adders, saturation and increment, not copies of released
-  logic. A next layout needs the U stage's setup from placement rather
-  than from repair area, or a smaller increment: the first form, which
-  takes the first bit out by the shift at the data input of
-  ``right_shifts`` in place of a shifted one-hot word for each
-  coefficient, had a cone of 3,885 cells against the one-hot form's 4,161
-  (section 2). With the scripts of trial 19 it fitted the bound at 52.74%
-  (trial 27), but its select of the first bit out, behind the shift's
-  nets, missed by 74.9 ps flat although the shift itself reaches
-  ``right_shifts`` with +170.9 ps: that select would need a faster form
-  (the shift's nets read through buffers, the first bit selected from a
-  decoded index) before it can serve.
+  cones read them. The growth stays at 105 to 106 um2 against 118 um2.
+- The first form's increment (trial 27) is smaller still, but its select
+  behind the shift's nets missed by 74.9 ps flat.
 
 15.4 Equivalence of the second layout
 -------------------------------------

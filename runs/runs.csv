@@ -137,3 +137,7 @@ eco-trial-26b,arvika_ec,flat func setup SS (ECO trial; routed aim 25 ps; not rel
 eco-trial-26b,ec_tile,ECO tile final cell area (trial; utilization 52.95%),,,,,,5344.2,runs/eco-1.rst
 eco-trial-27,arvika_ec,flat func setup SS (ECO trial; first form; not released),-74.9,-5077.3,19.4,,,,runs/eco-1.rst
 eco-trial-27,ec_tile,ECO tile final cell area (trial; utilization 52.74%),,,,,,5323.1,runs/eco-1.rst
+eco-trial-28,ec_tile,ECO second route (trial; smaller increment; 3 markers left),,,,,3,,runs/eco-1.rst
+eco-trial-30,arvika_ec,flat func setup SS (ECO trial; smaller increment; not released),22.4,,20.3,,,,runs/eco-1.rst
+eco-trial-30,arvika_ec,flat func hold FF (ECO trial; smaller increment; not released),,,5.0,,,,runs/eco-1.rst
+eco-trial-30,ec_tile,ECO tile sign-off slack --only (trial; setup and hold),5.31,,4.35,,,5344.7,runs/eco-1.rst

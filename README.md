@@ -51,7 +51,9 @@ mutant draws are named in the table), and the others change documents and
 the trial files under `eco/trial`. A fourth round of layout trials after
 0c7faab reached the flat bar (+21.6 to +29.5 ps) only with tile
 utilizations of 53.2% to 53.35%, above the bound of 52% within one point,
-so none of them was released either (run record *ECO 1*, section 15).
+or, with a smaller increment, within the bound but 0.65 ps and 0.1 ps short
+of two hold bars, so none of them was released either (run record *ECO 1*,
+section 15).
 
 ## Release 1.1
 
@@ -239,11 +241,14 @@ Open and weak points:
   one point: the cone swap leaves 12 to 14 um2 for every buffer and repair
   of the change, and the repair that lifts the U stage took 22 to 42 um2.
   Cheaper repairs, of the routed change alone, fitted the bound (52.95%)
-  but left the U stage at -1.4 to +8.3 ps. Cones that take their
-  inputs from released nets of the same logic did not free area in a
-  measurement (the growth stays at 105 um2 or more), so a next layout
-  needs the U stage's setup from placement rather than from repair area,
-  or a smaller increment. The specification's limits hold at every level.
+  but left the U stage at -1.4 to +8.3 ps. A smaller increment
+  (`eco/trial/e-decoded-index.patch`, the first bit's position decoded in
+  place of a shifted one-hot word) with those scripts met the flat setup
+  bar (+22.4 ps) at 52.96%, with the top at +55.5 and +7.3 ps, but missed
+  two hold bars on released paths, the tile's (+4.35 ps on the port path
+  of `ft_in[11]`, bar +5.0 ps) and the flat one (+5.0 ps, bar +5.1 ps), so
+  it was not released either. The specification's limits hold at every
+  level.
 - Timing margins are thin: the tile keeps +4.9 ps of setup and +5.3 ps of
   hold at sign-off in release 1.2 (+4.8 and +5.0 ps in release 1.1), the
   top +54.8 ps and +7.3 ps (+53.2 and +7.3 ps). In the trials a change of
