@@ -14,7 +14,7 @@
  
    logic decision_three;
    logic decision_negative;
-@@ -161,6 +163,85 @@
+@@ -161,6 +163,80 @@
                                    + RIGHT_WIDTH'(leading_one(powers[coef]));
    end
  
@@ -25,8 +25,10 @@
 +  // product. Only a shift of 16 or more drops a bit of the product, that is
 +  // a leading one of the power estimate at sh > step, and then the first
 +  // bit out is product bit sh - step - 1. The shift register's sum is not
-+  // waited for: the leading one is taken as a one-hot word, and moving it
-+  // down by step + 1 places marks the first bit out directly. Every product
++  // waited for: the position sh - step - 1 is formed from the leading one
++  // and the step alone and decoded to a one-hot mark of the first bit out,
++  // which costs less area than moving a one-hot leading one by the step
++  // for every coefficient. Every product
 +  // is an odd multiple of the error, so the bits below it are tested on the
 +  // error, and the first bit is taken from the three positive multiples
 +  // ahead of the regressor select. A negated multiple has that bit inverted
@@ -56,7 +58,7 @@
 +  end
 +
 +  for (genvar coef = 0; coef < COEFFICIENTS; coef++) begin : g_increment
-+    logic [BITS-1:1]   leading;
++    logic [SHIFT_WIDTH:0] gap;
 +    logic [MARKS-1:0]  out_mark;
 +    logic [2:0]        firsts;
 +    logic              first_bit;
@@ -64,19 +66,12 @@
 +    logic              error_sign;
 +    logic              product_sign;
 +
-+    // One-hot leading one of the power estimate. An estimate below 2 has
-+    // none above bit 0, and bit 0 is never dropped.
-+    for (genvar k = 1; k < BITS; k++) begin : g_leading
-+      if (k == BITS - 1) begin : g_top
-+        assign leading[k] = powers[coef][k];
-+      end else begin : g_below_top
-+        assign leading[k] = powers[coef][k] && !(|powers[coef][BITS-1:k+1]);
-+      end
-+    end
-+
-+    // Bit k marks product bit k as the first bit out; none is marked when
-+    // no bit is dropped
-+    assign out_mark     = leading[BITS-1:1] >> steps[coef / TAPS];
++    // Bit k of the mark is set when product bit k is the first bit out;
++    // none is set unless sh > step. An estimate below 2 has its leading one
++    // at bit 0, which drops nothing.
++    assign gap          = (SHIFT_WIDTH + 1)'(leading_one(powers[coef]))
++                        - (SHIFT_WIDTH + 1)'(steps[coef / TAPS]) - (SHIFT_WIDTH + 1)'(1);
++    assign out_mark     = gap[SHIFT_WIDTH] ? '0 : MARKS'(1) << gap[SHIFT_WIDTH-1:0];
 +
 +    assign firsts[0]    = |(out_mark & wide_one);
 +    assign firsts[1]    = |(out_mark & wide_three);
@@ -100,7 +95,7 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        gradient_valid <= 1'b0;
-@@ -173,6 +254,7 @@
+@@ -173,6 +249,7 @@
  
    always_ff @(posedge clk) begin
      products    <= product_next;
@@ -108,7 +103,7 @@
      power_class <= magnitude_index;
    end
  
-@@ -189,7 +271,7 @@
+@@ -189,7 +266,7 @@
      logic [POWER_WIDTH-1:0]           power_next;
  
      assign scaled   = signed'({products[coef], MAX_STEP'(0)}) >>> right_shifts[coef];

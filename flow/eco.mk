@@ -16,7 +16,7 @@ ECO_CPUS        ?= 0-7
 # otherwise lay both levels out again from the frozen sources there, and
 # its final stages are those of the change.
 eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_SUBMAKE=1 \
-           TILE_SCRIPTS= TOP_SCRIPTS= TILE_FINAL=$(ECO_BUILD)/ec_tile/18_eco_fill \
+           TILE_SCRIPTS= TOP_SCRIPTS= TILE_FINAL=$(ECO_BUILD)/ec_tile/20_eco_fill \
            TOP_FINAL=$(ECO_BUILD)/arvika_ec/12_retime TOP_VIEWS=$(ECO_BUILD)/ec_tile/views
 
 .PHONY: eco-sources eco-unit-tests eco-model-selftest eco-release-tests eco-tile-synth
@@ -114,7 +114,7 @@ ECO_TILE        := $(ECO_BUILD)/ec_tile
 ECO_START       := $(BUILD)/ec_tile/12_fill
 ECO_TARGETS     := ^u_adapt\.accumulators\[
 ECO_CELL_LEFS    = $(shell echo 'source $(FLOW_DIR)/common/platform.tcl; puts $$cell_lefs' | FLOW_HOME=$(FLOW_HOME) tclsh)
-ECO_TILE_COMMON := $(TILE_COMMON) flow/ec_tile_eco/settings.tcl
+ECO_TILE_COMMON := $(TILE_COMMON) flow/ec_tile_eco/settings.tcl $(wildcard tools/hooks/eco/*.tcl)
 
 $(ECO_TILE)/cone.inputs: $(ECO_TILE)/synth.v $(ECO_START).odb FORCE
 	$(call content_stamp,$(ECO_TILE)/synth.v $(ECO_START).v $(ECO_START).odb flow/ec_tile_eco/cone.py,$(ECO_TARGETS))
@@ -212,15 +212,17 @@ endef
 $(eval $(call eco_route_stage,15_eco_route,14_eco_place,$(ECO_START).def))
 $(eval $(call eco_tile_stage,16_eco_repair,repair.tcl,$(ECO_TILE)/15_eco_route.odb))
 $(eval $(call eco_route_stage,17_eco_reroute,16_eco_repair,$(ECO_TILE)/15_eco_route.def))
-$(eval $(call eco_tile_stage,18_eco_fill,fill.tcl,$(ECO_TILE)/17_eco_reroute.odb))
+$(eval $(call eco_tile_stage,18_eco_hold,hold.tcl,$(ECO_TILE)/17_eco_reroute.odb))
+$(eval $(call eco_route_stage,19_eco_hold_route,18_eco_hold,$(ECO_TILE)/17_eco_reroute.def))
+$(eval $(call eco_tile_stage,20_eco_fill,fill.tcl,$(ECO_TILE)/19_eco_hold_route.odb))
 
 # The released rules for views, GDS and checks serve the final stage
 # through a sub-make. The view script reads the final database under the
 # released stage's name, so that name is linked to it.
-ECO_TILE_FINAL  := $(ECO_TILE)/18_eco_fill
+ECO_TILE_FINAL  := $(ECO_TILE)/20_eco_fill
 
 $(ECO_TILE)/12_fill.odb: $(ECO_TILE_FINAL).odb
-	for suffix in odb def v spef; do ln -sfn 18_eco_fill.$$suffix $(ECO_TILE)/12_fill.$$suffix; done
+	for suffix in odb def v spef; do ln -sfn 20_eco_fill.$$suffix $(ECO_TILE)/12_fill.$$suffix; done
 
 .PHONY: eco-tile eco-tile-views
 eco-tile: $(ECO_TILE)/12_fill.odb
@@ -239,12 +241,12 @@ $(ECO_TILE)/reference.v: $(ECO_TILE)/synth.v
 	$(call synth_reference,ec_tile,$@,scan_out,-I $(ECO_SRC)/rtl $(foreach lib,$(call platform_libs,SS),--lib $(lib)) $(ECO_TILE_RTL)) \
 	    > $(ECO_TILE)/reference.log 2>&1 || { tail -20 $(ECO_TILE)/reference.log; exit 1; }
 
-$(ECO_TILE)/18_eco_fill.lec.v: $(ECO_TILE_FINAL).odb flow/ec_tile_eco/lec_netlist.tcl
+$(ECO_TILE)/20_eco_fill.lec.v: $(ECO_TILE_FINAL).odb flow/ec_tile_eco/lec_netlist.tcl
 	$(eco_tile_env) $(call pnr_run,flow/ec_tile_eco/lec_netlist.tcl,$(ECO_TILE)/lec_netlist.log) \
 	    || { tail -5 $(ECO_TILE)/lec_netlist.log; exit 1; }
 
-eco-lec: $(ECO_TILE)/reference.v $(ECO_TILE)/18_eco_fill.lec.v
-	$(lec_job) $(realpath $(ECO_TILE))/lec ec_tile $(ECO_TILE)/reference.v $(ECO_TILE)/18_eco_fill.lec.v \
+eco-lec: $(ECO_TILE)/reference.v $(ECO_TILE)/20_eco_fill.lec.v
+	$(lec_job) $(realpath $(ECO_TILE))/lec ec_tile $(ECO_TILE)/reference.v $(ECO_TILE)/20_eco_fill.lec.v \
 	    $(ECO_TILE)/stages "scan_en: 0" $(call platform_libs,SS)
 	$(call lec_run,$(realpath $(ECO_TILE))/lec,$(realpath $(ECO_TILE))/lec/lec.log) \
 	    || { tail -30 $(realpath $(ECO_TILE))/lec/lec.log; exit 1; }
@@ -287,7 +289,7 @@ ECO_PICTURE     := doc/images/ec_tile_eco.png
 .PHONY: eco-picture
 eco-picture: $(ECO_PICTURE)
 
-$(ECO_PICTURE): $(ECO_BUILD)/ec_tile/18_eco_fill.odb flow/ec_tile_eco/image.py
+$(ECO_PICTURE): $(ECO_BUILD)/ec_tile/20_eco_fill.odb flow/ec_tile_eco/image.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/ec_tile_eco/image.py $(ECO_BUILD)/ec_tile/18_eco_fill.def $(ECO_BUILD)/ec_tile/eco_cells.txt 500 $@ \
+	$(PYTHON_EXE) flow/ec_tile_eco/image.py $(ECO_BUILD)/ec_tile/20_eco_fill.def $(ECO_BUILD)/ec_tile/eco_cells.txt 500 $@ \
 	    $(ECO_CELL_LEFS)

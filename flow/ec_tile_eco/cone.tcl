@@ -94,6 +94,56 @@ puts "eco: the nets of $top_outputs output ports keep a wider spacing"
 
 source $::env(ECO_EDITS)
 
+# Released nets that a register drives and the new cones read: the least
+# setup slack over the released pins that they keep, taken before the edit.
+# The cones' own registers and the removed cells do not count, so a net
+# whose released loads all go with the old cone is not listed.
+set removed_names [dict create]
+foreach name $eco_removed {
+    dict set removed_names $name 1
+}
+set kept_setup [dict create]
+set slow_loads [dict create]
+foreach connection $eco_connections {
+    lassign $connection inst_name pin kind net_name
+    if {$kind ne "old" || [dict exists $kept_setup $net_name]} {
+        continue
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set least ""
+    set shared 0
+    set timed {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $removed_names [string map {\\ {}} $name]]} {
+            set shared 1
+            continue
+        }
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set slack [get_property [get_pins "[string map {\\ {}} $name]/[[$iterm getMTerm] getName]"] slack_max]
+        if {$slack ne "" && $slack < 1e20 && ($least eq "" || $slack < $least)} {
+            set least $slack
+        }
+        if {$slack ne ""} {
+            lappend timed [list $name [[$iterm getMTerm] getName] $slack]
+        }
+    }
+    if {$least ne "" && !$shared} {
+        dict set kept_setup $net_name $least
+        foreach load $timed {
+            lassign $load name mterm_name slack
+            if {$slack >= $least + $eco_isolate_move_gap} {
+                dict lappend slow_loads $net_name [list $name $mterm_name]
+            }
+        }
+    }
+}
+
 proc eco_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
@@ -199,7 +249,11 @@ puts "eco: [llength $new_cells] cells added, [llength $eco_connections] pins con
 # of its own instead, which stands at the port buffer, so that the net gains
 # one pin and a short wire. In a trial without it, the new pins on the
 # buffered net of tile_id[3] left that port's path at +3.1 ps, the tile's
-# worst; through the buffer it came out at +5.4 ps.
+# worst; through the buffer it came out at +5.4 ps. A net that a register
+# drives is read through a buffer at the register when its kept released
+# loads have less slack than the register limit (settings.tcl), and that
+# buffer also takes over the released loads with more slack than the move
+# limit.
 set new_names [dict create]
 foreach inst $new_cells {
     dict set new_names [$inst getName] 1
@@ -215,10 +269,13 @@ set isolation_master [$db findMaster $eco_isolation_buffer]
 if {$isolation_master eq "NULL"} {
     error "eco: no master $eco_isolation_buffer"
 }
+set register_isolation_master [$db findMaster $eco_register_isolation_buffer]
+if {$register_isolation_master eq "NULL"} {
+    error "eco: no master $eco_register_isolation_buffer"
+}
 set isolation_cells {}
 foreach net_name [lsort [dict keys $leaf_nets]] {
-    if {![dict exists $released_setup $net_name]
-        || [dict get $released_setup $net_name] >= $eco_isolate_setup} {
+    if {![dict exists $released_setup $net_name]} {
         continue
     }
     set net [eco_net $net_name]
@@ -240,11 +297,27 @@ foreach net_name [lsort [dict keys $leaf_nets]] {
             set from_port 1
         }
     }
-    if {!$from_port} {
-        continue
+    if {$from_port} {
+        if {[dict get $released_setup $net_name] >= $eco_isolate_setup} {
+            continue
+        }
+        set master $isolation_master
+    } else {
+        if {![dict exists $kept_setup $net_name]
+            || [dict get $kept_setup $net_name] >= $eco_isolate_register_setup
+            || ![[$driver getMaster] isSequential]} {
+            continue
+        }
+        set master $register_isolation_master
+        if {[dict exists $slow_loads $net_name]} {
+            foreach load [dict get $slow_loads $net_name] {
+                lassign $load inst_name mterm_name
+                lappend loads [[eco_inst $inst_name] findITerm $mterm_name]
+            }
+        }
     }
     set index [llength $isolation_cells]
-    set buffer [odb::dbInst_create $block $isolation_master eco_isolation_$index]
+    set buffer [odb::dbInst_create $block $master eco_isolation_$index]
     set out [odb::dbNet_create $block eco_isolation_net_$index]
     foreach iterm $loads {
         $iterm disconnect
@@ -262,7 +335,7 @@ foreach net_name [lsort [dict keys $leaf_nets]] {
     dict set changed [$out getName] 1
     lappend isolation_cells $buffer
 }
-puts "eco: [llength $isolation_cells] released nets under $eco_isolate_setup ps of setup slack read through a buffer"
+puts "eco: [llength $isolation_cells] released nets read through a buffer (port nets under $eco_isolate_setup ps, register nets under $eco_isolate_register_setup ps)"
 
 # ----------------------------------------------------------------------------
 # First places

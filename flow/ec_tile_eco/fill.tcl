@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/ec_tile_eco/settings.tcl
 
 set ::clock_tree_built 1
-load_stage 17_eco_reroute $setup_corner
+load_stage 19_eco_hold_route $setup_corner
 set_propagated_clock [all_clocks]
 set_thread_count $threads
 
@@ -28,11 +28,11 @@ check_power_grid -net VSS
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_routed $build_dir/18_eco_fill.spef $sdc_file
+extract_routed $build_dir/20_eco_fill.spef $sdc_file
 report_clock_latency
 report_clock_skew
-report_stage_timing 18_eco_fill extracted
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/18_eco_fill.timing.rpt
+report_stage_timing 20_eco_fill extracted
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/20_eco_fill.timing.rpt
 
-save_stage 18_eco_fill
-write_verilog -remove_cells $filler_cells $build_dir/18_eco_fill.v
+save_stage 20_eco_fill
+write_verilog -remove_cells $filler_cells $build_dir/20_eco_fill.v

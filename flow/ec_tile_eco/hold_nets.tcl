@@ -39,8 +39,9 @@ if {[llength $open] == 0} {
 # with such a wire is routed anew too, unless it is a clock net or was near
 # its timing limits in the released tile. Pins that an earlier try of this
 # stage left without access are listed, and nets near them go as well.
-# New means new since the route before, so a later route does not take up
-# the neighbours of the cells that the first one wired already.
+# New means new, sized or moved since the route before, so a later route
+# does not take up the neighbours of the cells that the first one wired
+# already and stand as they stood.
 set start [eco_start_cells $::env(ECO_ROUTED_BEFORE)]
 set protected [dict create]
 set source [open $::env(ECO_PROTECTED) r]
@@ -81,7 +82,9 @@ proc add_pin_box {iterm reach} {
     }
 }
 foreach inst [$block getInsts] {
-    if {[dict exists $start [string map {\\ {}} [$inst getName]]]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $start $name]
+        && [dict get $start $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         continue
     }
     foreach iterm [$inst getITerms] {

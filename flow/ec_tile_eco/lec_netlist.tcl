@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/ec_tile_eco/settings.tcl
 
-read_db $build_dir/18_eco_fill.odb
+read_db $build_dir/20_eco_fill.odb
 set block [ord::get_db_block]
 
 # The scan outputs are left out, as the reference leaves them out.
@@ -20,4 +20,4 @@ if {[llength $outputs] != $scan_chains} {
 foreach bterm $outputs {
     odb::dbBTerm_destroy $bterm
 }
-write_verilog -remove_cells $filler_cells $build_dir/18_eco_fill.lec.v
+write_verilog -remove_cells $filler_cells $build_dir/20_eco_fill.lec.v

@@ -38,6 +38,7 @@ set statuses [eco_lock_start $start]
 # The placer spreads the new cells over the free sites around their nets,
 # where averaging alone stacked them and legalizing moved 883 of them by up
 # to 10 um.
+eco_pad_complex $start
 global_placement -skip_initial_place -density $eco_place_density
 detailed_placement
 check_placement -verbose
@@ -51,9 +52,22 @@ report_cone placed
 
 set routed [eco_routed_pins]
 eco_hold_start $start 1
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match eco_isolation_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+set held_ends [eco_focus_setup $start]
+repair_timing -setup -setup_margin $eco_place_setup_margin
+# The new cells give back the slack above the aim in smaller cells, where
+# the tool's hook allows it without new logic.
+set ::eco_recover_margin $eco_place_setup_margin
+if {![run_hook eco/recover_area]} {
+    repair_timing -recover_power 100 -skip_pin_swap -skip_vt_swap -setup_margin $eco_place_setup_margin
+}
+eco_unfocus_setup $held_ends
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells

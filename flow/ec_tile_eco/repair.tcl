@@ -42,10 +42,34 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-repair_timing -setup -setup_margin $eco_setup_margin
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set held_ends [eco_focus_setup $start]
+repair_timing -setup -setup_margin $eco_route_setup_margin
+# The new cells give back the slack above the aim in smaller cells, where
+# the tool's hook allows it without new logic.
+set ::eco_recover_margin $eco_route_setup_margin
+if {![run_hook eco/recover_area]} {
+    repair_timing -recover_power 100 -skip_pin_swap -skip_vt_swap -setup_margin $eco_route_setup_margin
+}
+eco_unfocus_setup $held_ends
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
+set changed_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        lappend changed_cells $name
+    }
+}
+puts "eco: [llength $changed_cells] cells new or sized by the repair padded by $eco_repair_padding sites"
+if {[llength $changed_cells] > 0} {
+    set_placement_padding -instances [get_cells $changed_cells] -left $eco_repair_padding -right $eco_repair_padding
+}
+eco_pad_complex $start
 detailed_placement
 check_placement -verbose
 

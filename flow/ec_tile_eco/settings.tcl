@@ -17,18 +17,55 @@ set eco_start_def   [file rootname $eco_start].def
 set eco_place_rounds 30
 set eco_place_density 0.70
 
+# Placement can keep free sites beside each new cell of six or more
+# inputs. A trial form of the change needed two, where the router left
+# spacing faults at the pins of a new OA331 gate that read one net on two
+# pins, below released cells and held wires; the released form routes
+# without them, and they spread its cone. The cells that the routed repair
+# adds or sizes keep one free site beside them when they are legalized, as
+# in trials without it such cells moved a row and left pins under held
+# wires without access.
+set eco_complex_inputs  6
+set eco_complex_padding 0
+set eco_repair_padding  1
+
 # Released nets behind an input port's buffer whose driver has less setup
 # slack than this (ps) feed the new cones through a buffer of their own,
 # placed at the driver.
 set eco_isolate_setup    30
 set eco_isolation_buffer BUFx4f_ASAP7_75t_$vt_primary
 
-# Repair aims past zero by the released routed margin. Aims of 20, 25 and
-# 35 ps were tried on the routed change and left less sign-off slack on the
-# new increment paths, since the repair then buffered the nets that they
-# share with the products.
-set eco_setup_margin $route_setup_margin
-set eco_hold_margin  $hold_margin
+# A released net that a register drives, whose released loads all stay and
+# have less setup slack than this at their pins (ps), feeds the new cones
+# through a buffer too, and that buffer also takes over the released loads
+# whose slack exceeds the net's least by eco_isolate_move_gap or more, so
+# that the register drives no more than in the release and its critical
+# load sees less. The power estimates are such registers: their update runs
+# through a ripple of weak full adders whose every stage slows with the slew
+# at the register, and three new pins on the register alone cost 11 ps there
+# at the placement estimate of a trial. The error register is another: the
+# new cones read its bits beside the released error multiples, whose paths
+# into the products lost 50 ps flat to the load in the second layout. The
+# limit is 150 ps since a register output at 128 ps in the tile was at
+# 85 ps in the flat timing of a trial. The buffer is the smallest that
+# drives the new pins within their slack, since the tile's utilization
+# leaves little room (specification, section 11.4).
+set eco_isolate_register_setup   150
+set eco_isolate_move_gap         40
+set eco_register_isolation_buffer BUFx2_ASAP7_75t_$vt_primary
+
+# Setup repair of the change is aimed at the cone's own paths alone (see
+# eco_focus_setup): at placement by the released routed margin, and on the
+# routed change 20 ps past zero, since the flat timing, with the kit's via
+# resistance, comes out below the router's extraction on the U stage.
+# After each such repair the new cells give back the slack above that aim
+# in smaller cells, without new logic, so that the tile's utilization stays
+# within its bound; aims of 30 ps or more, or a repair without that
+# recovery, left the tile above it in the trials.
+set eco_setup_margin       $route_setup_margin
+set eco_place_setup_margin 4
+set eco_route_setup_margin 20
+set eco_hold_margin        $hold_margin
 
 # ----------------------------------------------------------------------------
 # Route
@@ -76,7 +113,13 @@ proc eco_start_cells {{def ""}} {
             break
         } elseif {$inside && [regexp {^\s*- (\S+) (\S+)} $line -> name master]} {
             if {![string match FILLER_* $name]} {
-                dict set names [string map {\\ {}} $name] 1
+                set place ""
+                regexp {\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> x y
+                if {[info exists x]} {
+                    set place [list $x $y]
+                    unset x y
+                }
+                dict set names [string map {\\ {}} $name] [list $master $place]
             }
         }
     }
@@ -166,5 +209,219 @@ proc eco_hold_start {start value} {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             $net setDoNotTouch $value
         }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repair aimed at the change
+# ----------------------------------------------------------------------------
+
+# Ends of the paths that the change made: the changed and the new registers'
+# data pins
+proc eco_cone_ends {} {
+    return [get_pins -hierarchical {u_adapt.accumulators*/D u_adapt.increments*/D}]
+}
+
+# Setup repair of the change sees only the paths to the cone's registers.
+# Every other end is released and held: its cells and wires cannot change,
+# and its misses at the placement estimate (scan_out[2] at -16.9 ps) made
+# the repair stop early and take its steps back. The released ends are
+# taken out of setup timing for the repair alone; the exception is removed
+# again in the same session, before any timing is reported or saved, and no
+# constraint file holds it. Since the repair then no longer sees the
+# released paths, every net that still feeds a released cell's timed input
+# is held too, whether or not the change took its wire up, so that no
+# buffer or move of the repair can slow a released path. Returns what to
+# restore.
+proc eco_focus_setup {start} {
+    set cone [dict create]
+    foreach pin [eco_cone_ends] {
+        dict set cone [get_full_name $pin] 1
+    }
+    set ends {}
+    foreach pin [all_registers -data_pins] {
+        if {![dict exists $cone [get_full_name $pin]]} {
+            lappend ends $pin
+        }
+    }
+    set ends [concat $ends [all_outputs]]
+    set_false_path -setup -to $ends -comment "repair of the change only; removed after the repair"
+    set nets {}
+    set cells {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set released 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI SE}
+                && [dict exists $start [string map {\\ {}} [[$iterm getInst] getName]]]} {
+                set released 1
+                break
+            }
+        }
+        if {!$released} {
+            continue
+        }
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend nets $net
+        }
+        # A new cell that such a net feeds keeps its size, so that its input
+        # load on the released path stays as placed.
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend cells $inst
+            }
+        }
+    }
+    return [list $ends $nets $cells]
+}
+
+proc eco_unfocus_setup {held} {
+    lassign $held ends nets cells
+    unset_path_exceptions -setup -to $ends
+    foreach net $nets {
+        $net setDoNotTouch 0
+    }
+    foreach inst $cells {
+        $inst setDoNotTouch 0
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Released ends below the hold margin
+# ----------------------------------------------------------------------------
+
+# The change's wires run beside the clock tree's leaf nets, and its new
+# flip-flops load the leaves. In a trial of the smaller increment this slowed
+# the gated leaf of a history entry by 1.0 ps and moved a scan launch 0.3 ps
+# earlier, so released hold paths fell below the release's bar: port paths
+# of ft_in[11] and ft_in[24] (+4.35 and +4.63 ps at sign-off) and a scan
+# path (+5.0 ps flat). A stage after the change's route therefore gives a
+# released end whose hold slack at the fast corner is below the hold margin
+# a delay cell in front of it, as a hold ECO of the routed tile would, and
+# routes only the nets that this splits. Port ends get a guard on top: their
+# budget refers to the register nearest the mean clock arrival, which this
+# session picks over both corners and sign-off at the fast corner alone. In
+# that trial this stage saw the port ends 1.9 to 4.2 ps above sign-off's
+# timer, and most of them (those of ft_in[11]) 3.3 to 4.2 ps above, so the
+# guard of 3 ps takes every port end seen below 9 ps (ps).
+set eco_release_hold_margin $hold_margin
+set eco_port_hold_guard     3
+
+# Released data pins with less hold slack than their limit, as a dict of
+# limit and pins (database terminals): eco_release_hold_margin, plus
+# eco_port_hold_guard for ends fed from an input port.
+proc eco_released_hold_ends {start} {
+    global eco_release_hold_margin eco_port_hold_guard
+    set port_limit [expr {$eco_release_hold_margin + $eco_port_hold_guard}]
+    set ends [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $port_limit] {
+        set end [get_property $path endpoint]
+        if {[$end is_top_level_port]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $end]
+        if {![dict exists $start [string map {\\ {}} [[$iterm getInst] getName]]]} {
+            continue
+        }
+        set limit $eco_release_hold_margin
+        if {[[get_property $path startpoint] is_top_level_port]} {
+            set limit $port_limit
+        }
+        set slack [get_property $path slack]
+        if {$slack < $limit} {
+            dict lappend ends $limit $iterm
+            puts [format "eco: released end %s at %.2f ps, limit %.1f ps" [get_full_name $end] $slack $limit]
+        }
+    }
+    return $ends
+}
+
+# Hold repair of the listed released ends alone, to the given margin: every
+# other net and cell is held for the repair, and restored after it. The ends'
+# cells are freed so that their pins can move to the delay cell; they stay
+# locked in place.
+proc eco_repair_released_hold {ends margin} {
+    set block [ord::get_db_block]
+    set free_nets [dict create]
+    set free_cells [dict create]
+    foreach iterm $ends {
+        dict set free_nets [[$iterm getNet] getName] 1
+        dict set free_cells [[$iterm getInst] getName] 1
+    }
+    set held_nets {}
+    set freed_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set free [dict exists $free_nets [$net getName]]
+        if {$free && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend freed_nets $net
+        } elseif {!$free && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    set held_cells {}
+    set freed_cells {}
+    foreach inst [$block getInsts] {
+        set free [dict exists $free_cells [$inst getName]]
+        if {$free && [$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend freed_cells $inst
+        } elseif {!$free && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+    repair_timing -hold -hold_margin $margin
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+    foreach net $freed_nets {
+        $net setDoNotTouch 1
+    }
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
+    }
+    foreach inst $freed_cells {
+        $inst setDoNotTouch 1
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Room beside complex cells
+# ----------------------------------------------------------------------------
+
+# Every new cell of eco_complex_inputs or more inputs keeps eco_complex_padding
+# free sites on either side whenever the change's cells are legalized, after
+# the repair too, where a buffer that the repair set beside such a gate left
+# its pins without access in three tries of the route.
+proc eco_pad_complex {start} {
+    global eco_complex_inputs eco_complex_padding
+    set complex {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $start [string map {\\ {}} [$inst getName]]] || [$inst getPlacementStatus] eq "LOCKED"} {
+            continue
+        }
+        set inputs 0
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                incr inputs
+            }
+        }
+        if {$inputs >= $eco_complex_inputs} {
+            lappend complex [$inst getName]
+        }
+    }
+    puts "eco: [llength $complex] new cells of $eco_complex_inputs or more inputs padded by $eco_complex_padding sites"
+    if {[llength $complex] > 0} {
+        set_placement_padding -instances [get_cells $complex] -left $eco_complex_padding -right $eco_complex_padding
     }
 }
