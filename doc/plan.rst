@@ -1094,11 +1094,11 @@ same edge from the same registers.
 
 The increment is formed so that the late signals of the G stage pass few
 gates. Only ``r >= 16`` shifts out a bit of the product, and then bit
-``r-1`` of ``x`` is bit ``r-16`` of the product. The leading one of the
-power estimate, which gives ``sh``, is formed as a one-hot word, and that
-word moved right by the step marks the first bit out directly, so the
-increment does not wait for the shift register's input, whose adder
-settles late. Every product is an odd multiple of the error (1, 3 or 9
+``r-1`` of ``x`` is bit ``r-16`` of the product. The position
+``sh - step - 1`` of the first bit out is formed from the leading one of
+the power estimate, which gives ``sh``, and the step alone, and decoded to
+a one-hot mark of that bit (none when ``sh <= step``), so the increment
+does not wait for the shift register's input, whose adder settles late. Every product is an odd multiple of the error (1, 3 or 9
 times ``+-e``), so its bits below the first bit out are clear exactly when
 the error's are, and that test is made on the error under the same mark.
 The first bit is taken from the three positive multiples ``e``, ``3e`` and
@@ -1127,8 +1127,10 @@ forms the position ``sh - step - 1`` from the leading one and the step and
 decodes it to the one-hot mark, in place of moving a one-hot leading one by
 the step for each coefficient (31.6 um2 less in synthesis); with those
 scripts it met the flat setup bar within the bound, but missed two hold
-bars of release 1.1 on released paths, so it was not released either (run
-record *ECO 1*, section 15).
+bars of release 1.1 on released paths, so it was not released then (run
+record *ECO 1*, section 15). Release 1.2 is that smaller form: with the
+released ends' hold repair of section 11.4 it meets every margin of
+release 1.1 (run record *ECO 1*, sections 16 and 17).
 
 .. list-table:: Register added by release 1.2
    :header-rows: 1
@@ -1195,8 +1197,13 @@ The tile's ECO is a scripted stage on the released routed database
    included, held as special wiring, and their wiring is spliced into the
    database. The router otherwise moves neighbouring nets and clock wires,
    whatever their wire type (design review, finding 14).
-6. Timing is repaired, the tile is filled, and the ECO tile's GDS, netlist,
-   LEF, SPEF and Liberty views (SS, TT, FF) are written.
+6. Timing is repaired on the extracted wires and the changed nets are
+   routed again in the same way.
+7. Released ends that the change brought below the hold margin get a delay
+   cell, and only the nets that these split, and the routed nets over
+   their pins, are routed again in the same way.
+8. The tile is filled, and the ECO tile's GDS, netlist, LEF, SPEF and
+   Liberty views (SS, TT, FF) are written.
 
 A new cone ends at register outputs, at ports behind their buffers and at
 the data input of every unchanged register, which carries the same signal
@@ -1215,7 +1222,30 @@ at the port buffer (four nets), so that its port path keeps its load. When
 repair or legalization moves a new cell, the nets on its pins lose their
 wires and are routed again.
 
-The ECO tile's final database is ``build/eco/ec_tile/18_eco_fill``, linked
+The change's setup repair is aimed at the paths into the changed
+registers: at placement to a margin of 4 ps and on the routed change to
+20 ps, each followed by an area recovery of the new cells that rebuilds no
+logic, so that the tile stays within its utilization bound of 52% within
+one point. Register outputs that the new cones read, whose released loads
+have less than 150 ps of setup slack, feed the new pins through a buffer
+at the register, which also takes over the released loads 40 ps or more
+above the net's least. The cells that the routed repair adds or sizes keep
+one free site beside them.
+
+The change's wires run beside the clock tree's leaf nets and its new
+flip-flops load the leaves, which moved a few released hold paths by up to
+1 ps (run record *ECO 1*, section 16). After the change's second route, a
+stage of its own times the tile at both corners and gives every released
+register input with less hold slack than the flow's hold margin (6 ps) a
+delay cell in front of it, with every other cell and net held. An end fed
+from an input port gets a guard of 3 ps on top, because its budget refers
+to the register nearest the mean clock arrival, which that session picks
+over both corners and the sign-off timer at the fast corner alone: in the
+trial the stage saw the port ends 1.9 to 4.2 ps above the sign-off timer.
+The delay cells, the nets that they split and the routed nets over their
+pins are then routed with every other wire held.
+
+The ECO tile's final database is ``build/eco/ec_tile/20_eco_fill``, linked
 under the released final stage's name (``12_fill``) for the view script. A
 sub-make on the change's build folder, without the release's layout stages,
 runs the release's rules for the views, the GDS and the checks. The cells

@@ -141,3 +141,12 @@ eco-trial-28,ec_tile,ECO second route (trial; smaller increment; 3 markers left)
 eco-trial-30,arvika_ec,flat func setup SS (ECO trial; smaller increment; not released),22.4,,20.3,,,,runs/eco-1.rst
 eco-trial-30,arvika_ec,flat func hold FF (ECO trial; smaller increment; not released),,,5.0,,,,runs/eco-1.rst
 eco-trial-30,ec_tile,ECO tile sign-off slack --only (trial; setup and hold),5.31,,4.35,,,5344.7,runs/eco-1.rst
+eco-trial-31,ec_tile,ECO released-end hold in the repair stage (trial; views hold at FF),,,4.45,,0,,runs/eco-1.rst
+eco-trial-32,ec_tile,ECO second route (trial; port guard 4.5 ps; 68 markers left),,,,,68,,runs/eco-1.rst
+eco-trial-33,ec_tile,ECO second route (trial; port guard 3 ps; 32 markers left),,,,,32,,runs/eco-1.rst
+eco-trial-34,arvika_ec,flat func setup SS (ECO trial; released-end hold stage),22.4,,20.3,,,,runs/eco-1.rst
+eco-trial-34,arvika_ec,flat func hold FF (ECO trial; released-end hold stage),,,5.8,,,,runs/eco-1.rst
+eco-trial-34,ec_tile,ECO tile sign-off slack --only (trial; setup and hold),5.31,,5.69,,0,5345.4,runs/eco-1.rst
+eco-trial-34,arvika_ec,ECO top sign-off slack --only (trial; setup and hold),55.5,,7.3,,,,runs/eco-1.rst
+release-1-2c,arvika_ec,flat func setup SS (ECO release run; third layout),22.4,,5.8,,,,runs/eco-1.rst
+release-1-2c,ec_tile,ECO tile sign-off (release run; third layout),5.31,,5.69,,0,5345.4,runs/eco-1.rst

@@ -24,8 +24,8 @@ arvika_ec_eco,exceptions,14
 arvika_ec_eco,hold_slack_ns,0.007314
 arvika_ec_eco,max_delays_ns,0.941
 arvika_ec_eco,period_ns,0.941
-arvika_ec_eco,power_mw,287.909
-arvika_ec_eco,setup_slack_ns,0.054754
+arvika_ec_eco,power_mw,288.261
+arvika_ec_eco,setup_slack_ns,0.055548
 arvika_ec_eco,synth_cells,13050
 arvika_ec_eco,timed_endpoints,34000
 arvika_ec_eco,wire_length_um,355671
@@ -45,15 +45,15 @@ ec_tile,timed_endpoints,23640
 ec_tile,wire_length_um,252824
 ec_tile_eco,bench_cycles,17308
 ec_tile_eco,bench_symbols_per_cycle,25
-ec_tile_eco,cell_area_um2,5342.45
+ec_tile_eco,cell_area_um2,5345.42
 ec_tile_eco,core_area_um2,10092.4
 ec_tile_eco,die_area_um2,10315.1
 ec_tile_eco,excepted_endpoints,0
 ec_tile_eco,exceptions,2
-ec_tile_eco,hold_slack_ns,0.005317
+ec_tile_eco,hold_slack_ns,0.005686
 ec_tile_eco,period_ns,0.941
-ec_tile_eco,power_mw,22.4304
-ec_tile_eco,setup_slack_ns,0.004889
-ec_tile_eco,synth_cells,28373
+ec_tile_eco,power_mw,22.4598
+ec_tile_eco,setup_slack_ns,0.005307
+ec_tile_eco,synth_cells,28143
 ec_tile_eco,timed_endpoints,23676
-ec_tile_eco,wire_length_um,262195
+ec_tile_eco,wire_length_um,260572

@@ -33,27 +33,23 @@ replaced.
 
 ![Release 1.2 tile, the ECO's cells in red (make eco-picture)](doc/images/ec_tile_eco.png)
 
-A clean clone of commit 56d6bae ran `make signoff SIGNOFF_ARGS=--record`
-(run `release-1-2b`, 105 minutes): release 1.1 rebuilt from synthesis and
-then the ECO of both levels, with **SIGNOFF PASS** from the sign-off
-command `signoff` on all four configurations, the ECO tile
+A clean clone of commit cf94e01 ran `make signoff SIGNOFF_ARGS=--record`
+(run `release-1-2c`, 86 minutes, exit 0): release 1.1 rebuilt from
+synthesis and then the ECO of both levels, with **SIGNOFF PASS** from the
+sign-off command `signoff` on all four configurations, the ECO tile
 (`signoff/ec_tile_eco.toml`) and the ECO top (`signoff/arvika_ec_eco.toml`)
 among them, and every own check passing on the release's and the ECO's
-results. `signoff/pending` is empty. Release 1.2 misses one requirement of
-the change: flat setup at func SS is +10.4 ps against release 1.1's
-+20.8 ps; every other margin is at or above release 1.1's (see the table
-below and *Status*). The hand-off of release 1.2 (`make handoff
-HANDOFF_RUN=release-1-2b`) followed in the same clone. After 56d6bae,
-commit 8e23f75 moved the ECO's loading of the released top into one
-procedure (the port slacks and the re-timing it gives are unchanged,
-checked by a rebuild), commit 2ee28e8 extended the rounding test (its
-mutant draws are named in the table), and the others change documents and
-the trial files under `eco/trial`. A fourth round of layout trials after
-0c7faab reached the flat bar (+21.6 to +29.5 ps) only with tile
-utilizations of 53.2% to 53.35%, above the bound of 52% within one point,
-or, with a smaller increment, within the bound but 0.65 ps and 0.1 ps short
-of two hold bars, so none of them was released either (run record *ECO 1*,
-section 15).
+results. `signoff/pending` is empty. Every margin of release 1.1 is met:
+flat setup at func SS is +22.4 ps against +20.8 ps, tile hold +5.7 ps
+against +5.0 ps (see the table below). This third layout uses the smaller
+increment (the first bit out decoded from the leading one and the step),
+setup repairs aimed at the change's paths with area recovery, and a stage
+that gives released ends that the change moved below the hold margin a
+delay cell (run record *ECO 1*, section 16). The hand-off of release 1.2
+(`make handoff HANDOFF_RUN=release-1-2c`) followed in the same clone and
+exited 0. The second layout (run `release-1-2b`, commit 56d6bae, flat
+setup +10.4 ps) is replaced. The tile picture above is still the second
+layout's; it was not drawn again from run `release-1-2c`.
 
 ## Release 1.1
 
@@ -96,7 +92,7 @@ sign-off figures are also in `runs/signoff.csv`, and the run records are in
 | long nets at the top, setup slack at SS | at least 94 ps at global and detailed route, in two builds | error broadcast 99.5 ps and 100.9 ps (102.3 ps at sign-off); compute reset 291.9 and 303.1 ps; read-back links' reset 145.4 and 154.6 ps; configuration 247.3 and 228.1 ps; the same to 1.1 ps with half the M9 straps drawn at fill | release-1-1 (*Top route 4*, builds I2 and J) |
 | static IR drop, tile | 1.0% | 0.48% `VDD`, 0.57% `VSS` | release-1-1 |
 | static IR drop, top | 2.0% | 1.77% `VDD`, 1.55% `VSS` | release-1-1 |
-| power (TT, workload) | none set | 22.16 mW a tile, 284.7 mW the block | release-1-1 |
+| power (TT, workload) | none set | 22.16 mW a tile, 284.7 mW the block | 22.46 mW a tile, 288.3 mW the block | release-1-2c |
 | tile utilization | 52%, within 1 point | 51.7% | release-1-1 |
 | tile die | at most 10,800 um2 | 10,315 um2 (83.052 um x 124.200 um) | release-1-1 |
 | top die | at most 156,000 um2 | 149,088 um2 (1086.966 um x 137.160 um) | release-1-1 |
@@ -116,9 +112,12 @@ The flow's own timer's figures per stage are in `runs/runs.csv`.
 
 ### Release 1.2 against release 1.1
 
-Each figure of release 1.2 is from the run `release-1-2b`, `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit 56d6bae (run record *ECO
-1*, section 13), unless another run is named. Run `mutants-1-2c` is `signoff run
+Each figure of release 1.2 is from the run named in its row. Run
+`release-1-2c` is `make signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit cf94e01 (the third layout, run record *ECO 1*, section 16). Rows
+still naming `release-1-2b` (the second layout, commit 56d6bae) were not
+read again from run `release-1-2c`; their checks passed in it, but the
+figures may differ slightly. Run `mutants-1-2c` is `signoff run
 --only design,bench,mutants,coverage` of both ECO configurations at commit
 2ee28e8, whose rounding test is longer (run record *ECO 1*, section 14.3);
 its coverage equals `release-1-2b`'s. The margins of release 1.1
@@ -127,19 +126,19 @@ release's own levels in that run equal release 1.1's.
 
 | Target | Limit or bar | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|
-| sign-off verdict, ECO tile (`ec_tile_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, 27 checks passed | release-1-2b |
-| sign-off verdict, ECO top (`arvika_ec_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, 29 checks passed | release-1-2b |
-| own checks on the ECO's results | all pass | all pass | all pass | release-1-2b |
-| tile setup (SS) and hold (FF) | at least +4.8 ps and +5.0 ps | +4.8 ps, +5.0 ps | +4.9 ps, +5.3 ps | release-1-2b |
-| top setup (SS) and hold (FF) | at least +53.2 ps and +7.3 ps | +53.2 ps, +7.3 ps | +54.8 ps, +7.3 ps | release-1-2b |
-| flat timing, func, setup (SS) and hold (FF) | at least +20.8 ps and +5.1 ps | +20.8 ps, +5.1 ps | **+10.4 ps (miss, -10.4 ps)**, +5.3 ps | release-1-2b |
-| flat timing, shift, setup (SS) and hold (FF) | at least +348.0 ps and +5.1 ps | +348.0 ps, +5.1 ps | +348.0 ps, +5.3 ps | release-1-2b |
-| clock insertion and skew, both levels | 595 ps, 100 ps | 553.3 ps, 73.1 ps | 553.2 ps, 73.0 ps | release-1-2b |
+| sign-off verdict, ECO tile (`ec_tile_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, 27 checks passed | release-1-2c |
+| sign-off verdict, ECO top (`arvika_ec_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, 29 checks passed | release-1-2c |
+| own checks on the ECO's results | all pass | all pass | all pass | release-1-2c |
+| tile setup (SS) and hold (FF) | at least +4.8 ps and +5.0 ps | +4.8 ps, +5.0 ps | +5.3 ps, +5.7 ps | release-1-2c |
+| top setup (SS) and hold (FF) | at least +53.2 ps and +7.3 ps | +53.2 ps, +7.3 ps | +55.5 ps, +7.3 ps | release-1-2c |
+| flat timing, func, setup (SS) and hold (FF) | at least +20.8 ps and +5.1 ps | +20.8 ps, +5.1 ps | +22.4 ps, +5.8 ps | release-1-2c |
+| flat timing, shift, setup (SS) and hold (FF) | at least +348.0 ps and +5.1 ps | +348.0 ps, +5.1 ps | +348.0 ps, +5.8 ps | release-1-2c |
+| clock insertion and skew, both levels | 595 ps, 100 ps | 553.3 ps, 73.1 ps | 553.0 ps, 72.8 ps | release-1-2c |
 | U stage setup at SS, trial of the increment there | +20.8 ps aimed | +20.8 ps | +12.4 ps, so the increment is formed in the G stage | *ECO 1*, section 1 |
 | frozen figures, tile | goals of the configuration | - | 4,229 cells added (at most 4,600), 2,932 removed (3,151), 0 moved, 0 resized, 8,897 nets rerouted (9,400); ports, pins, outline, clock tree and placement kept | release-1-2b |
 | frozen figures, top | ports, netlist, clock tree kept; 0 cells added, removed or resized | - | as the bar | release-1-2b |
-| tile cell area and utilization | 52%, within 1 point | 5,213 um2, 51.7% | 5,342 um2, 52.9% | release-1-2b |
-| power (TT, workload) | none set | 22.16 mW a tile, 284.7 mW the block | 22.43 mW a tile, 287.9 mW the block | release-1-2b |
+| tile cell area and utilization | 52%, within 1 point | 5,213 um2, 51.7% | 5,345 um2, 52.97% (the own check prints 53.0%) | release-1-2c |
+| power (TT, workload) | none set | 22.16 mW a tile, 284.7 mW the block | 22.46 mW a tile, 288.3 mW the block | release-1-2c |
 | static IR drop, worst rail, tile and top | 1.0% and 2.0% | 0.57%, 1.77% | 0.57%, 1.79% | release-1-2b |
 | SLVT share, register file region | 32%, 50% | 0% tile, 21.2% | 0% tile, 21.2% | release-1-2b |
 | scan chains | every chain shifts | 8 x 683 (tile) | 683 x 6, 692, 683 (tile); 8,595 x 4, 8,596 x 3, 8,703 and 80 (top) | release-1-2b |
@@ -217,41 +216,17 @@ levels routed to GDS with their hand-off views and notes, the whole sign-off
 of each level with the release bars (SIGNOFF PASS), and every own check.
 Release 1.2 adds the rounding change as an ECO on both levels, with SIGNOFF
 PASS on both ECO configurations and every own check passing on its
-results (run `release-1-2b`).
+results (run `release-1-2c`).
 
 Open and weak points:
 
-- Release 1.2 misses the change's bar that no margin falls below release
-  1.1's in one figure: flat setup at func SS fell from +20.8 to +10.4 ps,
-  on the increment path of tile 1 (`error_value[1]` to `increments[6]`).
-  The cones that the change re-synthesizes and places among locked cells
-  come out slower than the release's own placement: in the trials the U
-  stage kept +1.9 to +11.7 ps flat, and forming the increment there had
-  cost it 8.4 ps (run record *ECO 1*, sections 1 and 12). A third round
-  of trials (section 14: the product's sign from the error and the
-  regressor, the increment selected last, padding beside complex gates,
-  buffered power-estimate nets and a repair aimed at the cone's paths)
-  reached +14.5 ps at best, and where its repair lifted the U stage above
-  +35 ps, the released path into `products` fell to between -7.0 and
-  +10.3 ps; none of its layouts was signed off. A fourth round (section
-  15) met the flat bar with the power-estimate, error and symbol registers
-  read through buffers and the repair aimed at the cone (+21.6 ps with the
-  late-select form, +26.2 and +29.5 ps with the released form), but only
-  at tile utilizations of 53.2% to 53.35% against the bound of 52% within
-  one point: the cone swap leaves 12 to 14 um2 for every buffer and repair
-  of the change, and the repair that lifts the U stage took 22 to 42 um2.
-  Cheaper repairs, of the routed change alone, fitted the bound (52.95%)
-  but left the U stage at -1.4 to +8.3 ps. A smaller increment
-  (`eco/trial/e-decoded-index.patch`, the first bit's position decoded in
-  place of a shifted one-hot word) with those scripts met the flat setup
-  bar (+22.4 ps) at 52.96%, with the top at +55.5 and +7.3 ps, but missed
-  two hold bars on released paths, the tile's (+4.35 ps on the port path
-  of `ft_in[11]`, bar +5.0 ps) and the flat one (+5.0 ps, bar +5.1 ps), so
-  it was not released either. The specification's limits hold at every
-  level.
-- Timing margins are thin: the tile keeps +4.9 ps of setup and +5.3 ps of
+- Release 1.2 (run `release-1-2c`) meets every margin of release 1.1; the
+  earlier layouts and trials that missed them are in run record *ECO 1*.
+  `make eco-lec` was not run on this third layout (it proved the second
+  layout EQUIVALENT); the sign-off's `equiv` and `rtl` checks passed on it.
+- Timing margins are thin: the tile keeps +5.3 ps of setup and +5.7 ps of
   hold at sign-off in release 1.2 (+4.8 and +5.0 ps in release 1.1), the
-  top +54.8 ps and +7.3 ps (+53.2 and +7.3 ps). In the trials a change of
+  top +55.5 ps and +7.3 ps (+53.2 and +7.3 ps). In the trials a change of
   the ECO's route alone moved the tile's figures by up to 3 ps.
 - The tile's Liberty views are raised to the routed tile's checks at one
   input slew (20 ps) and load (3 fF). At slews of 5 and 60 ps they flatter
