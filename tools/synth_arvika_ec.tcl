@@ -34,7 +34,7 @@ set options {}
 foreach parameter $::env(SYNTH_PARAMS) {
     lappend options -parameter $parameter
 }
-read_rtl -top arvika_ec -blackbox ec_tile -include $::env(RTL_DIR) {*}$options {*}$sources
+read_rtl -top arvika_ec -blackbox $::env(TILE_NAME) -include $::env(RTL_DIR) {*}$options {*}$sources
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
 
 # Port budgets count from the mean clock arrival at the registers, so the

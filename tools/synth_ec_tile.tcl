@@ -41,7 +41,7 @@ if {$::env(SYNTH_KEEP) eq "all"} {
     set_keep_hierarchy {*}$::env(SYNTH_KEEP)
 }
 
-read_rtl -top ec_tile -include $::env(RTL_DIR) {*}$options {*}$sources
+read_rtl -top $::env(TILE_NAME) -include $::env(RTL_DIR) {*}$options {*}$sources
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
 
 # Port budgets count from the mean clock arrival at the registers, so the
