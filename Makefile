@@ -8,7 +8,11 @@ BUILD           := build
 FLOW_DIR        := $(CURDIR)/flow
 SIGNOFF_DIR     := /opt/signoff
 
-export FLOW_DIR
+# Module name of the tile, which also names its build folder, views and
+# sign-off files. The four-tap derivative sets it in its own sub-make.
+TILE_NAME       ?= ec_tile
+
+export FLOW_DIR TILE_NAME
 
 .PHONY: all ci ci-flow clean signoff FORCE
 all: tile-place
@@ -79,7 +83,7 @@ $(BUILD)/unit/%.log: tests/unit/%.f tests/unit/%_tb.sv $(sort $(wildcard rtl/*.s
 	@mv $@.run $@
 
 clean:
-	rm -rf $(BUILD)/ec_tile $(BUILD)/synth
+	rm -rf $(BUILD)/$(TILE_NAME) $(BUILD)/synth
 
 # ----------------------------------------------------------------------------
 # Top synthesis

@@ -5,9 +5,9 @@
 TOP             := $(BUILD)/arvika_ec
 TOP_SDC         := constraints/arvika_ec.func.sdc
 TOP_TILE_SDC    := constraints/ec_tile.func.sdc
-TOP_TILE_PLACED ?= $(BUILD)/ec_tile/5_place_detail.odb
-TOP_ABSTRACT    := $(TOP)/ec_tile
-TOP_VIEWS       ?= $(BUILD)/ec_tile/views
+TOP_TILE_PLACED ?= $(BUILD)/$(TILE_NAME)/5_place_detail.odb
+TOP_ABSTRACT    := $(TOP)/$(TILE_NAME)
+TOP_VIEWS       ?= $(BUILD)/$(TILE_NAME)/views
 TOP_CORNERS     := SS TT FF
 TOP_COMMON      := $(wildcard flow/common/*.tcl) flow/arvika_ec/settings.tcl flow/arvika_ec/long_nets.tcl \
                    $(wildcard tools/hooks/*.tcl)
@@ -26,7 +26,7 @@ export TOP_BUILD = $(abspath $(TOP))
 .PHONY: top-abstract top-floorplan top-scan top-grid top-place-global top-place top-cts top-route-global \
         top-route top-gds top-handoff top-signoff top-images
 
-top-abstract:      $(foreach corner,$(TOP_CORNERS),$(TOP_ABSTRACT)/ec_tile_$(corner).lib)
+top-abstract:      $(foreach corner,$(TOP_CORNERS),$(TOP_ABSTRACT)/$(TILE_NAME)_$(corner).lib)
 top-floorplan:     $(TOP)/1_floorplan.odb
 top-scan:          $(TOP)/2_scan_swap.odb
 top-grid:          $(TOP)/3_grid.odb
@@ -55,19 +55,19 @@ top_env = taskset -c $(TOP_CPUS) env TOP_SDC=$(abspath $(TOP_SDC)) TOP_NETLIST=$
 $(TOP_ABSTRACT)/abstract.inputs: $(TOP_TILE_PLACED) FORCE
 	$(call content_stamp,$(TOP_TILE_PLACED) $(TOP_TILE_SDC) flow/arvika_ec/abstract.tcl $(TOP_COMMON),abstract)
 
-$(TOP_ABSTRACT)/ec_tile_%.lib: $(TOP_ABSTRACT)/abstract.inputs
+$(TOP_ABSTRACT)/$(TILE_NAME)_%.lib: $(TOP_ABSTRACT)/abstract.inputs
 	@mkdir -p $(@D)
 	ABSTRACT_CORNER=$* $(top_env) TILE_VIEWS=$(abspath $(TOP_ABSTRACT)) \
 	$(call pnr_run,flow/arvika_ec/abstract.tcl,$(TOP_ABSTRACT)/abstract_$*.log) \
 	    || { tail -20 $(TOP_ABSTRACT)/abstract_$*.log; exit 1; }
 
-$(TOP_ABSTRACT)/ec_tile.lef: $(TOP_ABSTRACT)/ec_tile_SS.lib
+$(TOP_ABSTRACT)/$(TILE_NAME).lef: $(TOP_ABSTRACT)/$(TILE_NAME)_SS.lib
 
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
 
-TOP_VIEW_FILES  := $(TOP_VIEWS)/ec_tile.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/ec_tile_$(corner).lib)
+TOP_VIEW_FILES  := $(TOP_VIEWS)/$(TILE_NAME).lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(TILE_NAME)_$(corner).lib)
 
 top_stage_input = $(if $(filter 1,$(1)),$(TOP)/synth.v $(TOP_VIEW_FILES),$(TOP)/$(word $(shell expr $(1) - 1),$(TOP_STAGES)).odb)
 
@@ -95,10 +95,10 @@ $(foreach index,$(shell seq $(words $(TOP_STAGES))),$(eval $(call top_stage,$(in
 
 # The top's GDS is streamed from the final DEF with the cells' and the tile's
 # own layouts, kept as instances.
-$(TOP_HANDOFF)/arvika_ec.gds: $(TOP_FINAL).odb flow/arvika_ec/gds.py $(TOP_VIEWS)/ec_tile.gds $(TOP_VIEWS)/ec_tile.lef
+$(TOP_HANDOFF)/arvika_ec.gds: $(TOP_FINAL).odb flow/arvika_ec/gds.py $(TOP_VIEWS)/$(TILE_NAME).gds $(TOP_VIEWS)/$(TILE_NAME).lef
 	@mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/arvika_ec/gds.py $(TOP_FINAL).def $@.new \
-	    $(TOP_VIEWS)/ec_tile.lef $(TOP_VIEWS)/ec_tile.gds "$(TOP_FLAVOURS)" arvika_ec \
+	    $(TOP_VIEWS)/$(TILE_NAME).lef $(TOP_VIEWS)/$(TILE_NAME).gds "$(TOP_FLAVOURS)" arvika_ec $(TILE_NAME) \
 	    > $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; exit 1; }
 	@mv $@.new $@
 	@tail -1 $(TOP)/gds.log
@@ -110,10 +110,10 @@ $(TOP_HANDOFF)/arvika_ec.v: $(TOP_FINAL).odb
 # Parasitics with the kit's via resistance, which the router's own
 # extraction leaves out. Every corner shares them, since the kit has one set
 # of extraction rules.
-$(TOP_HANDOFF)/arvika_ec.spef: $(TOP_FINAL).odb $(TOP_VIEWS)/ec_tile.lef scripts/handoff_spef.tcl
+$(TOP_HANDOFF)/arvika_ec.spef: $(TOP_FINAL).odb $(TOP_VIEWS)/$(TILE_NAME).lef scripts/handoff_spef.tcl
 	@mkdir -p $(@D)
 	taskset -c $(TOP_CPUS) env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) HANDOFF_DEF=$(abspath $(TOP_FINAL)).def \
-	HANDOFF_LEFS="$(abspath $(TOP_VIEWS))/ec_tile.lef" HANDOFF_SPEF=$(abspath $@).new \
+	HANDOFF_LEFS="$(abspath $(TOP_VIEWS))/$(TILE_NAME).lef" HANDOFF_SPEF=$(abspath $@).new \
 	$(call handoff_layout_run,scripts/handoff_spef.tcl,$(TOP)/spef.log) || { tail -5 $(TOP)/spef.log; exit 1; }
 	@mv $@.new $@
 

@@ -15,14 +15,14 @@ CHECK_STAGE     ?=
 ifeq ($(CHECK_STAGE),)
 CHECK_TILE_DB      ?= $(TILE_FINAL).odb
 CHECK_TOP_DB       ?= $(TOP_FINAL).odb
-CHECK_TILE_NETLIST ?= $(TILE_VIEWS)/ec_tile.v
+CHECK_TILE_NETLIST ?= $(TILE_VIEWS)/$(TILE_NAME).v
 CHECK_TOP_NETLIST  ?= $(TOP_HANDOFF)/arvika_ec.v
-CHECK_TILE_SPEF    ?= $(TILE_VIEWS)/ec_tile.spef
+CHECK_TILE_SPEF    ?= $(TILE_VIEWS)/$(TILE_NAME).spef
 CHECK_TOP_SPEF     ?= $(TOP_HANDOFF)/arvika_ec.spef
 else
-CHECK_TILE_DB      ?= $(BUILD)/ec_tile/$(CHECK_STAGE).odb
+CHECK_TILE_DB      ?= $(BUILD)/$(TILE_NAME)/$(CHECK_STAGE).odb
 CHECK_TOP_DB       ?= $(BUILD)/arvika_ec/$(CHECK_STAGE).odb
-CHECK_TILE_NETLIST ?= $(BUILD)/ec_tile/$(CHECK_STAGE).v
+CHECK_TILE_NETLIST ?= $(BUILD)/$(TILE_NAME)/$(CHECK_STAGE).v
 CHECK_TOP_NETLIST  ?= $(BUILD)/arvika_ec/$(CHECK_STAGE).v
 CHECK_TILE_SPEF    := $(CHECKS)/parasitics/ec_tile.spef
 CHECK_TOP_SPEF     := $(CHECKS)/parasitics/arvika_ec.spef
@@ -153,20 +153,20 @@ scan-shift: scan-shift-tile scan-shift-top
 
 scan-shift-tile: check-netlists
 	@mkdir -p $(CHECKS)/scan
-	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_TILE_TRACE) --top ec_tile --chains 8 \
+	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_TILE_TRACE) --top $(TILE_NAME) --chains 8 \
 	    --plusargs $(CHECKS)/scan/ec_tile.args > $(CHECKS)/scan_chains_tile.log 2>&1 \
 	    || { tail -1 $(CHECKS)/scan_chains_tile.log | tee $(CHECKS)/scan_shift_tile.log; exit 1; }
-	@printf '%s\n' --timescale 1ns/1ps $(CELL_MODELS) $(abspath $(SCAN_TILE_NETLIST)) \
+	@printf '%s\n' --timescale 1ns/1ps +define+TILE=$(TILE_NAME) $(CELL_MODELS) $(abspath $(SCAN_TILE_NETLIST)) \
 	    $(abspath scripts/scan_shift_tb.sv) > $(CHECKS)/scan/ec_tile.f
 	@cat $(CHECKS)/scan/ec_tile.args >> $(CHECKS)/scan/ec_tile.f
 	$(call sim_netlist_run,$(CHECKS)/scan/ec_tile.f,scan_shift_tb,1,$(CHECKS)/scan_shift_tile.log) || true
-	@grep -h -E '^ec_tile chain|^chain|^(PASS|FAIL) ' $(CHECKS)/scan_chains_tile.log $(CHECKS)/scan_shift_tile.log
+	@grep -h -E '^$(TILE_NAME) chain|^chain|^(PASS|FAIL) ' $(CHECKS)/scan_chains_tile.log $(CHECKS)/scan_shift_tile.log
 	$(call check_verdict,$(CHECKS)/scan_shift_tile.log)
 
 scan-shift-top: check-netlists
 	@mkdir -p $(CHECKS)/scan
 	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_TILE_TRACE) --netlist $(SCAN_TOP_NETLIST) \
-	    --top arvika_ec --block ec_tile:8 --chains 9 \
+	    --top arvika_ec --block $(TILE_NAME):8 --chains 9 \
 	    --plusargs $(CHECKS)/scan/arvika_ec.args > $(CHECKS)/scan_chains_top.log 2>&1 \
 	    || { tail -1 $(CHECKS)/scan_chains_top.log | tee $(CHECKS)/scan_shift_top.log; exit 1; }
 	@printf '%s\n' --timescale 1ns/1ps +define+SCAN_TOP $(CELL_MODELS) $(abspath $(SCAN_TILE_NETLIST)) \
@@ -232,8 +232,8 @@ floorplan-targets:
 	exit $$status
 
 floorplan-targets-tile:
-	$(call check_inputs,floorplan_targets ec_tile,$(CHECKS)/floorplan_targets_tile.log,$(CHECK_TILE_DB))
-	$(call target_env,$(CHECK_TILE_DB),ec_tile) \
+	$(call check_inputs,floorplan_targets $(TILE_NAME),$(CHECKS)/floorplan_targets_tile.log,$(CHECK_TILE_DB))
+	$(call target_env,$(CHECK_TILE_DB),$(TILE_NAME)) \
 	$(call pnr_run,scripts/floorplan_targets.tcl,$(CHECKS)/floorplan_targets_tile.log) || true
 	@grep -E '^(slvt|utilization|register file|PASS|FAIL)' $(CHECKS)/floorplan_targets_tile.log
 	$(call check_verdict,$(CHECKS)/floorplan_targets_tile.log)

@@ -2,7 +2,7 @@
 # ec_tile.mk : tile synthesis, layout, views and sign-off
 # ============================================================================
 
-TILE            := $(BUILD)/ec_tile
+TILE            := $(BUILD)/$(TILE_NAME)
 TILE_RTL        := rtl/ec_pkg.sv \
                    rtl/ec_clock_gate.sv \
                    rtl/ec_history.sv \
@@ -13,6 +13,7 @@ TILE_RTL        := rtl/ec_pkg.sv \
                    rtl/ec_adapt.sv \
                    rtl/ec_tile_config.sv \
                    rtl/ec_tile.sv
+TILE_RTL_DIR    := rtl
 TILE_SDC        := constraints/ec_tile.func.sdc
 TILE_PARAMS     :=
 TILE_KEEP       :=
@@ -44,9 +45,9 @@ tile-place:        $(TILE)/5_place_detail.odb
 tile-cts:          $(TILE)/6_cts.odb
 tile-route-global: $(TILE)/7_route_global.odb
 tile-route:        $(TILE_FINAL).odb
-tile-gds:          $(TILE_VIEWS)/ec_tile.gds
-tile-views:        $(TILE_VIEWS)/ec_tile.gds $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/ec_tile_$(corner).lib) \
-                   $(foreach mode,func shift,$(TILE_VIEWS)/ec_tile.$(mode).sdc)
+tile-gds:          $(TILE_VIEWS)/$(TILE_NAME).gds
+tile-views:        $(TILE_VIEWS)/$(TILE_NAME).gds $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/$(TILE_NAME)_$(corner).lib) \
+                   $(foreach mode,func shift,$(TILE_VIEWS)/$(TILE_NAME).$(mode).sdc)
 tile-images:       $(foreach stage,$(TILE_STAGES),$(TILE)/$(stage).png)
 
 # ----------------------------------------------------------------------------
@@ -59,7 +60,7 @@ $(TILE)/synth.inputs: FORCE
 $(TILE)/synth.v: $(TILE)/synth.inputs
 	rm -rf $(TILE)/stages
 	SYNTH_OUT=$(abspath $(TILE)) SYNTH_FILES="$(abspath $(TILE_RTL))" SYNTH_SDC=$(TILE_SDC_ABS) \
-	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_PARAMS="$(TILE_PARAMS)" SYNTH_KEEP="$(TILE_KEEP)" RTL_DIR=$(abspath rtl) \
+	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_PARAMS="$(TILE_PARAMS)" SYNTH_KEEP="$(TILE_KEEP)" RTL_DIR=$(abspath $(TILE_RTL_DIR)) \
 	$(call synth_run,tools/synth_ec_tile.tcl,$(TILE)/synth.log) || { rm -f $< $@; tail -20 $(TILE)/synth.log; exit 1; }
 	@grep -A3 '^cells' $(TILE)/synth.results
 
@@ -94,9 +95,9 @@ $(foreach index,$(shell seq $(words $(TILE_STAGES))),$(eval $(call tile_stage,$(
 # ----------------------------------------------------------------------------
 
 # The GDS is streamed from the final DEF with the cells' own layouts.
-$(TILE_VIEWS)/ec_tile.gds: $(TILE_FINAL).odb flow/common/gds.py
+$(TILE_VIEWS)/$(TILE_NAME).gds: $(TILE_FINAL).odb flow/common/gds.py
 	@mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/common/gds.py $(TILE_FINAL).def $@.new "$(TILE_FLAVOURS)" ec_tile \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/common/gds.py $(TILE_FINAL).def $@.new "$(TILE_FLAVOURS)" $(TILE_NAME) \
 	    > $(TILE)/gds.log 2>&1 || { tail -5 $(TILE)/gds.log; exit 1; }
 	@mv $@.new $@
 	@tail -1 $(TILE)/gds.log
@@ -104,7 +105,7 @@ $(TILE_VIEWS)/ec_tile.gds: $(TILE_FINAL).odb flow/common/gds.py
 # Parasitics with the kit's via resistance, which the router's own
 # extraction leaves out. Every corner shares them, since the kit has one set
 # of extraction rules.
-$(TILE_VIEWS)/ec_tile.spef: $(TILE_FINAL).odb scripts/handoff_spef.tcl
+$(TILE_VIEWS)/$(TILE_NAME).spef: $(TILE_FINAL).odb scripts/handoff_spef.tcl
 	@mkdir -p $(@D)
 	taskset -c $(TILE_CPUS) env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) HANDOFF_DEF=$(abspath $(TILE_FINAL)).def \
 	HANDOFF_LEFS="" HANDOFF_SPEF=$(abspath $@).new \
@@ -112,17 +113,17 @@ $(TILE_VIEWS)/ec_tile.spef: $(TILE_FINAL).odb scripts/handoff_spef.tcl
 	@mv $@.new $@
 
 # One session per corner. The SS session also writes the LEF and the netlist.
-$(TILE_VIEWS)/views.inputs: $(TILE_FINAL).odb $(TILE_VIEWS)/ec_tile.spef FORCE
-	$(call content_stamp,$(TILE_FINAL).odb $(TILE_VIEWS)/ec_tile.spef $(TILE_SDC) flow/ec_tile/views.tcl $(TILE_COMMON),views)
+$(TILE_VIEWS)/views.inputs: $(TILE_FINAL).odb $(TILE_VIEWS)/$(TILE_NAME).spef FORCE
+	$(call content_stamp,$(TILE_FINAL).odb $(TILE_VIEWS)/$(TILE_NAME).spef $(TILE_SDC) flow/ec_tile/views.tcl $(TILE_COMMON),views)
 
 TILE_WRITTEN    := $(TILE)/views_written
 
-$(TILE_WRITTEN)/ec_tile_%.lib: $(TILE_VIEWS)/views.inputs
+$(TILE_WRITTEN)/$(TILE_NAME)_%.lib: $(TILE_VIEWS)/views.inputs
 	VIEW_CORNER=$* TILE_SDC=$(TILE_SDC_ABS) TILE_NETLIST=$(abspath $(TILE))/synth.v taskset -c $(TILE_CPUS) \
 	$(call pnr_run,flow/ec_tile/views.tcl,$(TILE_VIEWS)/views_$*.log) \
 	    || { tail -20 $(TILE_VIEWS)/views_$*.log; exit 1; }
 
-$(TILE_VIEWS)/ec_tile.lef $(TILE_VIEWS)/ec_tile.v: $(TILE_WRITTEN)/ec_tile_SS.lib
+$(TILE_VIEWS)/$(TILE_NAME).lef $(TILE_VIEWS)/$(TILE_NAME).v: $(TILE_WRITTEN)/$(TILE_NAME)_SS.lib
 
 # The view writer gives some partial-sum inputs up to 50 ps less setup than
 # the routed tile needs. Every port is therefore timed in the routed tile and
@@ -131,30 +132,30 @@ $(TILE_VIEWS)/ec_tile.lef $(TILE_VIEWS)/ec_tile.v: $(TILE_WRITTEN)/ec_tile_SS.li
 # by which the view's slack exceeds the tile's.
 tile_view_rows = taskset -c $(TILE_CPUS) env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) \
                  LIBERTY_CORNER=$(1) LIBERTY_SIDE=$(2) LIBERTY_SLEW=20 LIBERTY_DERATE=0.05 \
-                 LIBERTY_NETLIST=$(abspath $(TILE_VIEWS))/ec_tile.v LIBERTY_SPEF=$(abspath $(TILE_VIEWS))/ec_tile.spef \
-                 LIBERTY_VIEW=$(abspath $(TILE_WRITTEN))/ec_tile_$(1).lib LIBERTY_ROWS=$(abspath $(TILE_WRITTEN))/$(1)_$(2).rows
+                 LIBERTY_NETLIST=$(abspath $(TILE_VIEWS))/$(TILE_NAME).v LIBERTY_SPEF=$(abspath $(TILE_VIEWS))/$(TILE_NAME).spef \
+                 LIBERTY_VIEW=$(abspath $(TILE_WRITTEN))/$(TILE_NAME)_$(1).lib LIBERTY_ROWS=$(abspath $(TILE_WRITTEN))/$(1)_$(2).rows
 
-$(TILE_WRITTEN)/%_tile.rows: $(TILE_VIEWS)/ec_tile.v $(TILE_VIEWS)/ec_tile.spef scripts/liberty_check.tcl
+$(TILE_WRITTEN)/%_tile.rows: $(TILE_VIEWS)/$(TILE_NAME).v $(TILE_VIEWS)/$(TILE_NAME).spef scripts/liberty_check.tcl
 	$(call tile_view_rows,$*,tile) $(call handoff_timer_run,scripts/liberty_check.tcl,$(TILE_WRITTEN)/$*_tile.log) \
 	    || { rm -f $@; tail -5 $(TILE_WRITTEN)/$*_tile.log; exit 1; }
 
-$(TILE_WRITTEN)/%_view.rows: $(TILE_WRITTEN)/ec_tile_%.lib $(TILE_VIEWS)/ec_tile.v scripts/liberty_check.tcl
+$(TILE_WRITTEN)/%_view.rows: $(TILE_WRITTEN)/$(TILE_NAME)_%.lib $(TILE_VIEWS)/$(TILE_NAME).v scripts/liberty_check.tcl
 	$(call tile_view_rows,$*,view) $(call handoff_timer_run,scripts/liberty_check.tcl,$(TILE_WRITTEN)/$*_view.log) \
 	    || { rm -f $@; tail -5 $(TILE_WRITTEN)/$*_view.log; exit 1; }
 
-$(TILE_VIEWS)/ec_tile_%.lib: $(TILE_WRITTEN)/ec_tile_%.lib $(TILE_WRITTEN)/%_tile.rows $(TILE_WRITTEN)/%_view.rows \
+$(TILE_VIEWS)/$(TILE_NAME)_%.lib: $(TILE_WRITTEN)/$(TILE_NAME)_%.lib $(TILE_WRITTEN)/%_tile.rows $(TILE_WRITTEN)/%_view.rows \
                              scripts/liberty_margin.py
 	$(PYTHON) scripts/liberty_margin.py $< $(TILE_WRITTEN)/$*_tile.rows $(TILE_WRITTEN)/$*_view.rows $@.new \
 	    | tee $(TILE_WRITTEN)/$*_margin.log
 	@mv $@.new $@
 
-$(TILE_VIEWS)/ec_tile.%.sdc: constraints/ec_tile.%.sdc
+$(TILE_VIEWS)/$(TILE_NAME).%.sdc: constraints/ec_tile.%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Picture of the routed tile for the documents, reduced to 64 colours to
 # stay small
-TILE_PICTURE    := doc/images/ec_tile_routed.png
+TILE_PICTURE    := doc/images/$(TILE_NAME)_routed.png
 
 tile-picture: $(TILE_PICTURE)
 
@@ -171,7 +172,7 @@ $(TILE_PICTURE): $(TILE_FINAL).odb
 TILE_SIGNOFF    := $(BUILD)/signoff-tile/full
 
 tile-signoff: tile-views
-	signoff run signoff/ec_tile.toml $(SIGNOFF_ARGS) --out $(TILE_SIGNOFF) 2>&1 | tee $(TILE)/signoff.log
+	signoff run signoff/$(TILE_NAME).toml $(SIGNOFF_ARGS) --out $(TILE_SIGNOFF) 2>&1 | tee $(TILE)/signoff.log
 
 # ----------------------------------------------------------------------------
 # Checks after global placement
@@ -189,11 +190,11 @@ tile-check-setup: $(TILE)/4_place_global.checked
 # The placed netlist against the RTL, with scan held off and the scan
 # outputs left out of both
 $(TILE)/reference.v: $(TILE)/synth.inputs
-	$(call synth_reference,ec_tile,$@,scan_out,-I rtl $(foreach lib,$(call platform_libs,SS),--lib $(lib)) $(TILE_RTL)) \
+	$(call synth_reference,$(TILE_NAME),$@,scan_out,-I $(TILE_RTL_DIR) $(foreach lib,$(call platform_libs,SS),--lib $(lib)) $(TILE_RTL)) \
 	    > $(TILE)/reference.log 2>&1 || { tail -20 $(TILE)/reference.log; exit 1; }
 
 tile-lec: $(TILE)/4_place_global.checked $(TILE)/reference.v
-	$(lec_job) $(realpath $(TILE))/lec ec_tile $(TILE)/reference.v $(TILE)/4_place_global.lec.v \
+	$(lec_job) $(realpath $(TILE))/lec $(TILE_NAME) $(TILE)/reference.v $(TILE)/4_place_global.lec.v \
 	    $(TILE)/stages "scan_en: 0" $(call platform_libs,SS)
 	$(call lec_run,$(realpath $(TILE))/lec,$(realpath $(TILE))/lec/lec.log) \
 	    || { tail -30 $(realpath $(TILE))/lec/lec.log; exit 1; }
@@ -204,7 +205,7 @@ tile-lec: $(TILE)/4_place_global.checked $(TILE)/reference.v
 # ----------------------------------------------------------------------------
 
 tile-check-floorplan: $(TILE)/4_place_global.odb
-	CHECK_DB=$(abspath $<) CHECK_LIMITS=$(abspath signoff/ec_tile.limits.toml) \
+	CHECK_DB=$(abspath $<) CHECK_LIMITS=$(abspath signoff/$(TILE_NAME).limits.toml) \
 	TILE_SDC=$(TILE_SDC_ABS) TILE_NETLIST=$(abspath $(TILE))/synth.v \
 	$(call pnr_run,scripts/check_floorplan.tcl,$(TILE)/check_floorplan.log) \
 	    || { grep -E '^(fault|check_floorplan)' $(TILE)/check_floorplan.log; tail -3 $(TILE)/check_floorplan.log; exit 1; }

@@ -8,7 +8,7 @@ HANDOFF_CPUS    ?= 12-14
 HANDOFF_RUN     ?= handoff
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_LEVELS  := ec_tile arvika_ec
+HANDOFF_LEVELS  := $(TILE_NAME) arvika_ec
 
 # Reference model that the hand-off ships, and its description in the
 # manifest
@@ -28,22 +28,24 @@ handoff_env = taskset -c $(HANDOFF_CPUS) env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(F
 # Level files
 # ----------------------------------------------------------------------------
 
-handoff_def_ec_tile     := $(TILE_FINAL).def
-handoff_db_ec_tile      := $(TILE_FINAL).odb
-handoff_lefs_ec_tile    :=
-handoff_libs_ec_tile     =
-handoff_netlist_ec_tile := $(TILE_VIEWS)/ec_tile.v
-handoff_signoff_ec_tile := $(TILE_SIGNOFF)
+handoff_sdc_$(TILE_NAME)     := constraints/ec_tile
+handoff_def_$(TILE_NAME)     := $(TILE_FINAL).def
+handoff_db_$(TILE_NAME)      := $(TILE_FINAL).odb
+handoff_lefs_$(TILE_NAME)    :=
+handoff_libs_$(TILE_NAME)     =
+handoff_netlist_$(TILE_NAME) := $(TILE_VIEWS)/$(TILE_NAME).v
+handoff_signoff_$(TILE_NAME) := $(TILE_SIGNOFF)
 
+handoff_sdc_arvika_ec     := constraints/arvika_ec
 handoff_def_arvika_ec     := $(TOP_FINAL).def
 handoff_db_arvika_ec      := $(TOP_FINAL).odb
-handoff_lefs_arvika_ec    := $(TOP_VIEWS)/ec_tile.lef
-handoff_libs_arvika_ec     = $(TOP_VIEWS)/ec_tile_$(1).lib
+handoff_lefs_arvika_ec    := $(TOP_VIEWS)/$(TILE_NAME).lef
+handoff_libs_arvika_ec     = $(TOP_VIEWS)/$(TILE_NAME)_$(1).lib
 handoff_netlist_arvika_ec := $(TOP_HANDOFF)/arvika_ec.v
 handoff_signoff_arvika_ec := $(TOP_SIGNOFF)
 
-HANDOFF_TILE    := $(addprefix $(HANDOFF)/ec_tile/,ec_tile.gds ec_tile.lef ec_tile.v \
-                   $(foreach corner,$(HANDOFF_CORNERS),ec_tile_$(corner).lib))
+HANDOFF_TILE    := $(addprefix $(HANDOFF)/$(TILE_NAME)/,$(TILE_NAME).gds $(TILE_NAME).lef $(TILE_NAME).v \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(TILE_NAME)_$(corner).lib))
 HANDOFF_TOP     := $(addprefix $(HANDOFF)/arvika_ec/,arvika_ec.gds arvika_ec.v)
 HANDOFF_SPEF    := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).spef)
 HANDOFF_SDC     := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
@@ -87,7 +89,7 @@ eco-handoff: eco-tile-views eco-top $(ECO_SRC)/applied
 # Layouts, netlists and timing views
 # ----------------------------------------------------------------------------
 
-$(HANDOFF)/ec_tile/%: $(TILE_VIEWS)/%
+$(HANDOFF)/$(TILE_NAME)/%: $(TILE_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -111,11 +113,11 @@ $(HANDOFF)/model/%.sv: $(HANDOFF_MODEL_DIR)/%.sv
 # (release 1.0).
 # $(call handoff_sdc,LEVEL,MODE,CORNER)
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1).$(2).sdc $(HANDOFF)/$(1)/$(1).spef $(handoff_db_$(1)) \
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(handoff_sdc_$(1)).$(2).sdc $(HANDOFF)/$(1)/$(1).spef $(handoff_db_$(1)) \
                                     $(call handoff_libs_$(1),$(3)) scripts/handoff_sdc.tcl \
                                     $(addprefix $(GATE_LIB_DIR)/,$(filter %_$(3)_nldm_220123.lib,$(GATE_LIB_NAMES)))
 	@mkdir -p $(HANDOFF_WORK)
-	$(handoff_env) HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=$(abspath constraints/$(1).$(2).sdc) \
+	$(handoff_env) HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=$(abspath $(handoff_sdc_$(1)).$(2).sdc) \
 	HANDOFF_DEF=$(abspath $(handoff_def_$(1))) HANDOFF_LEFS="$(abspath $(handoff_lefs_$(1)))" \
 	HANDOFF_LIBS="$(abspath $(call handoff_libs_$(1),$(3)))" HANDOFF_SPEF=$(abspath $(HANDOFF)/$(1)/$(1).spef) \
 	HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/$(1)_$(2)_$(3).sdc \
@@ -208,7 +210,7 @@ LIBERTY_CHECK   := $(BUILD)/liberty-check
 LIBERTY_CORNERS := SS FF
 LIBERTY_SLEW    ?= 20
 LIBERTY_DERATE  ?= 0.05
-LIBERTY_SPEF    ?= $(HANDOFF)/ec_tile/ec_tile.spef
+LIBERTY_SPEF    ?= $(HANDOFF)/$(TILE_NAME)/$(TILE_NAME).spef
 LIBERTY_MARGIN_SS := 20.8 20.1
 LIBERTY_MARGIN_FF := 254.6 5.1
 
@@ -216,8 +218,8 @@ LIBERTY_MARGIN_FF := 254.6 5.1
 
 liberty_env = $(handoff_env) LIBERTY_CORNER=$(1) LIBERTY_SIDE=$(2) LIBERTY_SLEW=$(LIBERTY_SLEW) \
               LIBERTY_DERATE=$(LIBERTY_DERATE) \
-              LIBERTY_NETLIST=$(abspath $(HANDOFF)/ec_tile/ec_tile.v) LIBERTY_SPEF=$(abspath $(LIBERTY_SPEF)) \
-              LIBERTY_VIEW=$(abspath $(HANDOFF)/ec_tile/ec_tile_$(1).lib) \
+              LIBERTY_NETLIST=$(abspath $(HANDOFF)/$(TILE_NAME)/$(TILE_NAME).v) LIBERTY_SPEF=$(abspath $(LIBERTY_SPEF)) \
+              LIBERTY_VIEW=$(abspath $(HANDOFF)/$(TILE_NAME)/$(TILE_NAME)_$(1).lib) \
               LIBERTY_ROWS=$(abspath $(LIBERTY_CHECK))/$(1)_$(2).rows
 
 liberty-check:
@@ -228,7 +230,7 @@ liberty-check:
 	exit $$status
 
 define liberty_side
-$(LIBERTY_CHECK)/$(1)_$(2).rows: $(HANDOFF)/ec_tile/ec_tile.v $(LIBERTY_SPEF) $(HANDOFF)/ec_tile/ec_tile_$(1).lib \
+$(LIBERTY_CHECK)/$(1)_$(2).rows: $(HANDOFF)/$(TILE_NAME)/$(TILE_NAME).v $(LIBERTY_SPEF) $(HANDOFF)/$(TILE_NAME)/$(TILE_NAME)_$(1).lib \
                                  scripts/liberty_check.tcl
 	@mkdir -p $(LIBERTY_CHECK)
 	$(call liberty_env,$(1),$(2)) $$(call handoff_timer_run,scripts/liberty_check.tcl,$(LIBERTY_CHECK)/$(1)_$(2).log) \
@@ -238,7 +240,7 @@ endef
 define liberty_corner
 $(LIBERTY_CHECK)/$(1).log: $(LIBERTY_CHECK)/$(1)_tile.rows $(LIBERTY_CHECK)/$(1)_view.rows scripts/liberty_compare.py
 	$(PYTHON) scripts/liberty_compare.py --tile $(LIBERTY_CHECK)/$(1)_tile.rows --view $(LIBERTY_CHECK)/$(1)_view.rows \
-	    --name "liberty_check ec_tile $(1)" --setup-margin $(word 1,$(LIBERTY_MARGIN_$(1))) \
+	    --name "liberty_check $(TILE_NAME) $(1)" --setup-margin $(word 1,$(LIBERTY_MARGIN_$(1))) \
 	    --hold-margin $(word 2,$(LIBERTY_MARGIN_$(1))) > $$@.new || { cat $$@.new; mv $$@.new $$@; exit 1; }
 	@mv $$@.new $$@
 	@cat $$@
@@ -256,5 +258,5 @@ INTEGRATION_TABLES := doc/integration_layout.inc
 integration-tables: $(INTEGRATION_TABLES)
 
 $(INTEGRATION_TABLES): $(TOP_FINAL).odb $(TILE_FINAL).odb signoff/arvika_ec.common.toml scripts/layout_tables.py
-	$(PYTHON) scripts/layout_tables.py --def $(TOP_FINAL).def --tile-def $(TILE_FINAL).def \
+	$(PYTHON) scripts/layout_tables.py --def $(TOP_FINAL).def --tile-def $(TILE_FINAL).def --tile $(TILE_NAME) \
 	    --power signoff/arvika_ec.common.toml --out $@

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 
 set corner    $::env(FLAT_CORNER)
-set tile_cell ec_tile
+set tile_cell $::env(TILE_NAME)
 set top_cell  arvika_ec
 
 # ----------------------------------------------------------------------------

@@ -12,6 +12,7 @@ source $::env(FLOW_DIR)/common/platform.tcl
 read_db $::env(CHECK_DB)
 
 set level  $::env(CHECK_LEVEL)
+set tile   $::env(TILE_NAME)
 set name   "floorplan_targets $level"
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -62,7 +63,7 @@ if {$slvt_share > $::env(SLVT_LIMIT)} {
 # Tile: utilization and register file region
 # ----------------------------------------------------------------------------
 
-if {$level eq "ec_tile"} {
+if {$level eq $tile} {
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set cell_area 0.0
     foreach inst [$block getInsts] {
@@ -140,7 +141,7 @@ if {$level eq "ec_tile"} {
 if {$level eq "arvika_ec"} {
     set tiles {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "ec_tile"} {
+        if {[[$inst getMaster] getName] eq $tile} {
             set box [$inst getBBox]
             lappend tiles [list [$box xMin] [$box xMax] [$box yMin] [$inst getName]]
         }

@@ -13,7 +13,7 @@ LAYER = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?
 PLACE = re.compile(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 
 
-def read_def(path):
+def read_def(path, tile="ec_tile"):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.search(
@@ -35,7 +35,7 @@ def read_def(path):
         pins.append((name, "SPECIAL" in body.split("+ PORT")[0], x, y, shapes))
     instances = [(name, int(x) / units, int(y) / units) for name, master, x, y in re.findall(
         r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
-        if master == "ec_tile"]
+        if master == tile]
     return die, pins, instances
 
 
@@ -62,12 +62,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the top")
     parser.add_argument("--tile-def", required=True, help="routed DEF of the tile")
+    parser.add_argument("--tile", default="ec_tile", help="module name of the tile")
     parser.add_argument("--power", required=True, help="sign-off configuration with the supply sources")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
-        die, pins, instances = read_def(args.def_file)
+        die, pins, instances = read_def(args.def_file, args.tile)
         tile_die, _, _ = read_def(args.tile_def)
         with open(args.power, "rb") as source:
             sources = tomllib.load(source)["power"]["sources"]
@@ -90,7 +91,7 @@ def main():
     lines.append("")
     rows = [
         ["die of ``arvika_ec``", f"{width:.3f} um x {height:.3f} um", f"{width * height:,.0f} um2"],
-        ["die of ``ec_tile``", f"{tile_width:.3f} um x {tile_height:.3f} um", f"{tile_width * tile_height:,.0f} um2"],
+        [f"die of ``{args.tile}``", f"{tile_width:.3f} um x {tile_height:.3f} um", f"{tile_width * tile_height:,.0f} um2"],
         ["tile origins (R0)", f"x = {ordered[0][1]:.3f} to {ordered[-1][1]:.3f} um, y = {ordered[0][2]:.3f} um",
          f"{ordered[0][0]} west, {ordered[-1][0]} east"],
         ["channels between tiles", f"{min(gaps):.3f} to {max(gaps):.3f} um", f"{len(gaps)} channels"],

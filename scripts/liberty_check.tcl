@@ -9,6 +9,7 @@ set side    $::env(LIBERTY_SIDE)
 set netlist $::env(LIBERTY_NETLIST)
 set rows    $::env(LIBERTY_ROWS)
 set slew    $::env(LIBERTY_SLEW)
+set tile    $::env(TILE_NAME)
 set period  941
 
 # ----------------------------------------------------------------------------
@@ -39,22 +40,22 @@ if {![llength $names]} {
 
 if {$side eq "tile"} {
     read_verilog $netlist
-    link_design ec_tile
+    link_design $tile
     read_spef $::env(LIBERTY_SPEF)
 } elseif {$side eq "view"} {
     read_liberty $::env(LIBERTY_VIEW)
     set wrapper $rows.wrapper.v
     set sink [open $wrapper w]
-    puts $sink "module ec_tile_view ([join $names {, }]);"
+    puts $sink "module ${tile}_view ([join $names {, }]);"
     foreach {line direction range name} $declarations {
         puts $sink "  $direction $range$name;"
     }
     set connections [lmap name $names {string cat "." $name "(" $name ")"}]
-    puts $sink "  ec_tile u_tile ([join $connections {, }]);"
+    puts $sink "  $tile u_tile ([join $connections {, }]);"
     puts $sink "endmodule"
     close $sink
     read_verilog $wrapper
-    link_design ec_tile_view
+    link_design ${tile}_view
 } else {
     error "liberty_check: LIBERTY_SIDE is tile or view, not '$side'"
 }

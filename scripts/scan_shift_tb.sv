@@ -4,6 +4,12 @@
 
 `timescale 1ns/10ps
 
+// The tile's module name, which a derivative gives with +define+TILE=NAME
+`ifndef TILE
+`define TILE ec_tile
+`endif
+`define SCAN_NAME(module_name) `"scan_shift module_name`"
+
 module scan_shift_tb;
 
 `ifdef SCAN_TOP
@@ -11,7 +17,7 @@ module scan_shift_tb;
   localparam string NAME   = "scan_shift arvika_ec";
 `else
   localparam int    CHAINS = 8;
-  localparam string NAME   = "scan_shift ec_tile";
+  localparam string NAME   = `SCAN_NAME(`TILE);
 `endif
   localparam int MARGIN = 200;
   localparam real HALF  = 5.0;
@@ -40,7 +46,7 @@ module scan_shift_tb;
     .scan_out (scan_out)
   );
 `else
-  ec_tile dut (
+  `TILE dut (
     .clk      (clk),
     .scan_en  (scan_en),
     .scan_in  (scan_in),

@@ -5,12 +5,18 @@
 """Rewrite the [power] sources of the tile's sign-off configuration.
 
 Usage: tile_feed_points.py TILE_DEF TOP_DEF INSTANCE CONFIG
+       tile_feed_points.py TILE_DEF --planned CONFIG
 """
 
+import os
 import re
 import sys
 
 NETS = ("VDD", "VSS")
+
+# The top's grid settings, which place the M8 pairs of a tile not yet laid
+# out at the top
+TOP_SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "arvika_ec", "settings.tcl")
 
 
 def special_wires(path, layer):
@@ -58,20 +64,30 @@ def instance_origin(path, instance):
     sys.exit(f"tile_feed_points: no instance {instance} in {path}")
 
 
-def main():
-    if len(sys.argv) != 5:
-        sys.exit(__doc__)
-    tile_def, top_def, instance, config = sys.argv[1:]
-    tile_units, straps = special_wires(tile_def, "M5")
+def die_height(path):
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", line)
+            if found:
+                return int(found.group(4)) - int(found.group(2))
+    sys.exit(f"tile_feed_points: no DIEAREA in {path}")
+
+
+def top_setting(name):
+    with open(TOP_SETTINGS) as handle:
+        found = re.search(r"^set %s\s+([0-9.]+)\s*$" % name, handle.read(), re.M)
+    if not found:
+        sys.exit(f"tile_feed_points: no {name} in {TOP_SETTINGS}")
+    return float(found.group(1))
+
+
+def mesh_rows(top_layout, units, bottom, top):
+    """M8 rows of each net on the tile, from a top layout."""
+    top_def, instance = top_layout
     top_units, mesh = special_wires(top_def, "M8")
-    if tile_units != top_units:
+    if units != top_units:
         sys.exit("tile_feed_points: the two DEFs use different units")
     origin_x, origin_y = instance_origin(top_def, instance)
-
-    # Upright M5 straps of the tile and flat M8 straps of the top, in tile units
-    columns = {net: sorted({x0 for n, x0, y0, x1, y1, w in straps if n == net and x0 == x1}) for net in NETS}
-    bottom = min(min(y0, y1) for n, x0, y0, x1, y1, w in straps if x0 == x1)
-    top = max(max(y0, y1) for n, x0, y0, x1, y1, w in straps if x0 == x1)
     rows = {}
     for net in NETS:
         found = set()
@@ -81,6 +97,43 @@ def main():
                     and min(x0, x1) <= origin_x and max(x0, x1) >= origin_x:
                 found.add(y)
         rows[net] = sorted(found)
+    return rows
+
+
+def planned_rows(tile_def, units, bottom, top):
+    """M8 rows of each net on the tile as the top's grid will draw them: one
+    pair centred on the tile's middle height, VSS below VDD, and each net
+    repeated at the mesh pitch."""
+    half = (top_setting("mesh_width") + top_setting("mesh_spacing")) / 2 * units
+    pitch = top_setting("mesh_pitch") * units
+    middle = die_height(tile_def) / 2
+    rows = {}
+    for net, centre in (("VSS", middle - half), ("VDD", middle + half)):
+        first = centre - pitch * ((centre - bottom) // pitch)
+        count = int((top - first) // pitch) + 1
+        rows[net] = [round(first + step * pitch) for step in range(count)]
+    return rows
+
+
+def main():
+    if len(sys.argv) == 4 and sys.argv[2] == "--planned":
+        tile_def, config = sys.argv[1], sys.argv[3]
+        top_layout = None
+    elif len(sys.argv) == 5:
+        tile_def, top_def, instance, config = sys.argv[1:]
+        top_layout = (top_def, instance)
+    else:
+        sys.exit(__doc__)
+    tile_units, straps = special_wires(tile_def, "M5")
+
+    # Upright M5 straps of the tile, and the M8 rows that cross them, in tile units
+    columns = {net: sorted({x0 for n, x0, y0, x1, y1, w in straps if n == net and x0 == x1}) for net in NETS}
+    bottom = min(min(y0, y1) for n, x0, y0, x1, y1, w in straps if x0 == x1)
+    top = max(max(y0, y1) for n, x0, y0, x1, y1, w in straps if x0 == x1)
+    if top_layout:
+        rows = mesh_rows(top_layout, tile_units, bottom, top)
+    else:
+        rows = planned_rows(tile_def, tile_units, bottom, top)
     for net in NETS:
         if not columns[net] or not rows[net]:
             sys.exit(f"tile_feed_points: no crossings for {net}")

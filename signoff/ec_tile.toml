@@ -1,7 +1,7 @@
 # ============================================================================
 # ec_tile.toml : sign-off configuration of the tile
 # ============================================================================
-include = ["signoff/ec_tile.limits.toml", "signoff/ec_tile.common.toml"]
+include = ["signoff/ec_tile.limits.toml", "signoff/ec_tile.common.toml", "signoff/ec_tile.power.toml"]
 design  = "designs/ec_tile.json"
 
 # ----------------------------------------------------------------------------

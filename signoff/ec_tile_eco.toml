@@ -4,7 +4,12 @@
 # The lock check binds locked limits only to the configuration of their own
 # name. For this one it compares the locked files, and the include below
 # names the level's limits.
-include = ["signoff/ec_tile.limits.toml", "signoff/ec_tile.common.toml", "signoff/ec_tile_eco.frozen.toml"]
+include = [
+    "signoff/ec_tile.limits.toml",
+    "signoff/ec_tile.common.toml",
+    "signoff/ec_tile.power.toml",
+    "signoff/ec_tile_eco.frozen.toml",
+]
 design  = "designs/ec_tile_eco.json"
 
 # ----------------------------------------------------------------------------

@@ -50,7 +50,7 @@ if {$routed} {
 }
 puts "abstract: clock tree $tree_built, routed $routed"
 
-write_timing_model -library_name ec_tile_$corner -cell_name $tile_master [tile_lib $corner]
+write_timing_model -library_name ${tile_master}_$corner -cell_name $tile_master [tile_lib $corner]
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $tile_lef
 }

@@ -10,7 +10,7 @@ import klayout.db as db
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 def_file, gds_file, tile_lef, tile_gds = sys.argv[1:5]
 flavours = sys.argv[5].split()
-top_name = sys.argv[6]
+top_name, tile_name = sys.argv[6:8]
 
 # ----------------------------------------------------------------------------
 # Reader settings
@@ -53,7 +53,7 @@ empty = [cell.name for cell in children if cell.is_empty()]
 if empty:
     sys.exit(f"gds: {len(empty)} cells have no layout, first {empty[0]}")
 
-tiles = [cell for cell in children if cell.name == "ec_tile"]
+tiles = [cell for cell in children if cell.name == tile_name]
 if not tiles or tiles[0].child_instances() == 0:
     sys.exit("gds: the tile's layout was not merged")
 

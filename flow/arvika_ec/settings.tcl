@@ -15,13 +15,13 @@ set netlist         $::env(TOP_NETLIST)
 # Tile abstract
 # ----------------------------------------------------------------------------
 
-set tile_master     ec_tile
+set tile_master     $::env(TILE_NAME)
 set tile_views      $::env(TILE_VIEWS)
-set tile_lef        $tile_views/ec_tile.lef
-set tile_sdc        $tile_views/ec_tile.abstract.sdc
+set tile_lef        $tile_views/$tile_master.lef
+set tile_sdc        $tile_views/$tile_master.abstract.sdc
 proc tile_lib {corner} {
-    global tile_views
-    return $tile_views/ec_tile_$corner.lib
+    global tile_views tile_master
+    return $tile_views/${tile_master}_$corner.lib
 }
 
 # ----------------------------------------------------------------------------

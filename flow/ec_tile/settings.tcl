@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 
-set design          ec_tile
+set design          $::env(TILE_NAME)
 set threads         8
 set build_dir       $::env(TILE_BUILD)
 set sdc_file        $::env(TILE_SDC)
