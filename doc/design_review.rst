@@ -199,10 +199,13 @@ design or of its clocks reopens them.
    * - bit 18 of a tile's P sum before saturation (mutant 24 of the top's
        draw)
      - a tile's total is at most 3 x 24,573 + 32,768 = 106,487, below 2^17,
-       so bits 18 and 17 are always equal
+       so bits 18 and 17 are always equal. With four taps it is at most
+       4 x 24,573 + 32,768 = 131,060, still below 2^17 (mutant 25 of the
+       derivative's draw)
    * - the compare of the third tap's power-estimate write select (mutant 29)
      - a stuck address bit only adds tap 3, which the fabric side refuses
-       with ERROR before the configuration bus
+       with ERROR before the configuration bus. With four taps tap 3 is
+       mapped and its registers are tested (release 1.3)
    * - the fabric's address capture on a ready cycle without a transfer
        (mutant 93)
      - the command registers change only one hclk cycle or more after
@@ -318,3 +321,91 @@ and the frozen table's keep list against a cone swap. In release 1.2 the
 point of section 3 on a step size of 0 holds only in part. A step of 0
 still does not stop adaptation, but an idle tile's coefficients no longer
 drift down (specification, section 11.1).
+
+5. Review of release 1.3
+========================
+
+The four-tap derivative of release 1.3 was reviewed by reading only, from
+the requirements, the derivative's plan (specification, section 12) and the
+released specification, RTL, model and flow. The findings are listed below,
+numbered on from the review of release 1.2.
+
+.. list-table:: Review of release 1.3
+   :header-rows: 1
+   :widths: 4 20 26 8 24 18
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 16
+     - The size basis was out of date
+     - the plan scaled the tile from the unit counts of specification
+       section 3.4 (27,838 and 30,932 cells, 5,107 flip-flops at three
+       taps), not from the released netlist (5,464 flip-flops). The flat
+       synthesis of both sizes (run record *Tile synthesis 1*, 4,194.7 and
+       4,851.2 um2, +15.7%) gives a tile die of about 11,870 um2 and a top
+       of about 169,500 um2, which left 1 to 2% of room under the outline
+       goals first planned
+     - serious
+     - sizes derived from the flat synthesis with the rounding added: tile
+       about 31,950 cells, 8 chains of about 720, pitch about 93.2 um,
+       trunk about 73 um longer; outline goals about 5% above the derived
+       dies (12,500 and 178,000 um2) and a cell ceiling of 64,000 a tile
+       (specification 12.4)
+     - the derivative's first synthesis against the plan, and its outline,
+       in run record *Release 1.3*
+   * - 17
+     - CI cannot stay near its aim
+     - CI took 26 minutes before the derivative, and the derivative's
+       function checks and tile flow through global placement with its
+       checks and equivalence add about 9 minutes when run after the
+       release's
+     - serious
+     - the two products' steps run side by side in CI, and each step's
+       time is printed (specification 12.6)
+     - CI's time from a clean clone, by step
+   * - 18
+     - The model does not take four taps
+     - the model's ``TAPS`` defaults to 3 and its self-test sets 3, and its
+       window case expects ERROR at tile 0 offset 0x1C, which at four taps
+       is ACC_A[3]. A hand-off model that defaults to three taps
+       mismatches an echo at D+3
+     - serious
+     - the derivative's patch sets the model's default and its self-test
+       to four, the refusal of ``k >= TAPS`` follows ``TAPS``, and the
+       interface notes list the six registers a tile that become mapped
+       (specification 12.3)
+     - model self-test and testbench at four taps; the default of the
+       hand-off model
+   * - 19
+     - The delay windows were said to change
+     - the oldest symbol read is x(j-D-3), one older than with three taps.
+       The datapath ages, the carry register's source and the adaptation's
+       ages do not depend on ``TAPS``, so a bound derived from a shifted
+       window would refuse D = 1350 on tile 0, which is valid
+     - minor
+     - the window is stated as unchanged, with its derivation at four
+       taps (specification 12.2)
+     - testbench test ``windows`` at four taps: both edges of every tile's
+       window, with an echo at D+3 cancelled at the upper edge
+   * - 20
+     - Renaming the tile module alone does not build
+     - the top instantiates ``ec_tile`` twelve times, and the synthesis
+       script, the design files and the top's flow settings name it too
+     - minor
+     - the derivative's patch renames the top's instances as well, and the
+       flow takes the tile's name from one variable (specification 12.1)
+     - the derivative's top elaborates and synthesizes with ``ec_tile_t4``
+   * - 21
+     - A tile port path does change
+     - the adaptation's older read port keeps three symbols in place of
+       two, so its address select from ``err_phase`` loads six select bits
+       in place of four, on the north input whose budget is 420 ps
+     - minor
+     - the path is timed at the derivative's first placement
+       (specification 12.5)
+     - ``err_phase`` paths at the first placement of the derivative tile,
+       against their 420 ps budget, in run record *Release 1.3*

@@ -1298,8 +1298,12 @@ and connection) and its clock tree.
      - the removed cone cells, which the cone swap deletes
 
 The configurations' own goals bound the figures of the frozen check. They
-are derived below from the cone's size and from the routed trial of the ECO
-(run record *ECO 1*), and were set before the final run.
+were derived from the cone's size and from the routed trial of the change's
+second layout (run record *ECO 1*), and were set before the final run. The
+released layout, the change's third, uses a smaller increment, buffers on
+released nets that the new cones read, aimed repairs and hold delay cells
+(section 11.4). Its figures, from run ``release-1-2d``, are given against
+each goal below. No goal was raised.
 
 .. list-table:: Goals of the frozen figures
    :header-rows: 1
@@ -1307,24 +1311,31 @@ are derived below from the cone's size and from the routed trial of the ECO
    * - Figure
      - Goal
      - Derivation
+     - Released layout
    * - tile, cells removed
      - at most 3,151
      - the old cones' cells; no other cell may go
+     - 2,932
    * - tile, cells moved and resized
      - 0
      - every start cell is locked, and repair sizes only new cells
+     - 0 and 0
    * - tile, cells added
      - at most 4,600
-     - the new cones' 4,161 cells, 9 flops and 4 port-net buffers, and a
-       tenth more for repair (55 in the trial)
+     - the second layout's new cones (4,161 cells), 9 flops and 4
+       port-net buffers, and a tenth more for repair (55 in that trial)
+     - 4,277: 3,958 cone cells with the 9 flops, 109 buffers on released
+       nets, 198 repair cells and 12 delay cells
    * - tile, nets rerouted
      - at most 9,400
-     - the trial's 8,897: the nets of the added cells, the removed cones'
-       3,084 nets, the 658 leaves of the new cones and the 767 nets that
-       the trial's routes took up near new pins, and a twentieth more
+     - the second layout's 8,897: the nets of the added cells, the removed
+       cones' 3,084 nets, the 658 leaves of the new cones and the 767 nets
+       that the trial's routes took up near new pins, and a twentieth more
+     - 9,014
    * - top, cells added, removed and resized
      - 0
      - the top needs no change with the ECO tile's views
+     - 0, 0 and 0
 
 No margin of release 1.2 may fall below that of release 1.1. The timing
 and clock figures that bound it are listed below, from run record *Release
@@ -1413,3 +1424,180 @@ step 0 and ``sh = 8`` that model gives -1, where the change's netlist gives
 0. The hand-off of release 1.2 therefore ships the patched model from the
 change's build copy (``build/eco/src/model``), and its manifest says so
 (design review, finding 15).
+
+12. Release 1.3: four-tap derivative
+====================================
+
+Release 1.3 is a derivative of release 1.2 with four taps in every tile, so
+each of the twelve echo clusters spans four symbols (``D`` to ``D + 3``)
+and the block covers 48 taps in place of 36. Its function is that of
+release 1.2, the rounding of the coefficient update included, and every
+limit of sections 1 to 11 holds for it unchanged: formats, ports, clocks,
+modes, port budgets, uncertainty, insertion and skew through both levels,
+52% tile utilization, channels, SLVT share, the IR split, the floorplan
+rules, scan and throughput. The derivative is built from synthesis beside
+the released block, which keeps building unchanged. Sections 1 to 11 hold
+for it wherever this section does not replace them.
+
+12.1 Sources and levels
+-----------------------
+
+The frozen sources are not edited. The derivative's sources are the frozen
+trees with the patches of release 1.2 (``eco/``) and the derivative's own
+patches (``t4/``), which make applies in name order to a copy under
+``build/t4/src``. The derivative's patches set ``TAPS = 4`` in the RTL
+package, in the model's default and in the model's self-test, and rename the
+tile module ``ec_tile_t4`` in the tile and in the top's twelve instances, so
+that both tiles can stand in one library. The flow takes the tile's name
+from one variable, whose default is the released ``ec_tile``. The tile's
+ports do not depend on ``TAPS``, and the clocks, modes and port names are
+those of the released levels.
+
+.. list-table:: Levels of the derivative
+   :header-rows: 1
+
+   * - Level
+     - Sign-off configuration
+     - Locked limits
+     - Instances
+   * - four-tap tile
+     - ``signoff/ec_tile_t4.toml``
+     - ``signoff/ec_tile_t4.limits.toml``
+     - 12, as macro ``ec_tile_t4``
+   * - four-tap top
+     - ``signoff/arvika_ec_t4.toml``
+     - ``signoff/arvika_ec_t4.limits.toml``
+     - 1
+
+12.2 Delay windows at four taps
+-------------------------------
+
+With four taps the aligned window of stage A holds the 28 symbols
+``x(25(n-W) - o - 3 + q)``, q = 0 to 27, and the carry register keeps the
+last three symbols of the previous port B word. The oldest symbol read is
+therefore ``x(j - D - 3)``, one symbol older than with three taps. For
+offsets of 23 and 24 it lies in word ``n-W-2``, of which at most the last
+two symbols are read, and the carry register holds that word's last three.
+The adaptation's older read port keeps
+the three symbols of word ``n-W-1-δ`` that the fourth tap reads. The read
+ages of section 2.6 (``W-31`` and ``W-30`` in the datapath, ``W+δ-23+i``
+and one more in the adaptation) and the carry register's source do not
+depend on ``TAPS``, so every tile's window stays ``800 <= D <= 1350 -
+25 i``. A tile whose delay is ``D`` cancels echoes at ``D`` to ``D + 3``.
+The testbench checks both edges of every tile's window at four taps, with
+an echo at ``D + 3`` cancelled at the upper edge.
+
+12.3 Register map at four taps
+------------------------------
+
+The register map of the interface specification holds with ``k`` from 0
+to 3. The six registers below of every tile become mapped, where the
+three-tap block answers with an ERROR response. The model, its self-test
+and the testbench follow ``TAPS``.
+
+.. list-table:: Tile registers mapped at four taps
+   :header-rows: 1
+
+   * - Offset
+     - Name
+   * - 0x1C
+     - ACC_A[3]
+   * - 0x2C
+     - ACC_B[3]
+   * - 0x3C
+     - ACC_C[3]
+   * - 0x4C
+     - POW_A[3]
+   * - 0x5C
+     - POW_B[3]
+   * - 0x6C
+     - POW_C[3]
+
+12.4 Size
+---------
+
+The derivative's size was planned by scaling the released tile with the
+flat synthesis of both sizes in run record *Tile synthesis 1* (26,990 and
+31,750 cells, 4,194.7 and 4,851.2 um2 before scan), with the rounding's
+cells added. The derivative's own first synthesis, with the release's
+script and settings, is given against that plan below (run record *Release
+1.3*).
+
+.. list-table:: First synthesis of the four-tap tile
+   :header-rows: 1
+
+   * - Figure
+     - Released tile (frozen RTL)
+     - Plan
+     - Four-tap tile
+   * - cells after synthesis
+     - 27,935
+     - about 31,950
+     - 32,577
+   * - flip-flops
+     - 5,464
+     - 5,757
+     - 5,757
+   * - cell area after synthesis
+     - 4,273.6 um2
+     - 15.7% more
+     - 4,949.5 um2 (15.8% more)
+   * - coefficients (accumulator, power estimate, increment each)
+     - 9
+     - 12
+     - 12
+   * - window shifter and carry register
+     - 27 and 2 symbols
+     - 28 and 3 symbols
+     - 28 and 3 symbols
+
+The cell count is 2% above the plan, within the cell ceiling of 64,000, and
+the area and flip-flops are as planned, so the planned size stands. The
+history register file and its clock gates do not change.
+
+12.5 Floorplan and timing
+-------------------------
+
+The rules of section 6 hold. The tile's outline is derived by the released
+floorplan from the derivative's own synthesis with scan flip-flops and the
+release's growth of 1.121, at 52% utilization and 3:2 upright. This gives
+a die of 88.938 um x 133.110 um (11,838 um2), against the plan's 11,870
+um2 and the outline goal of 12,500 um2. The register file keeps its fenced
+band across the core (103 rows, 21.1% of the core). The tile has eight
+chains of 719 or 720 flip-flops.
+
+The fourth tap adds one operand to each phase's exact local sums in the L
+stage, which is register to register, and the S stage keeps its logic. The
+adaptation's older read port keeps three symbols in place of two, so its
+address select from ``err_phase`` grows, on the north input whose budget
+is 420 ps (integration notes, section 8.2). At the first placement, at SS
+with scan flip-flops, clock gates, OCV and uncertainty, the tile's worst
+setup slack was +15.4 ps (release: +9.4 ps at the same stage), the worst
+``err_phase`` path +27.7 ps (``err_phase[1]`` to the newer read port; the
+older port's worst +28.2 ps) and the worst L stage path +110.4 ps.
+
+The top follows the rules of sections 6.2 to 9 over the longer row: the
+tile pitch is the tile's width and the channel rounded up to a step of the
+tile origin, and the north channel, east block, M8 pairs centred on the
+tile's middle height, M9 straps and bump rows follow the same rules. The
+plan gives a pitch of about 93.2 um and a die of about 1,159.5 um x 146.2
+um (169,500 um2, goal 178,000 um2). The longer row adds about 73 um of
+trunk, about 22 ps of insertion against the 42 ps left under 595 ps, and
+the error broadcast and configuration nets grow by the same length. Each
+top chain 0 to 7 holds about 9,040 flip-flops, which load in about 90 us at
+100 MHz. Power and area both grow by about 16%, so the power density and
+the IR split of 1.0% in the tile and 2.0% at the top stand.
+
+12.6 Sign-off, CI and hand-off
+------------------------------
+
+Both levels of the derivative are signed off like the released ones, with
+the project's own checks at the same targets. ``make signoff`` builds and
+signs off releases 1.1 and 1.2 and the derivative from a clean checkout.
+CI runs the two products' steps side by side and prints each step's time:
+for the derivative its lock, design, bench, mutant and coverage checks at
+both levels, its unit tests and model self-test, and its tile's flow
+through global placement with the constraint, supply and floorplan checks
+and the equivalence of the placed netlist, and its early check. The
+derivative has its own hand-off views and manifest, and its hand-off ships
+the patched model, whose default is four taps.

@@ -150,3 +150,6 @@ eco-trial-34,ec_tile,ECO tile sign-off slack --only (trial; setup and hold),5.31
 eco-trial-34,arvika_ec,ECO top sign-off slack --only (trial; setup and hold),55.5,,7.3,,,,runs/eco-1.rst
 release-1-2c,arvika_ec,flat func setup SS (ECO release run; third layout),22.4,,5.8,,,,runs/eco-1.rst
 release-1-2c,ec_tile,ECO tile sign-off (release run; third layout),5.31,,5.69,,0,5345.4,runs/eco-1.rst
+release-1-2d,ec_tile,ECO tile sign-off (release bars; third layout),5.31,,5.69,,0,5345.4,runs/eco-1.rst
+release-1-2d,arvika_ec,ECO top sign-off (release bars; third layout),55.5,,7.3,,,,runs/eco-1.rst
+release-1-2d,arvika_ec,flat func setup SS (release bars; third layout),22.4,,5.8,,,,runs/eco-1.rst

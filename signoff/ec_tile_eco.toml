@@ -38,8 +38,10 @@ reason = "the ECO replaces the fan-in cones of the coefficient accumulators, so 
 # Goals of the ECO
 # ----------------------------------------------------------------------------
 
-# Bounds from the cone and the routed trial (specification, section 11).
-# No more cells can go than the old cones hold.
+# Bounds set before the final run from the cone and the routed trial of the
+# change's second layout (specification, section 11.5). The released third
+# layout is stated against each bound below (run release-1-2d). No more
+# cells can go than the old cones hold: 2,932 went.
 [[goal]]
 figure = "cells_removed"
 max    = 3151
@@ -54,16 +56,20 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The new cones' 4,161 cells, the nine flops and the four buffers that
-# isolate port nets, with a tenth more for the repair buffers (the routed
-# trial's repairs added 55).
+# The second layout's new cones (4,161 cells), the nine flops and the four
+# buffers that isolate port nets, with a tenth more for the repair buffers
+# (that trial's repairs added 55). The third layout adds 4,277: 3,958 cells
+# of the smaller cones with the nine flops, 109 buffers on released nets
+# that the cones read, 198 repair cells and 12 hold delay cells.
 [[goal]]
 figure = "cells_added"
 max    = 4600
 
-# The routed trial's 8,897: the nets of the new cells, those of the removed
-# cones (3,084), the 658 leaves that the new cones read and the 767 routed
-# nets that its two routes took up near new pins, with a twentieth more.
+# The second layout's 8,897: the nets of the new cells, those of the
+# removed cones (3,084), the 658 leaves that the new cones read and the 767
+# routed nets that its two routes took up near new pins, with a twentieth
+# more. The third layout reroutes 9,014, the more for its buffers on
+# released nets and its repairs.
 [[goal]]
 figure = "nets_rerouted"
 max    = 9400
