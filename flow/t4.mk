@@ -11,7 +11,8 @@ T4_OWN_PATCHES  := $(sort $(wildcard t4/*.patch))
 T4_PATCHES      := $(ECO_PATCHES) $(T4_OWN_PATCHES)
 
 .PHONY: t4-sources t4-unit-tests t4-model-selftest t4-tile-synth t4-tile-place-global t4-tile-place \
-        t4-tile-ci t4-tile-early t4-tile-feed-points
+        t4-tile-ci t4-tile-early t4-tile-feed-points t4-tile-cts t4-tile-route-global t4-tile-route \
+        t4-tile-views t4-tile-picture t4-tile-images t4-tile-signoff t4-tile-utilization t4-tile-scan-shift
 
 t4-sources: $(T4_SRC)/applied
 
@@ -41,7 +42,9 @@ t4-model-selftest: $(T4_SRC)/applied
 
 # A sub-make runs the released tile rules and settings on the derivative's
 # build folder, with the patched sources and the derivative's module name.
-# Synthesis runs on one CPU and the layout stages on their own CPU list.
+# The released settings read the derivative's own values last, so these
+# count in every stage's inputs. Synthesis runs on one CPU and the layout
+# stages on their own CPU list.
 T4_TILE_NAME    := ec_tile_t4
 T4_TILE         := $(T4_BUILD)/$(T4_TILE_NAME)
 T4_SYNTH_CPUS   ?= 8
@@ -49,7 +52,7 @@ T4_CPUS         ?= 8-11
 
 t4_make = $(MAKE) --no-print-directory BUILD=$(T4_BUILD) T4_BUILD=$(T4_BUILD) T4_SUBMAKE=1 \
           TILE_NAME=$(T4_TILE_NAME) TILE_RTL="$(addprefix $(T4_SRC)/,$(TILE_RTL))" TILE_RTL_DIR=$(T4_SRC)/rtl \
-          TILE_CPUS=$(T4_CPUS)
+          TILE_CPUS=$(T4_CPUS) TILE_COMMON="$(TILE_COMMON) $(wildcard flow/$(T4_TILE_NAME)/*.tcl)"
 
 ifndef T4_SUBMAKE
 
@@ -78,5 +81,60 @@ t4-tile-early: t4-tile-place-global
 # after a change of the tile's outline or grid.
 t4-tile-feed-points: t4-tile-place-global
 	$(PYTHON) scripts/tile_feed_points.py $(T4_TILE)/4_place_global.def --planned signoff/$(T4_TILE_NAME).power.toml
+
+# ----------------------------------------------------------------------------
+# Tile from clock tree to views
+# ----------------------------------------------------------------------------
+
+t4-tile-cts: t4-tile-synth
+	taskset -c $(T4_CPUS) $(t4_make) tile-cts
+
+t4-tile-route-global: t4-tile-synth
+	taskset -c $(T4_CPUS) $(t4_make) tile-route-global
+
+# Detailed route, routed repairs, the routed change and fill
+t4-tile-route: t4-tile-synth
+	taskset -c $(T4_CPUS) $(t4_make) tile-route
+
+# GDS, parasitics, LEF, netlist, raised Liberty per corner and SDC per
+# mode, in the tile's views folder, where the derivative's top reads them
+t4-tile-views: t4-tile-synth
+	taskset -c $(T4_CPUS) $(t4_make) tile-views
+
+# The routed picture stays in the build folder, and so do the stage pictures.
+T4_TILE_PICTURE := $(T4_TILE)/$(T4_TILE_NAME)_routed.png
+
+t4-tile-picture: t4-tile-route
+	taskset -c $(T4_CPUS) $(t4_make) TILE_PICTURE=$(T4_TILE_PICTURE) tile-picture
+
+t4-tile-images: t4-tile-route
+	taskset -c $(T4_CPUS) $(t4_make) tile-images
+
+# ----------------------------------------------------------------------------
+# Tile sign-off and own checks
+# ----------------------------------------------------------------------------
+
+# The report lands where the derivative's top reads the macro's report. Run
+# it only while no other sign-off run is going on the machine.
+T4_SIGNOFF_ARGS ?= -j 8
+
+t4-tile-signoff: t4-tile-views
+	taskset -c $(T4_CPUS) $(t4_make) SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(T4_SIGNOFF_ARGS)" tile-signoff
+
+# Final cell area over the core, the register file region and the SLVT share
+t4-tile-utilization: t4-tile-route
+	taskset -c $(T4_CPUS) $(t4_make) CHECK_CPUS=$(T4_CPUS) floorplan-targets-tile
+
+# Scan shift through every chain of the tile's netlist, taken as RVT cells
+# like the released check. The released netlist rule also wants the top's
+# netlist, so the sub-make is told not to run it (-o).
+T4_CHECKS       := $(T4_BUILD)/checks
+T4_SCAN_NETLIST := $(T4_CHECKS)/netlist/$(T4_TILE_NAME).v
+
+t4-tile-scan-shift: t4-tile-views
+	@mkdir -p $(dir $(T4_SCAN_NETLIST))
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(T4_TILE)/views/$(T4_TILE_NAME).v > $(T4_SCAN_NETLIST)
+	taskset -c $(T4_CPUS) $(t4_make) CHECKS=$(T4_CHECKS) CHECK_CPUS=$(T4_CPUS) SCAN_TILE_NETLIST=$(T4_SCAN_NETLIST) \
+	    SCAN_TILE_TRACE=$(T4_SCAN_NETLIST) -o check-netlists scan-shift-tile
 
 endif

@@ -9,7 +9,7 @@ load_stage 9_route_repair [list $setup_corner $hold_corner]
 set_propagated_clock [all_clocks]
 set_thread_count $threads
 
-extract_routed $build_dir/10_route_hold.before.spef
+extract_routed $build_dir/10_route_hold.before.spef [expr {$hold_reference_extracted ? $sdc_file : ""}]
 report_worst_slack -max
 report_worst_slack -min
 

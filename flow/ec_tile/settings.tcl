@@ -114,6 +114,10 @@ set route_detail_iterations 64
 # beyond zero.
 set route_setup_margin 4
 
+# The hold repair at both corners keeps the port reference register that was
+# chosen when its stage was loaded, before the wires were extracted.
+set hold_reference_extracted 0
+
 # ----------------------------------------------------------------------------
 # Routed changes
 # ----------------------------------------------------------------------------
@@ -141,4 +145,14 @@ foreach tag $vt_list {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend filler_cells ${cell}_ASAP7_75t_$tag
     }
+}
+
+# ----------------------------------------------------------------------------
+# Four-tap derivative
+# ----------------------------------------------------------------------------
+
+# The derivative keeps the values in which it differs in a file of its own,
+# read last.
+if {$design eq "ec_tile_t4"} {
+    source $::env(FLOW_DIR)/ec_tile_t4/settings.tcl
 }
