@@ -153,3 +153,5 @@ release-1-2c,ec_tile,ECO tile sign-off (release run; third layout),5.31,,5.69,,0
 release-1-2d,ec_tile,ECO tile sign-off (release bars; third layout),5.31,,5.69,,0,5345.4,runs/eco-1.rst
 release-1-2d,arvika_ec,ECO top sign-off (release bars; third layout),55.5,,7.3,,,,runs/eco-1.rst
 release-1-2d,arvika_ec,flat func setup SS (release bars; third layout),22.4,,5.8,,,,runs/eco-1.rst
+t4-synthesis-1,ec_tile_t4,detailed placement (first synthesis of the derivative),15.4,0,,,,4949.5,runs/release-1-3.rst
+t4-tile-1,ec_tile_t4,sign-off (derivative tile; setup and hold),7.68,,5.20,,0,5999.0,runs/release-1-3.rst

@@ -57,3 +57,17 @@ ec_tile_eco,setup_slack_ns,0.005307
 ec_tile_eco,synth_cells,28143
 ec_tile_eco,timed_endpoints,23676
 ec_tile_eco,wire_length_um,260572
+ec_tile_t4,bench_cycles,20603
+ec_tile_t4,bench_symbols_per_cycle,25
+ec_tile_t4,cell_area_um2,5999.01
+ec_tile_t4,core_area_um2,11599.9
+ec_tile_t4,die_area_um2,11838.5
+ec_tile_t4,excepted_endpoints,0
+ec_tile_t4,exceptions,2
+ec_tile_t4,hold_slack_ns,0.005195
+ec_tile_t4,period_ns,0.941
+ec_tile_t4,power_mw,25.368
+ec_tile_t4,setup_slack_ns,0.007679
+ec_tile_t4,synth_cells,32577
+ec_tile_t4,timed_endpoints,24808
+ec_tile_t4,wire_length_um,296204

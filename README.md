@@ -10,6 +10,30 @@ decision pipeline and an AHB-Lite slave at the east end.
 
 ![Arvika-EC, routed top with its twelve tiles](doc/images/arvika_ec_routed.png)
 
+## Release 1.3 (in progress)
+
+Release 1.3 is a derivative of release 1.2 with four taps in every tile
+(`ec_tile_t4`), so each of the twelve echo clusters spans four symbols and
+the block covers 48 taps (specification, section 12). The released design
+is not edited: the derivative's patches in `t4/` set `TAPS = 4` and rename
+the tile module, and make applies them after those of release 1.2 to a
+copy under `build/t4/src`. The flow takes the tile's name from `TILE_NAME`
+and runs the released rules on `build/t4`. Release 1.3 is not signed off:
+its tile has SIGNOFF PASS, its top has no sign-off run yet, and no clean run of
+`make signoff` has built it yet.
+
+| Item | Figure | Run |
+|---|---|---|
+| first synthesis, tile | 32,577 cells (plan about 31,950), 5,757 flip-flops, 4,949.5 um2 | t4-synthesis-1 |
+| tile die | 88.938 um x 133.110 um, 11,838 um2 (goal at most 12,500) | t4-synthesis-1 |
+| model self-test, unit tests, bench, mutants, coverage at four taps | pass; mutants 30 of 30 tile, 29 of 30 top; coverage 100%/100% tile, 98.84%/98.09% top | t4-function-1 |
+| tile at placement, SS | setup +15.4 ps; `err_phase` paths +27.7 ps (budget 420 ps) | t4-synthesis-1 |
+| tile sign-off (`ec_tile_t4`) | SIGNOFF PASS, 27 checks passed (run with `--record`); setup +7.7 ps (SS), hold +5.2 ps (FF), port register skew 28.3 ps, IR drop 0.59%, 25.37 mW | t4-tile-1 |
+| tile utilization, register file region, SLVT | 51.7%, 18.0%, 0% | t4-tile-1 |
+| tile scan chains | 8 chains of 719 or 720, every chain shifts | t4-tile-1 |
+
+![Release 1.3 tile, routed (make t4-tile-picture, run t4-tile-1)](doc/images/ec_tile_t4_routed.png)
+
 ## Release 1.2
 
 Release 1.2 changes one function of release 1.1: the coefficient update's
@@ -20,36 +44,43 @@ ECO on the routed layouts of release 1.1. The frozen sources are not
 edited: the RTL, model and test changes are the patches in `eco/`, which
 make applies to a copy under `build/eco/src`. In each tile the fan-in
 cones of the 216 accumulator flip-flops were swapped in the routed
-database (4,161 cells in, 2,932 out), nine scan flip-flops
-(`increments`) were added and stitched into the chains, the changed nets
-were routed with every other wire held and kept one spacing away from the
-nets of the 37 output ports that are weakest at the top, and the tile was
-repaired and filled with every released cell locked. The top was not
-synthesized or placed again: its released database was timed again with
-the changed tile's views and its GDS merged again (run record *ECO 1*,
-`runs/eco-1.rst`). This is the change's second layout; the first (run
-`release-1-2`, commit a83ce7b) missed three margins of release 1.1 and is
+database (3,958 cells in with the nine new scan flip-flops
+`increments`, 2,932 out), the new flip-flops were stitched into the
+chains, the changed nets were routed with every other wire held and kept
+one spacing away from the nets of the 37 output ports that are weakest at
+the top, the tile was repaired with every released cell locked, released
+ends that the change moved below the hold margin got a delay cell, and the
+tile was filled. The top was not synthesized or placed again: its released
+database was timed again with the changed tile's views and its GDS merged
+again (run record *ECO 1*, `runs/eco-1.rst`). The released layout is the
+change's third; the first two (runs `release-1-2`, commit a83ce7b, and
+`release-1-2b`, commit 56d6bae) missed margins of release 1.1 and are
 replaced.
 
-![Release 1.2 tile, the ECO's cells in red (make eco-picture)](doc/images/ec_tile_eco.png)
+![Release 1.2 tile, the cone cells of the ECO in red (drawn by flow/ec_tile_eco/image.py with make eco-picture, run release-1-2d)](doc/images/ec_tile_eco.png)
 
-A clean clone of commit cf94e01 ran `make signoff SIGNOFF_ARGS=--record`
-(run `release-1-2c`, 86 minutes, exit 0): release 1.1 rebuilt from
-synthesis and then the ECO of both levels, with **SIGNOFF PASS** from the
+A clean clone of commit 844bf13, with an empty build folder and an empty
+HOME, ran `make signoff SIGNOFF_ARGS=--release` (run `release-1-2d`, 116
+minutes, exit 0): release 1.1 rebuilt from synthesis and then the ECO of
+both levels, with **SIGNOFF PASS** under the release bars from the
 sign-off command `signoff` on all four configurations, the ECO tile
 (`signoff/ec_tile_eco.toml`) and the ECO top (`signoff/arvika_ec_eco.toml`)
 among them, and every own check passing on the release's and the ECO's
 results. `signoff/pending` is empty. Every margin of release 1.1 is met:
 flat setup at func SS is +22.4 ps against +20.8 ps, tile hold +5.7 ps
-against +5.0 ps (see the table below). This third layout uses the smaller
-increment (the first bit out decoded from the leading one and the step),
-setup repairs aimed at the change's paths with area recovery, and a stage
-that gives released ends that the change moved below the hold margin a
-delay cell (run record *ECO 1*, section 16). The hand-off of release 1.2
-(`make handoff HANDOFF_RUN=release-1-2c`) followed in the same clone and
-exited 0. The second layout (run `release-1-2b`, commit 56d6bae, flat
-setup +10.4 ps) is replaced. The tile picture above is still the second
-layout's; it was not drawn again from run `release-1-2c`.
+against +5.0 ps (see the table below). This third layout uses the smaller increment (the first bit out
+decoded from the leading one and the step), setup repairs aimed at the
+change's paths with area recovery, and a stage that gives released ends
+that the change moved below the hold margin a delay cell (run record *ECO
+1*, section 16). In the same clone, `make handoff HANDOFF_RUN=release-1-2d`
+wrote the hand-off (25 files, every stand-alone SDC file within 0.05 ps of
+sign-off's port slacks) and exited 0, `make eco-lec` proved the shipped ECO
+tile netlist EQUIVALENT to the patched RTL, and `make eco-picture` drew the
+picture above. The command does not take `--release` and `--record`
+together, so a second clean clone of 844bf13 ran `make signoff
+SIGNOFF_ARGS=--record` (run `release-1-2e`) from 17:50 to 19:38 (108 minutes), also with SIGNOFF PASS on all four
+configurations and every own check passing, and exited 0. The record that
+it wrote, `runs/signoff.csv`, equals the committed one byte for byte.
 
 ## Release 1.1
 
@@ -92,7 +123,7 @@ sign-off figures are also in `runs/signoff.csv`, and the run records are in
 | long nets at the top, setup slack at SS | at least 94 ps at global and detailed route, in two builds | error broadcast 99.5 ps and 100.9 ps (102.3 ps at sign-off); compute reset 291.9 and 303.1 ps; read-back links' reset 145.4 and 154.6 ps; configuration 247.3 and 228.1 ps; the same to 1.1 ps with half the M9 straps drawn at fill | release-1-1 (*Top route 4*, builds I2 and J) |
 | static IR drop, tile | 1.0% | 0.48% `VDD`, 0.57% `VSS` | release-1-1 |
 | static IR drop, top | 2.0% | 1.77% `VDD`, 1.55% `VSS` | release-1-1 |
-| power (TT, workload) | none set | 22.16 mW a tile, 284.7 mW the block | 22.46 mW a tile, 288.3 mW the block | release-1-2c |
+| power (TT, workload) | none set | 22.16 mW a tile, 284.7 mW the block | release-1-1 |
 | tile utilization | 52%, within 1 point | 51.7% | release-1-1 |
 | tile die | at most 10,800 um2 | 10,315 um2 (83.052 um x 124.200 um) | release-1-1 |
 | top die | at most 156,000 um2 | 149,088 um2 (1086.966 um x 137.160 um) | release-1-1 |
@@ -112,42 +143,38 @@ The flow's own timer's figures per stage are in `runs/runs.csv`.
 
 ### Release 1.2 against release 1.1
 
-Each figure of release 1.2 is from the run named in its row. Run
-`release-1-2c` is `make signoff SIGNOFF_ARGS=--record` in a clean clone of
-commit cf94e01 (the third layout, run record *ECO 1*, section 16). Rows
-still naming `release-1-2b` (the second layout, commit 56d6bae) were not
-read again from run `release-1-2c`; their checks passed in it, but the
-figures may differ slightly. Run `mutants-1-2c` is `signoff run
---only design,bench,mutants,coverage` of both ECO configurations at commit
-2ee28e8, whose rounding test is longer (run record *ECO 1*, section 14.3);
-its coverage equals `release-1-2b`'s. The margins of release 1.1
+Each figure of release 1.2 is from run `release-1-2d`, `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of commit 844bf13 (run record *ECO
+1*, section 18), unless another run is named. The margins of release 1.1
 are the bars of the change (specification, section 11.5). Figures of the
-release's own levels in that run equal release 1.1's.
+release's own levels in that run equal release 1.1's. Where a figure moved
+against run `release-1-2c` (the same layout, recorded before the release
+bars were applied), the row says so.
 
 | Target | Limit or bar | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|
-| sign-off verdict, ECO tile (`ec_tile_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, 27 checks passed | release-1-2c |
-| sign-off verdict, ECO top (`arvika_ec_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, 29 checks passed | release-1-2c |
-| own checks on the ECO's results | all pass | all pass | all pass | release-1-2c |
-| tile setup (SS) and hold (FF) | at least +4.8 ps and +5.0 ps | +4.8 ps, +5.0 ps | +5.3 ps, +5.7 ps | release-1-2c |
-| top setup (SS) and hold (FF) | at least +53.2 ps and +7.3 ps | +53.2 ps, +7.3 ps | +55.5 ps, +7.3 ps | release-1-2c |
-| flat timing, func, setup (SS) and hold (FF) | at least +20.8 ps and +5.1 ps | +20.8 ps, +5.1 ps | +22.4 ps, +5.8 ps | release-1-2c |
-| flat timing, shift, setup (SS) and hold (FF) | at least +348.0 ps and +5.1 ps | +348.0 ps, +5.1 ps | +348.0 ps, +5.8 ps | release-1-2c |
-| clock insertion and skew, both levels | 595 ps, 100 ps | 553.3 ps, 73.1 ps | 553.0 ps, 72.8 ps | release-1-2c |
+| sign-off verdict, ECO tile (`ec_tile_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, release bars, 28 checks passed | release-1-2d |
+| sign-off verdict, ECO top (`arvika_ec_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, release bars, 30 checks passed | release-1-2d |
+| own checks on the ECO's results | all pass | all pass | all pass | release-1-2d |
+| tile setup (SS) and hold (FF) | at least +4.8 ps and +5.0 ps | +4.8 ps, +5.0 ps | +5.3 ps, +5.7 ps | release-1-2d |
+| top setup (SS) and hold (FF) | at least +53.2 ps and +7.3 ps | +53.2 ps, +7.3 ps | +55.5 ps, +7.3 ps | release-1-2d |
+| flat timing, func, setup (SS) and hold (FF) | at least +20.8 ps and +5.1 ps | +20.8 ps, +5.1 ps | +22.4 ps, +5.8 ps | release-1-2d |
+| flat timing, shift, setup (SS) and hold (FF) | at least +348.0 ps and +5.1 ps | +348.0 ps, +5.1 ps | +348.0 ps, +5.8 ps | release-1-2d |
+| clock insertion and skew, both levels | 595 ps, 100 ps | 553.3 ps, 73.1 ps | 553.0 ps, 72.8 ps | release-1-2d |
 | U stage setup at SS, trial of the increment there | +20.8 ps aimed | +20.8 ps | +12.4 ps, so the increment is formed in the G stage | *ECO 1*, section 1 |
-| frozen figures, tile | goals of the configuration | - | 4,229 cells added (at most 4,600), 2,932 removed (3,151), 0 moved, 0 resized, 8,897 nets rerouted (9,400); ports, pins, outline, clock tree and placement kept | release-1-2b |
-| frozen figures, top | ports, netlist, clock tree kept; 0 cells added, removed or resized | - | as the bar | release-1-2b |
-| tile cell area and utilization | 52%, within 1 point | 5,213 um2, 51.7% | 5,345 um2, 52.97% (the own check prints 53.0%) | release-1-2c |
-| power (TT, workload) | none set | 22.16 mW a tile, 284.7 mW the block | 22.46 mW a tile, 288.3 mW the block | release-1-2c |
-| static IR drop, worst rail, tile and top | 1.0% and 2.0% | 0.57%, 1.77% | 0.57%, 1.79% | release-1-2b |
-| SLVT share, register file region | 32%, 50% | 0% tile, 21.2% | 0% tile, 21.2% | release-1-2b |
-| scan chains | every chain shifts | 8 x 683 (tile) | 683 x 6, 692, 683 (tile); 8,595 x 4, 8,596 x 3, 8,703 and 80 (top) | release-1-2b |
-| mutants caught, tile | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (with the rounding test of 2ee28e8) | release-1-2b; mutants-1-2c |
-| mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (the survivors are release 1.1's; the same with the rounding test of 2ee28e8) | release-1-2b; mutants-1-2c |
-| coverage, tile and top | 90% of lines and branches | 100%/100%, 98.5%/97.35% | 100%/100%, 98.55%/97.42% | release-1-2b |
+| frozen figures, tile | goals of the configuration | - | 4,277 cells added (at most 4,600), 2,932 removed (3,151), 0 moved, 0 resized, 9,014 nets rerouted (9,400); ports, pins, outline, clock tree and placement kept | release-1-2d |
+| frozen figures, top | ports, netlist, clock tree kept; 0 cells added, removed or resized | - | as the bar | release-1-2d |
+| tile cell area and utilization | 52%, within 1 point | 5,213 um2, 51.7% | 5,345 um2, 52.97% (the own check prints 53.0%) | release-1-2d |
+| power (TT, workload) | none set | 22.16 mW a tile, 284.7 mW the block | 22.46 mW a tile, 288.3 mW the block | release-1-2d |
+| static IR drop, worst rail, tile and top | 1.0% and 2.0% | 0.57%, 1.77% | 0.57%, 1.79% | release-1-2d |
+| SLVT share, register file region | 32%, 50% | 0% tile, 3.0% top; 21.2% | 0% tile, 3.0% top; 21.2% | release-1-2d |
+| scan chains | every chain shifts | 8 x 683 (tile) | 683 x 6, 691, 684 (tile); 8,595 x 4, 8,596 x 2, 8,691, 8,608 and 80 (top); the second layout had 692 and 683 in the tile | release-1-2d |
+| mutants caught, tile | 85% and 70% | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; new survivor 2 (the leading one of `ec_pkg.sv` line 85 inside the increment's first-bit position, listed in the review table); release-1-2b had 30 of 30 before the decoded-index form | release-1-2d |
+| mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | 27 of 30, 19 of 20; release 1.1's survivors and new survivor 5 (the same line, in tile 8) | release-1-2d |
+| coverage, tile and top | 90% of lines and branches | 100%/100%, 98.5%/97.3% | 100%/100%, 98.55%/97.45% (release-1-2b: 97.42% of the top's branches) | release-1-2d |
 | pair test `e`, `-e` (2,000 pairs, steps 0, 7, 15) | exact return | fails at steps 0 and 7 | passes, 54,054 checks | *ECO 1*, section 7 |
-| equivalence, ECO tile netlist with the patched RTL | proved | - | sign-off `equiv` and `rtl` pass; `make eco-lec` EQUIVALENT on the same layout rebuilt from 0c7faab (*ECO 1*, section 15.4) | release-1-2b |
-| hand-off SDC files against sign-off | 0.05 ps | 12 of 12 | 12 of 12 | release-1-2b (`make handoff`) |
+| equivalence, ECO tile netlist with the patched RTL | proved | - | sign-off `equiv` and `rtl` pass; `make eco-lec` EQUIVALENT on the shipped netlist, in the same build | release-1-2d |
+| hand-off SDC files against sign-off | 0.05 ps | 12 of 12 | 12 of 12 (2,724 to 2,736 port slacks a tile file, 1,170 a top file) | release-1-2d (`make handoff`) |
 
 ## Test
 
