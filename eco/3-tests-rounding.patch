@@ -59,7 +59,7 @@
    task automatic read_every_coefficient();
      for (int t = 0; t < TILES; t++)
        for (int index = 0; index < 6 * TAPS; index++)
-@@ -1526,6 +1551,257 @@
+@@ -1526,6 +1551,316 @@
    endtask
  
    // ==========================================================================
@@ -152,12 +152,23 @@
 +    return -(32'h0002_0123 * (index - 2 * TAPS + 1) + tile);
 +  endfunction
 +
++  task automatic read_every_accumulator();
++    for (int t = 0; t < TILES; t++)
++      for (int index = 0; index < 3 * TAPS; index++)
++        void'(submit(1'b0, tile_address(t, coefficient_offset(index)), 32'd0, OKAY));
++    wait_transfers();
++  endtask
++
 +  task automatic run_rounding();
 +    int tiles [2] = '{0, 3};
 +    int powers [3] = '{32'h8000, 32'hffff, 20736};
 +    int first_steps [2] = '{0, 7};
 +    logic [1:0] sweep_symbols [2] = '{2'b11, 2'b01};
 +    int sweep_signs [2] = '{1, -1};
++    int position_samples [2] = '{51, 45};
++    int position_starts [3] = '{3, 7, 15};
++    int fall_steps [2] = '{8, 7};
++    int fall_cycles [2] = '{0, 80};
 +    int checks;
 +    int misses;
 +
@@ -275,6 +286,54 @@
 +    write_register(CTRL, 32'd0);
 +    read_tile_coefficients(0);
 +
++    // Every leading-one position, in every tile and coefficient. With every
++    // symbol +1 each product equals the error, which stays constant while
++    // every coefficient other than ACC_A[0] of tile 11 stays 0. Power
++    // estimates are written with adaptation stopped, so the first updates of
++    // a burst take the written leading one: 3, 7 and 15 give positions 1, 2
++    // and 3 at step 0, and their rise toward 256 passes positions 4 to 7.
++    // Samples of 51 with P = 0 and 45 with P = 4 give errors of 76 (1001100)
++    // and 51 (0110011), whose bits 0 to 6 are opposite, so every first bit
++    // out gives both increments. Each round then lets the estimates fall
++    // from 0xffff: in a short burst at step 8, where position 15 takes bit
++    // 6, and at step 7, where positions 15 to 8 take bits 7 to 0 and error
++    // 51 differs in bits k and k + 2 for k = 0 to 5. The burst at step 8
++    // stops near position 12, before any coefficient leaves 0.
++    $display("rounding: every tile from positions 1, 2, 3 and 15, errors 76 and 51");
++    directed_symbol = 2'b11;
++    directed_sample = position_samples[0];
++    compute_reset(40.0);
++    wait_flag_release(0);
++    wait_valid();
++    foreach (position_samples[round]) begin
++      directed_sample = position_samples[round];
++      for (int t = 0; t < TILES; t++)
++        void'(submit(1'b1, tile_address(t, STEP), 32'd0, OKAY));
++      if (round == 1)
++        void'(submit(1'b1, tile_address(11, ACC_A), 32'h0000_4000, OKAY));
++      foreach (position_starts[i]) begin
++        for (int t = 0; t < TILES; t++)
++          for (int index = 0; index < 3 * TAPS; index++)
++            void'(submit(1'b1, tile_address(t, coefficient_offset(3 * TAPS + index)),
++                         position_starts[i], OKAY));
++        write_register(CTRL, 32'd1);
++        write_register(CTRL, 32'd0);
++      end
++
++      for (int t = 0; t < TILES; t++) begin
++        void'(submit(1'b1, tile_address(t, STEP), {3{8'(fall_steps[round])}}, OKAY));
++        for (int index = 0; index < 3 * TAPS; index++)
++          void'(submit(1'b1, tile_address(t, coefficient_offset(3 * TAPS + index)), 32'hffff, OKAY));
++      end
++      write_register(CTRL, 32'd1);
++      wait_clk(fall_cycles[round]);
++      write_register(CTRL, 32'd0);
++
++      // A first bit out taken at the wrong place adds in one round the
++      // opposite of what it adds in the other, so every round is read.
++      read_every_accumulator();
++    end
++
 +    // Every first bit out, in every tile and coefficient: with every symbol
 +    // +1 every regressor is 1, and power estimates written to 0xffff fall
 +    // toward 256, so sh runs from 15 down to 8 over the first 90 or so
@@ -317,16 +376,16 @@
    // Main
    // ==========================================================================
  
-@@ -1534,7 +1810,7 @@
+@@ -1534,7 +1869,7 @@
    initial begin
      #(0.001);
      if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
 -      watchdog_ns = 60000.0;
-+      watchdog_ns = 100000.0;
++      watchdog_ns = 150000.0;
      fork
        begin
          #(watchdog_ns);
-@@ -1551,6 +1827,7 @@
+@@ -1551,6 +1886,7 @@
        "errors":     run_errors();
        "collisions": run_collisions();
        "registers":  run_registers();

@@ -169,8 +169,8 @@ bars were applied), the row says so.
 | static IR drop, worst rail, tile and top | 1.0% and 2.0% | 0.57%, 1.77% | 0.57%, 1.79% | release-1-2d |
 | SLVT share, register file region | 32%, 50% | 0% tile, 3.0% top; 21.2% | 0% tile, 3.0% top; 21.2% | release-1-2d |
 | scan chains | every chain shifts | 8 x 683 (tile) | 683 x 6, 691, 684 (tile); 8,595 x 4, 8,596 x 2, 8,691, 8,608 and 80 (top); the second layout had 692 and 683 in the tile | release-1-2d |
-| mutants caught, tile | 85% and 70% | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; new survivor 2 (the leading one of `ec_pkg.sv` line 85 inside the increment's first-bit position, listed in the review table); release-1-2b had 30 of 30 before the decoded-index form | release-1-2d |
-| mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | 27 of 30, 19 of 20; release 1.1's survivors and new survivor 5 (the same line, in tile 8) | release-1-2d |
+| mutants caught, tile | 85% and 70% | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 in the release run (survivor 2, the leading one inside the increment's first-bit position); 30 of 30, 20 of 20 with the extended rounding test | release-1-2d; mutants-1-2f |
+| mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 in the release run (release 1.1's survivors and survivor 5, the same line in tile 8); 28 of 30, 19 of 20 with the extended rounding test | release-1-2d; mutants-1-2f |
 | coverage, tile and top | 90% of lines and branches | 100%/100%, 98.5%/97.3% | 100%/100%, 98.55%/97.45% (release-1-2b: 97.42% of the top's branches) | release-1-2d |
 | pair test `e`, `-e` (2,000 pairs, steps 0, 7, 15) | exact return | fails at steps 0 and 7 | passes, 54,054 checks | *ECO 1*, section 7 |
 | equivalence, ECO tile netlist with the patched RTL | proved | - | sign-off `equiv` and `rtl` pass; `make eco-lec` EQUIVALENT on the shipped netlist, in the same build | release-1-2d |
