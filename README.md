@@ -182,18 +182,24 @@ bars were applied), the row says so.
 make ci
 ```
 
-runs, from a clean checkout, the model's self-test, the unit tests, the
-sign-off command's lock, design, bench, mutant and coverage checks of both
-levels, the same for release 1.2 (its patched sources, unit tests, model
-self-test and the sign-off command's function checks of both ECO
-configurations), the tile's flow through global placement with its constraint, supply
-and floorplan checks and the equivalence of the placed netlist with the RTL,
-the copies of the sequential libraries that the own timing checks read,
-the top's synthesis, and the early constraint checks of both levels. It ends
-with one line `ci: N passed, N failed`. `.ci/run` calls it. It took 26
-minutes on 15 cores (14 passed, 0 failed; `.ci/run` in a clean clone of
-commit b30ffbe with an empty HOME, beside layout trials of the ECO for part
-of the time).
+runs, from a clean checkout, two groups side by side, each with half of
+the cores for its sign-off runs. The released block's group runs the
+model's self-test, the unit tests, the sign-off command's lock, design,
+bench, mutant and coverage checks of both levels, the same for release 1.2
+(its patched sources, unit tests, model self-test and the function checks of
+both ECO configurations), the tile's flow through global placement with its
+constraint, supply and floorplan checks and the equivalence of the placed
+netlist with the RTL, the copies of the sequential libraries that the own
+timing checks read, the top's synthesis, and the early constraint checks of
+both levels. The derivative's group (release 1.3) runs its patched sources,
+unit tests and model self-test at four taps, the function checks of
+`ec_tile_t4` and `arvika_ec_t4`, its tile's flow through global placement
+with the same checks and equivalence, and its tile's early check. Each step
+prints its time, and the run ends with a table of step times and one line
+`ci: N passed, N failed`. `.ci/run` calls it. In a clean clone of commit
+8733df8 with an empty HOME it took 31 minutes on 15 cores (21 passed, 0
+failed), beside a derivative sign-off run. The longest steps were the
+derivative's top function checks (835 s) and the released top's (721 s).
 
 ## Build and sign-off
 
@@ -213,6 +219,9 @@ Every result is rebuilt from the committed files; `build/` starts empty.
 | `make gate-libraries` | copies of the kit's sequential libraries whose clock gates pass the clock with the test enable held, which every own timing check reads (in `build/liberty`) |
 | `make integration-tables` | the layout tables of the integration notes, from the routed DEFs |
 | `make tile-picture top-picture` | the layout pictures in `doc/images/` |
+| `make t4-sources t4-unit-tests t4-model-selftest` | release 1.3's patched copy in `build/t4/src`, its unit tests and model self-test at four taps |
+| `make t4-tile-route t4-tile-views t4-tile-signoff` | release 1.3's tile `ec_tile_t4` through the released rules in `build/t4`, its views and its sign-off |
+| `make t4-tile-ci t4-tile-early` | the derivative tile's checks after global placement, equivalence and early check, as in CI |
 
 The times of each step on this machine are in the release record.
 
@@ -242,15 +251,22 @@ of both levels (frozen), the testbench, the constraints of both modes, both
 levels routed to GDS with their hand-off views and notes, the whole sign-off
 of each level with the release bars (SIGNOFF PASS), and every own check.
 Release 1.2 adds the rounding change as an ECO on both levels, with SIGNOFF
-PASS on both ECO configurations and every own check passing on its
-results (run `release-1-2c`).
+PASS under the release bars on both ECO configurations and every own check
+passing on its results (run `release-1-2d`). Release 1.3, the four-tap
+derivative, has its tile signed off (SIGNOFF PASS on `ec_tile_t4`); its top
+has no sign-off run, `make signoff` does not build it yet, and it has no
+hand-off.
 
 Open and weak points:
 
-- Release 1.2 (run `release-1-2c`) meets every margin of release 1.1; the
+- Release 1.3 is open: the derivative's top (`arvika_ec_t4`), its sign-off,
+  its own checks at the top (flat timing, insertion and skew through both
+  levels, channels, scan shift through the block's chains, reset test), its
+  hand-off and a clean `make signoff` that builds it. The clock estimate
+  through both levels is about 587 ps against 595 ps (run record *Release
+  1.3*, section 3).
+- Release 1.2 (run `release-1-2d`) meets every margin of release 1.1; the
   earlier layouts and trials that missed them are in run record *ECO 1*.
-  `make eco-lec` was not run on this third layout (it proved the second
-  layout EQUIVALENT); the sign-off's `equiv` and `rtl` checks passed on it.
 - Timing margins are thin: the tile keeps +5.3 ps of setup and +5.7 ps of
   hold at sign-off in release 1.2 (+4.8 and +5.0 ps in release 1.1), the
   top +55.5 ps and +7.3 ps (+53.2 and +7.3 ps). In the trials a change of
@@ -274,7 +290,7 @@ Open and weak points:
   (`make gate-libraries`); an integrator's timer must do the same in shift
   (integration notes, section 1.2).
 - Sign-off's design rule deck runs on a sample of windows (36 of 117 in the tile, 306 of 1,526 in the top). Further draws with `--seed` passed and put 92 of the tile's windows and 603 of the top's under the deck (run record *DRC windows 1*); the rest were checked only by the router's own checker.
-- Three mutants of the top's draw survive (24, 29 and 93; 24, 30 and 93 in the draw on release 1.2's RTL); the review table gives for each why no test can show it at the specification's clock ratio and formats.
+- Three mutants of the top's draw survive (24, 29 and 93, also in the draw on release 1.2's RTL with its extended rounding test; 25 and 93 in the four-tap derivative's draw); the review table gives for each why no test can show it at the specification's clock ratio and formats.
 - The ECO's route holds every other wire as special wiring, which keeps no
   non-default spacing; the clock tree's branches and the nets under 10 ps
   of slack get blockages in its place (run record *ECO 1*, section 4).
