@@ -171,7 +171,7 @@ bars were applied), the row says so.
 | scan chains | every chain shifts | 8 x 683 (tile) | 683 x 6, 691, 684 (tile); 8,595 x 4, 8,596 x 2, 8,691, 8,608 and 80 (top); the second layout had 692 and 683 in the tile | release-1-2d |
 | mutants caught, tile | 85% and 70% | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 in the release run (survivor 2, the leading one inside the increment's first-bit position); 30 of 30, 20 of 20 with the extended rounding test | release-1-2d; mutants-1-2f |
 | mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 in the release run (release 1.1's survivors and survivor 5, the same line in tile 8); 28 of 30, 19 of 20 with the extended rounding test | release-1-2d; mutants-1-2f |
-| coverage, tile and top | 90% of lines and branches | 100%/100%, 98.5%/97.3% | 100%/100%, 98.55%/97.45% (release-1-2b: 97.42% of the top's branches) | release-1-2d |
+| coverage, tile and top | 90% of lines and branches | 100%/100%, 98.5%/97.3% | 100%/100%, 98.55%/97.45% | release-1-2d |
 | pair test `e`, `-e` (2,000 pairs, steps 0, 7, 15) | exact return | fails at steps 0 and 7 | passes, 54,054 checks | *ECO 1*, section 7 |
 | equivalence, ECO tile netlist with the patched RTL | proved | - | sign-off `equiv` and `rtl` pass; `make eco-lec` EQUIVALENT on the shipped netlist, in the same build | release-1-2d |
 | hand-off SDC files against sign-off | 0.05 ps | 12 of 12 | 12 of 12 (2,724 to 2,736 port slacks a tile file, 1,170 a top file) | release-1-2d (`make handoff`) |
