@@ -141,9 +141,11 @@ $(TOP_PICTURE): $(TOP_FINAL).odb
 # The feed points of the sign-off configuration follow the final layout's
 # die and M9 straps. The configuration is committed, so this target is run
 # by hand after a change of the outline or the grid.
+TOP_POWER_SOURCES ?= signoff/arvika_ec.power.toml
+
 .PHONY: top-bump-sources
 top-bump-sources: $(TOP_FINAL).odb
-	$(PYTHON) scripts/bump_sources.py $(TOP_FINAL).def signoff/arvika_ec.common.toml
+	$(PYTHON) scripts/bump_sources.py $(TOP_FINAL).def $(TOP_POWER_SOURCES)
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -257,6 +257,6 @@ INTEGRATION_TABLES := doc/integration_layout.inc
 
 integration-tables: $(INTEGRATION_TABLES)
 
-$(INTEGRATION_TABLES): $(TOP_FINAL).odb $(TILE_FINAL).odb signoff/arvika_ec.common.toml scripts/layout_tables.py
+$(INTEGRATION_TABLES): $(TOP_FINAL).odb $(TILE_FINAL).odb signoff/arvika_ec.power.toml scripts/layout_tables.py
 	$(PYTHON) scripts/layout_tables.py --def $(TOP_FINAL).def --tile-def $(TILE_FINAL).def --tile $(TILE_NAME) \
-	    --power signoff/arvika_ec.common.toml --out $@
+	    --power signoff/arvika_ec.power.toml --out $@

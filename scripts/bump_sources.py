@@ -3,6 +3,7 @@
 # bump_sources.py : top's supply bumps as sign-off's power sources
 # ============================================================================
 
+import argparse
 import re
 import sys
 
@@ -72,21 +73,24 @@ def sources(bump_list, net):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: bump_sources.py FINAL.def TOML")
-    die, straps = read_def(sys.argv[1])
+    parser = argparse.ArgumentParser(description="top's supply bumps as sign-off's power sources")
+    parser.add_argument("final_def", help="final DEF of the top")
+    parser.add_argument("toml", help="configuration with the marked block to rewrite")
+    parser.add_argument("--rule", default="top-bump-sources", help="make rule named in the block's note")
+    args = parser.parse_args()
+    die, straps = read_def(args.final_def)
     rows, bump_list = bumps(die, straps)
     block = "\n".join([
         BEGIN,
-        "# Written by scripts/bump_sources.py from the final DEF (make top-bump-sources); do not edit.",
+        "# Written by scripts/bump_sources.py from the final DEF (make %s); do not edit." % args.rule,
         "[power]",
         sources(bump_list, "VDD") + sources(bump_list, "VSS") + END,
     ])
-    toml = open(sys.argv[2]).read()
+    toml = open(args.toml).read()
     if BEGIN not in toml or END not in toml:
-        sys.exit("bump sources: no marked block in %s" % sys.argv[2])
+        sys.exit("bump sources: no marked block in %s" % args.toml)
     toml = toml[:toml.index(BEGIN)] + block + toml[toml.index(END) + len(END):]
-    open(sys.argv[2], "w").write(toml)
+    open(args.toml, "w").write(toml)
     for net in ("VDD", "VSS"):
         centres = [x for name, x, y, lines in bump_list if name == net]
         print("bump sources: %s %d bumps, straps %.2f + %.4f k um" %

@@ -1,7 +1,7 @@
 # ============================================================================
 # arvika_ec.toml : sign-off configuration of the top
 # ============================================================================
-include = ["signoff/arvika_ec.limits.toml", "signoff/arvika_ec.common.toml"]
+include = ["signoff/arvika_ec.limits.toml", "signoff/arvika_ec.common.toml", "signoff/arvika_ec.power.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------

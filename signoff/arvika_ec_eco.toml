@@ -4,7 +4,7 @@
 # The lock check binds locked limits only to the configuration of their own
 # name. For this one it compares the locked files, and the include below
 # names the level's limits.
-include = ["signoff/arvika_ec.limits.toml", "signoff/arvika_ec.common.toml"]
+include = ["signoff/arvika_ec.limits.toml", "signoff/arvika_ec.common.toml", "signoff/arvika_ec.power.toml"]
 design  = "designs/arvika_ec_eco.json"
 
 # ----------------------------------------------------------------------------

@@ -1,7 +1,9 @@
 # ============================================================================
 # arvika_ec_t4.toml : sign-off configuration of the four-tap top
 # ============================================================================
-include = ["signoff/arvika_ec_t4.limits.toml", "signoff/arvika_ec.common.toml"]
+# Modes, port budgets, crossings and scan are those of the released top. The
+# supply bumps follow the derivative's own die.
+include = ["signoff/arvika_ec_t4.limits.toml", "signoff/arvika_ec.common.toml", "signoff/arvika_ec_t4.power.toml"]
 design  = "designs/arvika_ec_t4.json"
 
 # ----------------------------------------------------------------------------

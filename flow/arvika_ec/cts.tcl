@@ -357,17 +357,39 @@ set_propagated_clock [all_clocks]
 # shrank them (to SDFHx1 and INVx1, 30 ps slower) and so slowed the far end
 # of every chain.
 set drivers 0
+set bypassed 0
 foreach inst [$block getInsts] {
     if {![string match repeater_*_root [$inst getName]]} {
         continue
     }
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    set input [$inst findITerm A]
+    set driver [[$input getNet] getFirstOutput]
     set cell [$driver getInst]
     if {[string match INV* [[$cell getMaster] getName]]} {
         replace_cell [get_cells [$cell getName]] $broadcast_inverter
         set_dont_touch [get_cells [$cell getName]]
-        set driver [[[$cell findITerm A] getNet] getFirstOutput]
+        set input [$cell findITerm A]
+        set driver [[$input getNet] getFirstOutput]
         set cell [$driver getInst]
+    }
+
+    # A register's output also carries its scan successor, which can stand
+    # far away. Buffers that the placement's repair put on that net ahead of
+    # the chain are bypassed where broadcast_bypass is set, so that they
+    # drive the scan input alone.
+    if {$broadcast_bypass} {
+        while {![broadcast_register $cell] && [string match BUF* [[$cell getMaster] getName]]} {
+            set driver [[[$cell findITerm A] getNet] getFirstOutput]
+            set cell [$driver getInst]
+        }
+        if {[broadcast_register $cell] && [$driver getNet] ne [$input getNet]} {
+            set kept [$input getInst]
+            $kept setDoNotTouch 0
+            $input disconnect
+            $input connect [$driver getNet]
+            $kept setDoNotTouch 1
+            incr bypassed
+        }
     }
     if {![broadcast_register $cell]} {
         error "clock: [$inst getName] is not driven from a broadcast register"
@@ -377,6 +399,9 @@ foreach inst [$block getInsts] {
     incr drivers
 }
 puts "clock: $drivers broadcast registers sized and kept"
+if {$broadcast_bypass} {
+    puts "clock: $bypassed broadcast drivers taken off repair buffers"
+}
 
 # ----------------------------------------------------------------------------
 # Repair

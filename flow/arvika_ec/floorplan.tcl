@@ -140,6 +140,37 @@ hold_cells east_ports [list [expr {$core_x1 - $east_port_width}] $core_margin $c
 # Taps
 # ----------------------------------------------------------------------------
 
+# Where south_rows_cut is set, the rows south of the tiles are kept only
+# between them, so that no cell stands under a tile.
+if {$south_rows_cut} {
+    set spans [lsort -integer -index 0 [lmap {number inst} $tiles {
+        list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }]]
+    set tile_y0 [[[lindex [dict values $tiles] 0] getBBox] yMin]
+    set pieces 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] > $tile_y0} {
+            continue
+        }
+        set site  [$row getSite]
+        set step  [$row getSpacing]
+        set start [$box xMin]
+        foreach span [concat $spans [list [list [$box xMax] [$box xMax]]]] {
+            lassign $span x0 x1
+            set count [expr {($x0 - $start) / $step}]
+            if {$count > 0} {
+                odb::dbRow_create $block [$row getName]_$pieces $site $start [$box yMin] \
+                    [$row getOrient] HORIZONTAL $count $step
+                incr pieces
+            }
+            set start [expr {max($start, ($x1 + $step - 1) / $step * $step)}]
+        }
+        odb::dbRow_destroy $row
+    }
+    puts "floorplan: rows south of the tiles cut into $pieces pieces"
+}
+
 # Rows stop a few sites short of the tiles and one row below them, so that
 # no rail of the top lies on a tile's edge.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

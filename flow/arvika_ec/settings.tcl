@@ -44,6 +44,9 @@ set tile_step_y     2.160
 set min_layer       M2
 set top_layer       M7
 set tap_distance    20
+# At 1 the rows between the core's south edge and the tiles stay only
+# between the tiles
+set south_rows_cut  0
 set tile_halo_x     0.216
 set tile_halo_y     0.270
 
@@ -180,6 +183,9 @@ set trim_cells [list BUFx2_ASAP7_75t_$trunk_flavour BUFx3_ASAP7_75t_$trunk_flavo
                      BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R]
 set broadcast_flop     SDFHx4_ASAP7_75t_$vt_primary
 set broadcast_inverter INVx4_ASAP7_75t_$vt_primary
+# At 1 the clock tree bypasses repair buffers ahead of a broadcast chain, at
+# 0 they stop the flow
+set broadcast_bypass   0
 
 proc trunk_lib {corner} {
     global lib_dir
@@ -311,4 +317,14 @@ foreach tag [concat $vt_list [list $trunk_flavour]] {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend filler_cells ${cell}_ASAP7_75t_$tag
     }
+}
+
+# ----------------------------------------------------------------------------
+# Four-tap derivative
+# ----------------------------------------------------------------------------
+
+# The derivative keeps the values in which it differs in a file of its own,
+# read last.
+if {$tile_master eq "ec_tile_t4"} {
+    source $::env(FLOW_DIR)/arvika_ec_t4/settings.tcl
 }
