@@ -47,22 +47,30 @@ ci:
 ci-flow: $(CI_TARGETS)
 
 # Both levels of release 1.1 from synthesis to GDS, then both levels of the
-# ECO on the released layouts, the sign-off command on each of the four, one
-# whole run at a time, and the project's own checks on the release's and the
-# ECO's results. All of them run, and any failure fails, an own check that
-# cannot be made included.
+# ECO on the released layouts (release 1.2), then both levels of the
+# four-tap derivative from its own synthesis (release 1.3), the sign-off
+# command on each of the six, one whole run at a time, and the project's
+# own checks on the results of all three. All of them run, and any failure
+# fails, an own check that cannot be made included.
 # SIGNOFF_ARGS passes options to each sign-off run (--release, --record).
-SIGNOFF_LEVELS  ?= tile-signoff top-signoff eco-tile-signoff eco-top-signoff
-SIGNOFF_CHECKS  ?= own-checks eco-own-checks
+# The derivative's runs are not pinned to its CPUs here, since nothing else
+# runs beside them.
+SIGNOFF_LEVELS  ?= tile-signoff top-signoff eco-tile-signoff eco-top-signoff t4-tile-signoff t4-top-signoff
+SIGNOFF_CHECKS  ?= own-checks eco-own-checks t4-own-checks
 SIGNOFF_ARGS    ?=
 export SIGNOFF_ARGS
 
 signoff:
 	status=0; \
 	for target in $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS); do \
-	    $(MAKE) $$target || status=1; \
+	    $(MAKE) $$target T4_SIGNOFF_PIN= || status=1; \
 	done; \
 	exit $$status
+
+# The derivative alone, with its own checks
+.PHONY: signoff-t4
+signoff-t4:
+	$(MAKE) signoff SIGNOFF_LEVELS="t4-tile-signoff t4-top-signoff" SIGNOFF_CHECKS=t4-own-checks
 
 # ----------------------------------------------------------------------------
 # Unit tests

@@ -117,9 +117,13 @@ t4-tile-images: t4-tile-route
 # The report lands where the derivative's top reads the macro's report. Run
 # it only while no other sign-off run is going on the machine.
 T4_SIGNOFF_ARGS ?= -j 8
+# Both sign-off runs of the derivative are pinned to its CPUs, so that they
+# can go beside other work. make signoff, which runs one sign-off at a time,
+# empties this.
+T4_SIGNOFF_PIN  ?= taskset -c $(T4_CPUS)
 
 t4-tile-signoff: t4-tile-views
-	taskset -c $(T4_CPUS) $(t4_make) SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(T4_SIGNOFF_ARGS)" tile-signoff
+	$(T4_SIGNOFF_PIN) $(t4_make) SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(T4_SIGNOFF_ARGS)" tile-signoff
 
 # Final cell area over the core, the register file region and the SLVT share
 t4-tile-utilization: t4-tile-route

@@ -32,7 +32,8 @@ T4_TOP_EARLY    := $(T4_BUILD)/top-early-$(T4_TOP_TILE_STAGE)
 t4_top_early_make = $(t4_top_make) BUILD=$(T4_TOP_EARLY) TOP_TILE_PLACED=$(T4_TILE)/$(T4_TOP_TILE_STAGE).odb \
                     TOP_VIEWS=$(T4_TOP_EARLY)/arvika_ec/$(T4_TILE_NAME) -o $(T4_TILE)/$(T4_TOP_TILE_STAGE).odb
 
-.PHONY: t4-top-synth t4-top-abstract t4-top-views t4-top-bump-sources t4-top-signoff
+.PHONY: t4-top-synth t4-top-abstract t4-top-views t4-top-bump-sources t4-top-signoff t4-own-checks t4-handoff \
+        t4-top-picture
 
 ifndef T4_SUBMAKE
 
@@ -112,10 +113,52 @@ t4-top-bump-sources: t4-top-route
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The top's level check reads the tile's own sign-off report.
+# The top's level check reads the tile's own sign-off report. Like the
+# tile's run, it is pinned to the derivative's CPUs unless T4_SIGNOFF_PIN is
+# emptied, as make signoff does, which runs one sign-off at a time.
 t4-top-signoff: t4-top-handoff
 	@[ -s $(T4_TILE_REPORT) ] || { echo "t4 top: no tile sign-off report $(T4_TILE_REPORT)"; exit 1; }
-	signoff run signoff/arvika_ec_t4.toml $(SIGNOFF_ARGS) -j $(T4_TOP_SIGNOFF_JOBS) --out $(T4_TOP_SIGNOFF) 2>&1 \
+	$(T4_SIGNOFF_PIN) signoff run signoff/arvika_ec_t4.toml $(SIGNOFF_ARGS) -j $(T4_TOP_SIGNOFF_JOBS) --out $(T4_TOP_SIGNOFF) 2>&1 \
 	    | tee $(T4_TOP)/signoff.log
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# The project's own checks of both levels on the derivative's final results,
+# in its own checks folder: scan shift through every chain of the tile and
+# of the top with the tile's chains inside, clock insertion and skew through
+# both levels, flat timing in both modes at SS and FF, tile utilization,
+# register file region, channels and SLVT share, and the reset test on the
+# patched RTL and on the netlists. They read the sequential libraries of
+# the released checks.
+T4_CHECK_RTL    := $(addprefix $(T4_SRC)/,$(TOP_RTL))
+
+t4-own-checks: $(T4_SRC)/applied
+	$(t4_top_make) BUILD=$(T4_BUILD) CHECKS=$(T4_CHECKS) GATE_LIB_DIR=$(GATE_LIB_DIR) CHECK_STAGE= \
+	    CHECK_RTL="$(T4_CHECK_RTL)" own-checks
+
+# ----------------------------------------------------------------------------
+# Hand-off and picture
+# ----------------------------------------------------------------------------
+
+# The derivative's hand-off is made in its own build folder from its final
+# layouts, views and sign-off timing tables, with the model of the patched
+# copy, whose default is four taps. It stops if that copy equals the frozen
+# model, and when no sign-off run has written the timing tables.
+T4_HANDOFF_MODEL := $(T4_SRC)/model
+
+t4-handoff: $(T4_SRC)/applied
+	@if diff -rq model $(T4_HANDOFF_MODEL) > /dev/null; then \
+	    echo "t4-handoff: $(T4_HANDOFF_MODEL) equals model/, so no patch changes the model"; exit 1; \
+	fi
+	$(t4_top_make) BUILD=$(T4_BUILD) GATE_LIB_DIR=$(GATE_LIB_DIR) HANDOFF_MODEL_DIR=$(T4_HANDOFF_MODEL) \
+	    HANDOFF_MODEL_VIEW="reference model source, release 1.3 (model/ with the patches of eco/ and t4/, four taps by default, from $(T4_HANDOFF_MODEL))" \
+	    handoff-folder
+
+T4_TOP_PICTURE  := doc/images/arvika_ec_t4_routed.png
+
+t4-top-picture:
+	$(t4_top_make) BUILD=$(T4_BUILD) TOP_PICTURE=$(T4_TOP_PICTURE) top-picture
 
 endif
