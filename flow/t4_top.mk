@@ -132,7 +132,7 @@ t4-top-signoff: t4-top-handoff
 # register file region, channels and SLVT share, and the reset test on the
 # patched RTL and on the netlists. They read the sequential libraries of
 # the released checks.
-T4_CHECK_RTL    := $(addprefix $(T4_SRC)/,$(TOP_RTL))
+T4_CHECK_RTL     = $(addprefix $(T4_SRC)/,$(TOP_RTL))
 
 t4-own-checks: $(T4_SRC)/applied
 	$(t4_top_make) BUILD=$(T4_BUILD) CHECKS=$(T4_CHECKS) GATE_LIB_DIR=$(GATE_LIB_DIR) CHECK_STAGE= \
