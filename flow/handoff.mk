@@ -254,9 +254,10 @@ $(foreach corner,$(LIBERTY_CORNERS),$(eval $(call liberty_corner,$(corner))))
 # ----------------------------------------------------------------------------
 
 INTEGRATION_TABLES := doc/integration_layout.inc
+INTEGRATION_POWER  ?= signoff/arvika_ec.power.toml
 
 integration-tables: $(INTEGRATION_TABLES)
 
-$(INTEGRATION_TABLES): $(TOP_FINAL).odb $(TILE_FINAL).odb signoff/arvika_ec.power.toml scripts/layout_tables.py
+$(INTEGRATION_TABLES): $(TOP_FINAL).odb $(TILE_FINAL).odb $(INTEGRATION_POWER) scripts/layout_tables.py
 	$(PYTHON) scripts/layout_tables.py --def $(TOP_FINAL).def --tile-def $(TILE_FINAL).def --tile $(TILE_NAME) \
-	    --power signoff/arvika_ec.power.toml --out $@
+	    --power $(INTEGRATION_POWER) --out $@

@@ -33,7 +33,7 @@ t4_top_early_make = $(t4_top_make) BUILD=$(T4_TOP_EARLY) TOP_TILE_PLACED=$(T4_TI
                     TOP_VIEWS=$(T4_TOP_EARLY)/arvika_ec/$(T4_TILE_NAME) -o $(T4_TILE)/$(T4_TOP_TILE_STAGE).odb
 
 .PHONY: t4-top-synth t4-top-abstract t4-top-views t4-top-bump-sources t4-top-signoff t4-own-checks t4-handoff \
-        t4-top-picture
+        t4-top-picture t4-integration-tables
 
 ifndef T4_SUBMAKE
 
@@ -160,5 +160,10 @@ T4_TOP_PICTURE  := doc/images/arvika_ec_t4_routed.png
 
 t4-top-picture:
 	$(t4_top_make) BUILD=$(T4_BUILD) TOP_PICTURE=$(T4_TOP_PICTURE) top-picture
+
+# Layout tables of the derivative's section of the integration notes
+t4-integration-tables:
+	$(t4_top_make) BUILD=$(T4_BUILD) INTEGRATION_TABLES=doc/integration_layout_t4.inc \
+	    INTEGRATION_POWER=signoff/arvika_ec_t4.power.toml integration-tables
 
 endif

@@ -29,6 +29,21 @@ arvika_ec_eco,setup_slack_ns,0.055548
 arvika_ec_eco,synth_cells,13050
 arvika_ec_eco,timed_endpoints,34000
 arvika_ec_eco,wire_length_um,355671
+arvika_ec_t4,bench_cycles,20603
+arvika_ec_t4,bench_symbols_per_cycle,25
+arvika_ec_t4,cell_area_um2,3382.34
+arvika_ec_t4,core_area_um2,167597
+arvika_ec_t4,die_area_um2,169004
+arvika_ec_t4,excepted_endpoints,292
+arvika_ec_t4,exceptions,14
+arvika_ec_t4,hold_slack_ns,0.00708
+arvika_ec_t4,max_delays_ns,0.941
+arvika_ec_t4,period_ns,0.941
+arvika_ec_t4,power_mw,323.452
+arvika_ec_t4,setup_slack_ns,0.043433
+arvika_ec_t4,synth_cells,13199
+arvika_ec_t4,timed_endpoints,34000
+arvika_ec_t4,wire_length_um,349578
 ec_tile,bench_cycles,17308
 ec_tile,bench_symbols_per_cycle,25
 ec_tile,cell_area_um2,5213.18
