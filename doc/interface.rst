@@ -473,3 +473,58 @@ therefore leave an accumulator exactly as it was, unless one of them
 saturates it. In release 1.1 such a pair could lower it by one LSB. At step
 0 with ``sh`` of 14 or 15 (a power estimate of 0x4000 or more), every update
 is 0.
+
+8. Release 1.3: four taps
+=========================
+
+Release 1.3 is the block of release 1.2 with four taps in every tile
+(``TAPS = 4``): tile ``t`` with delay ``D`` cancels echoes at ``D`` to ``D +
+3``, and the block covers 48 taps. The update, its rounding and the power
+estimates are those of release 1.2 (section 7). The ports of both levels,
+their timing, the resets, the bus responses and the outcomes of section 6
+do not change. The tile's module is named ``ec_tile_t4``.
+
+The delay window of section 3 holds unchanged: a DELAY write is in the
+window of tile ``t`` when ``OFFSET <= 24``, ``WORDS >= 32`` and ``25 WORDS +
+OFFSET <= 1350 - 25 t``. The oldest symbol that a tile reads is one symbol
+older than at three taps, and it is still held at the upper edge of every
+window (*Arvika-EC Echo Canceller Specification*, section 12.2).
+
+With ``k`` from 0 to 3, the six registers below of every tile are mapped.
+At three taps they are unmapped and answer with an ERROR response (section
+4.2). Their bits, reset values and behaviour are those of the other taps'.
+
+.. list-table:: Tile registers that four taps add
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Reset
+   * - 0x1C
+     - ACC_A[3]
+     - 23:0
+     - 0
+   * - 0x2C
+     - ACC_B[3]
+     - 23:0
+     - 0
+   * - 0x3C
+     - ACC_C[3]
+     - 23:0
+     - 0
+   * - 0x4C
+     - POW_A[3]
+     - 15:0
+     - 256
+   * - 0x5C
+     - POW_B[3]
+     - 15:0
+     - 256
+   * - 0x6C
+     - POW_C[3]
+     - 15:0
+     - 256
+
+Software written for three taps that reads the whole tile map must expect
+these six addresses to answer OKAY on release 1.3.
