@@ -1588,6 +1588,16 @@ top chain 0 to 7 holds about 9,040 flip-flops, which load in about 90 us at
 100 MHz. Power and area both grow by about 16%, so the power density and
 the IR split of 1.0% in the tile and 2.0% at the top stand.
 
+The routed top (run record *Release 1.3*, section 4) has a pitch of
+92.988 um, channels of 4.050 um and a die of 1,157.004 um x 146.070 um
+(169,004 um2). Clock insertion through both levels is 575.6 ps and skew
+91.5 ps. The chains 0 to 7 hold 9,027 to 9,040 flip-flops. The static
+drop is 0.59% in the tile and 1.97% at the top on ``VDD``: over the taller
+tile the top's M8 pair leaves no ``VDD`` strap above the rows south of the
+tiles, so those rows are kept only between the tiles, where the channels'
+straps feed them. Power at TT in the workload is 25.37 mW a tile and
+323.5 mW for the block, 12.9% and 12.2% above release 1.2.
+
 12.6 Sign-off, CI and hand-off
 ------------------------------
 

@@ -5,8 +5,7 @@ Release 1.3: four-tap derivative runs
 The four-tap derivative (specification, section 12) was built beside the
 released block on this machine, from the patched copy in ``build/t4/src``,
 with the release's flow and settings. The runs that decided something are
-recorded here. The derivative is not yet signed off: its top has no
-sign-off run, and no clean run of ``make signoff`` has built it.
+recorded here.
 
 1. First synthesis and placement (run ``t4-synthesis-1``)
 ========================================================
@@ -165,3 +164,179 @@ register file region 18.0%, SLVT 0%, and the scan shift through all eight
 chains (5,757 flip-flops, no wrong bit). The released tile, rebuilt through
 12_fill with the changed settings, gave the released synthesis netlist,
 every DEF from stage 4 to 12 and the final netlist byte for byte.
+
+4. Top route and sign-off (run ``t4-top-1``)
+============================================
+
+Commit 6330576 built the top with ``make t4-top-handoff`` on the routed
+tile's views (build folder ``build/t4``). Commit cdaed92 wrote the sign-off
+row from the same build with ``make t4-top-signoff SIGNOFF_ARGS=--record``
+(22:56 to 23:29, 33 minutes, eight jobs). The released floorplan derives
+the outline from the tile's: pitch 92.988 um (tile width and a channel of
+4.050 um, rounded to the tile origin's step), core 1,155.924 um x 144.990
+um, die 1,157.004 um x 146.070 um (169,004 um2, plan about 169,500 um2, goal
+at most 178,000 um2). The top's synthesis gave 13,211 cells and 3,275
+flip-flops (sign-off counts 13,199 cells; release 13,050).
+
+Two settings of the derivative (``flow/arvika_ec_t4/settings.tcl``)
+differ from the released top. Both are switches of the released scripts,
+off by default. With both off, the released top rebuilt every one of its
+24 final and hand-off files byte for byte against run ``release-1-2d``.
+
+- Rows south of the tiles. The top's M8 pair is centred on the tile's
+  middle height, and over the taller tile it leaves no ``VDD`` strap above
+  the rows between the core's south edge and the tiles, where the released
+  die had one cut short by the core's edge. Cells there were fed through
+  their rails from the channels alone, 93 um apart, and an IR check read
+  8.1% on ``VDD``. The setting keeps those rows only between the tiles
+  (78 pieces), so no cell stands under a tile. A placement blockage tried
+  first left wells without taps. With the rows cut, sign-off reads 1.97%.
+- Repair buffers ahead of a broadcast chain. In one build on the final
+  tile views, ``u_config_bus.cfg_valid`` fed a scan successor 135 um away,
+  the placement's repair buffered that net ahead of the chain's inverter,
+  and the clock tree stage stopped on its check that every broadcast chain
+  is driven from a broadcast register. The setting lets that stage hang
+  such an inverter back on its register. In the final build it took no
+  driver off (``clock: 0 broadcast drivers taken off repair buffers``), so
+  it changed nothing there.
+
+.. list-table:: Top stages, the flow's own timer
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup
+     - Worst hold
+     - Note
+   * - 5_place_detail
+     - -14.3 ps
+     - +20.3 ps
+     - error broadcast 53.7 ps before the clock tree
+   * - 6_cts
+     - +15.3 ps
+     - +6.4 ps
+     - tile pins at 409.9 ps, broadcast registers at 531.6 ps (target
+       534.5 ps), 55 registers
+   * - 7_route_global
+     - +29.2 ps
+     - +6.9 ps
+     - 2 gcell edges one track over, with free tracks
+   * - 8_route_detail
+     - +31.5 ps
+     - +7.5 ps
+     - 0 violations after 7 passes, 0 antennas
+   * - 11_eco
+     - +31.4 ps
+     - +7.5 ps
+     - 0 markers; long nets: error broadcast 101.0 ps, compute reset
+       296.0 ps, links' reset 121.9 ps, configuration 218.6 ps
+
+.. code-block:: text
+
+   SIGNOFF PASS arvika_ec_t4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Sign-off figures: setup +43.4 ps at SS, hold +7.1 ps at FF, IR drop 1.97%
+on ``VDD`` (13.8 mV at ``u_tile_11``) and 1.55% on ``VSS`` (limit 2.0%),
+323.5 mW at TT in the workload, port register skew 8.4 ps on ``clk``,
+mutants 29 of 30 and 19 of 20 (survivors 25 and 93, section 2), coverage
+98.84% of lines and 98.09% of branches. The design rule deck ran on 348 of
+the die's 1,740 windows and judged no error. The run before it (build
+``build/t4``, same files, without ``--record``) failed only on the missing
+record row.
+
+The own checks on the derivative's results (``make t4-own-checks``, commit
+5b784d6) passed: the scan shift through all eight tile chains and the
+block's nine chains (9,027 to 9,040 flip-flops and 80), clock insertion
+575.6 ps and skew 91.5 ps through both levels (limits 595 ps and 100 ps;
+tile pins 357.8 ps, tile registers 179.4 ps behind them), flat timing in
+func at SS +14.5 ps setup and at FF +5.2 ps hold, in shift +395.4 ps and
++5.2 ps, tile utilization 51.7%, register file 18.0% of the tile's core,
+channels 4.05 um, SLVT 0% in the tile and 3.1% at the top, and the reset
+test on the patched RTL and on both netlists. A first run failed the reset
+test on the RTL, because the check's file list was taken before the top's
+sources were known and was empty; 5b784d6 fixed the list.
+
+A clean clone of 2c6a77e built the tile and the top from synthesis with
+``make t4-tile-views t4-top-handoff`` in 15 minutes (exit 0). Its tile
+DEF, tile netlist, LEF and SS Liberty, and the top's DEF and netlist equal
+those of ``build/t4`` byte for byte; the GDS files and the top's SPEF
+differ only in their time stamps.
+
+The flat setup at func SS (+14.5 ps) is below release 1.2's +22.4 ps. It
+is the rounding's increment path in tile 8 (``powers[4]`` to
+``increments[0]``), which the derivative's tile was not tuned for beyond
+the released settings. Release 1.2's margins are its own ECO's bars and
+are not bars of the derivative; every limit of the specification holds.
+
+6. The derivative against release 1.2
+=====================================
+
+Release 1.2's figures are those of run ``release-1-2d`` (run record *ECO
+1*, section 18), the derivative's those of runs ``t4-tile-1`` and
+``t4-top-1``; section 5 gives the release run's check of them.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (three taps)
+     - Release 1.3 (four taps)
+   * - cells after synthesis, tile and top (sign-off's count)
+     - 28,143; 13,050
+     - 32,577; 13,199
+   * - flip-flops a tile
+     - 5,473
+     - 5,757
+   * - cell area, tile and top's own cells
+     - 5,345.4 um2; 3,311.3 um2
+     - 5,999.0 um2; 3,382.3 um2
+   * - tile die
+     - 83.052 um x 124.200 um (10,315 um2)
+     - 88.938 um x 133.110 um (11,839 um2)
+   * - top die
+     - 1,086.966 um x 137.160 um (149,088 um2)
+     - 1,157.004 um x 146.070 um (169,004 um2)
+   * - tile utilization
+     - 52.97%
+     - 51.7%
+   * - register file region, channels
+     - 21.2% of the tile; 4.10 um
+     - 18.0% of the tile; 4.05 um
+   * - power at TT in the workload, tile and block
+     - 22.46 mW; 288.3 mW
+     - 25.37 mW; 323.5 mW
+   * - tile setup at SS, hold at FF
+     - +5.3 ps, +5.7 ps
+     - +7.7 ps, +5.2 ps
+   * - top setup at SS, hold at FF
+     - +55.5 ps, +7.3 ps
+     - +43.4 ps, +7.1 ps
+   * - flat timing, func, setup at SS and hold at FF
+     - +22.4 ps, +5.8 ps
+     - +14.5 ps, +5.2 ps
+   * - flat timing, shift, setup at SS and hold at FF
+     - +348.0 ps, +5.8 ps
+     - +395.4 ps, +5.2 ps
+   * - clock insertion and skew through both levels
+     - 553.0 ps, 72.8 ps
+     - 575.6 ps, 91.5 ps
+   * - static IR drop, worst rail, tile and top
+     - 0.57%, 1.79%
+     - 0.59%, 1.97%
+   * - SLVT share, tile and top
+     - 0%, 3.0%
+     - 0%, 3.1%
+   * - scan chains a tile
+     - 683 x 6, 691, 684
+     - 719 x 3, 720 x 5
+   * - block chains 0 to 7, and 8
+     - 8,595 to 8,691; 80
+     - 9,027 to 9,040; 80
+   * - wire length, tile and top
+     - 260,572 um; 355,671 um
+     - 296,204 um; 349,578 um
+   * - timed endpoints, tile
+     - 23,676
+     - 24,808
+   * - bench cycles of the sign-off run
+     - 17,308
+     - 20,603

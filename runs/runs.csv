@@ -155,3 +155,7 @@ release-1-2d,arvika_ec,ECO top sign-off (release bars; third layout),55.5,,7.3,,
 release-1-2d,arvika_ec,flat func setup SS (release bars; third layout),22.4,,5.8,,,,runs/eco-1.rst
 t4-synthesis-1,ec_tile_t4,detailed placement (first synthesis of the derivative),15.4,0,,,,4949.5,runs/release-1-3.rst
 t4-tile-1,ec_tile_t4,sign-off (derivative tile; setup and hold),7.68,,5.20,,0,5999.0,runs/release-1-3.rst
+t4-top-1,arvika_ec,detailed placement (derivative top),-14.3,,20.3,,,,runs/release-1-3.rst
+t4-top-1,arvika_ec,global route (derivative top),29.2,,6.9,2,,,runs/release-1-3.rst
+t4-top-1,arvika_ec,sign-off (derivative top; setup and hold),43.4,,7.1,,0,3382.3,runs/release-1-3.rst
+t4-top-1,arvika_ec,flat func setup SS (derivative),14.5,,5.2,,,,runs/release-1-3.rst
