@@ -148,11 +148,24 @@ t4-own-checks: $(T4_SRC)/applied
 # model, and when no sign-off run has written the timing tables.
 T4_HANDOFF_MODEL := $(T4_SRC)/model
 
+# The hand-off rules also name the tile's final database, netlist and
+# parasitics, so this sub-make gets the tile's patched sources as well, and
+# is told never to remake those files (-o). Without the sources, a first
+# version started the tile's synthesis on the frozen RTL, which has no
+# ec_tile_t4.
+T4_TILE_FINAL_FILES := $(T4_TILE)/12_fill.odb $(T4_TILE_VIEWS)/$(T4_TILE_NAME).v $(T4_TILE_VIEWS)/$(T4_TILE_NAME).spef
+t4_result_make = $(t4_top_make) TILE_RTL="$(addprefix $(T4_SRC)/,$(TILE_RTL))" TILE_RTL_DIR=$(T4_SRC)/rtl \
+                 TILE_COMMON="$(TILE_COMMON) $(wildcard flow/$(T4_TILE_NAME)/*.tcl)" \
+                 $(foreach file,$(T4_TILE_FINAL_FILES),-o $(file))
+
 t4-handoff: $(T4_SRC)/applied
 	@if diff -rq model $(T4_HANDOFF_MODEL) > /dev/null; then \
 	    echo "t4-handoff: $(T4_HANDOFF_MODEL) equals model/, so no patch changes the model"; exit 1; \
 	fi
-	$(t4_top_make) BUILD=$(T4_BUILD) GATE_LIB_DIR=$(GATE_LIB_DIR) HANDOFF_MODEL_DIR=$(T4_HANDOFF_MODEL) \
+	@for file in $(T4_TILE_FINAL_FILES); do \
+	    [ -s $$file ] || { echo "t4-handoff: no $$file"; exit 1; }; \
+	done
+	$(t4_result_make) BUILD=$(T4_BUILD) GATE_LIB_DIR=$(GATE_LIB_DIR) HANDOFF_MODEL_DIR=$(T4_HANDOFF_MODEL) \
 	    HANDOFF_MODEL_VIEW="reference model source, release 1.3 (model/ with the patches of eco/ and t4/, four taps by default, from $(T4_HANDOFF_MODEL))" \
 	    handoff-folder
 
