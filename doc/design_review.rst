@@ -366,7 +366,10 @@ numbered on from the review of release 1.2.
      - serious
      - the two products' steps run side by side in CI, and each step's
        time is printed (specification 12.6)
-     - CI's time from a clean clone, by step
+     - CI's time from a clean clone, by step: 40 minutes, 21 passed, with
+       the derivative's top function checks the longest step (956 s), in a
+       clean clone run beside the release run of release 1.3 (README,
+       *Test*)
    * - 18
      - The model does not take four taps
      - the model's ``TAPS`` defaults to 3 and its self-test sets 3, and its
@@ -379,7 +382,8 @@ numbered on from the review of release 1.2.
        interface notes list the six registers a tile that become mapped
        (specification 12.3)
      - model self-test and testbench at four taps; the default of the
-       hand-off model
+       hand-off model (``TAPS = 4`` in the model that ``make t4-handoff``
+       ships, integration notes section 11.6)
    * - 19
      - The delay windows were said to change
      - the oldest symbol read is x(j-D-3), one older than with three taps.

@@ -267,12 +267,84 @@ is the rounding's increment path in tile 8 (``powers[4]`` to
 the released settings. Release 1.2's margins are its own ECO's bars and
 are not bars of the derivative; every limit of the specification holds.
 
+5. Release run (run ``release-1-3``)
+====================================
+
+A clean clone of commit a25592a, with an empty build folder and an empty
+HOME, ran ``make signoff SIGNOFF_ARGS=--release`` from 23:30 to 02:40 (190
+minutes) and exited 0. It built releases 1.1, 1.2 and 1.3 from synthesis,
+ran the sign-off command with the release bars on the six configurations
+one after another, and ran the own checks on the results of all three
+releases. CI ran beside it from 23:58 to 00:38 and held the machine's load
+at about 25, so the released levels' runs took longer than in run
+``release-1-2d``.
+
+.. list-table:: Sign-off runs of release-1-3
+   :header-rows: 1
+
+   * - Configuration
+     - Run (start to end)
+     - Verdict
+   * - ``ec_tile``
+     - 23:42 to 23:57
+     - SIGNOFF PASS, 27 checks passed
+   * - ``arvika_ec``
+     - 00:00 to 00:31
+     - SIGNOFF PASS, 29 checks passed
+   * - ``ec_tile_eco``
+     - 00:39 to 00:55
+     - SIGNOFF PASS, 28 checks passed
+   * - ``arvika_ec_eco``
+     - 00:55 to 01:16
+     - SIGNOFF PASS, 30 checks passed
+   * - ``ec_tile_t4``
+     - 01:29 to 01:53
+     - SIGNOFF PASS, 27 checks passed
+   * - ``arvika_ec_t4``
+     - 01:56 to 02:30
+     - SIGNOFF PASS, 29 checks passed
+
+.. code-block:: text
+
+   SIGNOFF PASS ec_tile_t4: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS arvika_ec_t4: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Under the release bars each run's record check compared its figures with
+``runs/signoff.csv`` and passed (16 figures for ``ec_tile_t4``, 17 for
+``arvika_ec_t4``), so the derivative's rows written by runs ``t4-tile-1``
+and ``t4-top-1`` hold for the release run. ``signoff/pending`` is empty.
+The derivative's tile took 13 minutes from its patched sources to its
+views, and its top 3 minutes to its hand-off files, since the layout
+tools returned stored results for unchanged inputs. The tile's DEF,
+netlist, LEF and Liberty views and the top's DEF and netlist equal those of
+``build/t4`` byte for byte.
+
+The own checks passed on all three releases (11 checks each, 02:30 to
+02:40). On the derivative they gave the figures of section 4: insertion
+575.6 ps and skew 91.5 ps, flat func +14.5 ps at SS and +5.2 ps of hold at
+FF, shift +395.4 ps and +5.2 ps, utilization 51.7%, register file 18.0%,
+channels 4.05 um, SLVT 0% and 3.1%, every chain of both levels shifting,
+and the reset test on the RTL and both netlists.
+
+The hand-off rule of commit a25592a gave its sub-make the top's sources
+only, so a hand-off there would have started the tile's synthesis on the
+frozen RTL (seen in ``build/t4``, where it failed and removed the tile's
+synthesis netlist, which make then rebuilt). Commit 737bef2 mends the rule
+and changes nothing that the sign-off runs read. The clone was pulled to
+it, and ``make t4-handoff HANDOFF_RUN=release-1-3`` (02:42 to 02:56, exit
+0) wrote ``build/t4/handoff``: 25 files with ``manifest.csv`` and
+``manifest.rst``, every row naming run ``release-1-3`` and commit
+737bef2, the model from the patched copy with ``TAPS = 4`` by default, and
+all twelve stand-alone SDC files within 0.05 ps of sign-off's port slacks
+(2,702 to 2,718 port slacks a tile file, 1,169 a top file).
+
 6. The derivative against release 1.2
 =====================================
 
 Release 1.2's figures are those of run ``release-1-2d`` (run record *ECO
 1*, section 18), the derivative's those of runs ``t4-tile-1`` and
-``t4-top-1``; section 5 gives the release run's check of them.
+``t4-top-1``, which the release run ``release-1-3`` gave again (section
+5).
 
 .. list-table:: Release 1.3 against release 1.2
    :header-rows: 1

@@ -159,3 +159,6 @@ t4-top-1,arvika_ec,detailed placement (derivative top),-14.3,,20.3,,,,runs/relea
 t4-top-1,arvika_ec,global route (derivative top),29.2,,6.9,2,,,runs/release-1-3.rst
 t4-top-1,arvika_ec,sign-off (derivative top; setup and hold),43.4,,7.1,,0,3382.3,runs/release-1-3.rst
 t4-top-1,arvika_ec,flat func setup SS (derivative),14.5,,5.2,,,,runs/release-1-3.rst
+release-1-3,ec_tile_t4,sign-off (release bars; derivative tile),7.68,,5.20,,0,5999.0,runs/release-1-3.rst
+release-1-3,arvika_ec,sign-off (release bars; derivative top),43.4,,7.1,,0,3382.3,runs/release-1-3.rst
+release-1-3,arvika_ec,flat func setup SS (release bars; derivative),14.5,,5.2,,,,runs/release-1-3.rst

@@ -6,11 +6,12 @@ of a 50G single-wavelength bidirectional PAM4 optical DSP. Every cycle of its
 transmits, and returns 25 cleaned samples and 25 decisions (26.5625 GBd). It
 is built on ASAP7 as twelve instances of one logic-only tile (`ec_tile`,
 three taps each) in an east-west row and a control top (`arvika_ec`) with the
-decision pipeline and an AHB-Lite slave at the east end.
+decision pipeline and an AHB-Lite slave at the east end. Release 1.3 is the
+same block with four taps in every tile (`ec_tile_t4`).
 
 ![Arvika-EC, routed top with its twelve tiles](doc/images/arvika_ec_routed.png)
 
-## Release 1.3 (in progress)
+## Release 1.3
 
 Release 1.3 is a derivative of release 1.2 with four taps in every tile
 (`ec_tile_t4`), so each of the twelve echo clusters spans four symbols and
@@ -18,19 +19,59 @@ the block covers 48 taps (specification, section 12). The released design
 is not edited: the derivative's patches in `t4/` set `TAPS = 4` and rename
 the tile module, and make applies them after those of release 1.2 to a
 copy under `build/t4/src`. The flow takes the tile's name from `TILE_NAME`
-and runs the released rules on `build/t4`. Release 1.3 is not signed off:
-its tile has SIGNOFF PASS, its top has no sign-off run yet, and no clean run of
-`make signoff` has built it yet.
+and runs the released rules on `build/t4`; two settings of the top differ,
+each a switch of the released scripts that is off for release 1.2 (run
+record *Release 1.3*, `runs/release-1-3.rst`, section 4).
 
-| Item | Figure | Run |
-|---|---|---|
-| first synthesis, tile | 32,577 cells (plan about 31,950), 5,757 flip-flops, 4,949.5 um2 | t4-synthesis-1 |
-| tile die | 88.938 um x 133.110 um, 11,838 um2 (goal at most 12,500) | t4-synthesis-1 |
-| model self-test, unit tests, bench, mutants, coverage at four taps | pass; mutants 30 of 30 tile, 29 of 30 top; coverage 100%/100% tile, 98.84%/98.09% top | t4-function-1 |
-| tile at placement, SS | setup +15.4 ps; `err_phase` paths +27.7 ps (budget 420 ps) | t4-synthesis-1 |
-| tile sign-off (`ec_tile_t4`) | SIGNOFF PASS, 27 checks passed (run with `--record`); setup +7.7 ps (SS), hold +5.2 ps (FF), port register skew 28.3 ps, IR drop 0.59%, 25.37 mW | t4-tile-1 |
-| tile utilization, register file region, SLVT | 51.7%, 18.0%, 0% | t4-tile-1 |
-| tile scan chains | 8 chains of 719 or 720, every chain shifts | t4-tile-1 |
+A clean clone of commit a25592a, with an empty build folder and an empty
+HOME, ran `make signoff SIGNOFF_ARGS=--release` (run `release-1-3`, 23:30
+to 02:40, 190 minutes, exit 0): releases 1.1, 1.2 and 1.3 rebuilt from
+synthesis, with **SIGNOFF PASS** under the release bars from the sign-off
+command `signoff` on all six configurations, the four-tap tile
+(`signoff/ec_tile_t4.toml`) and the four-tap top (`signoff/arvika_ec_t4.toml`)
+among them, each run's figures equal to the record in `runs/signoff.csv`,
+and every own check passing on the results of all three releases.
+`signoff/pending` is empty. In the same clone, pulled to commit 737bef2, which mends the
+hand-off rule and changes nothing that the sign-off runs read, `make
+t4-handoff HANDOFF_RUN=release-1-3` wrote the derivative's hand-off (25
+files, the model with four taps by default among them, every stand-alone
+SDC file within 0.05 ps of sign-off's port slacks) and exited 0. The derivative's layouts in
+that clone equal those of the runs `t4-tile-1` and `t4-top-1` byte for
+byte (run record *Release 1.3*, sections 4 and 5).
+
+![Release 1.3, routed top with its twelve four-tap tiles (make t4-top-picture, run t4-top-1)](doc/images/arvika_ec_t4_routed.png)
+
+Each figure is from the run named in its row: `release-1-3` is the release
+run (commit a25592a); `t4-synthesis-1` (commit 097afb1), `t4-function-1`
+(commit 47b9e9c) and the layouts' runs are in the run record *Release 1.3*,
+which also compares the derivative with release 1.2 figure by figure
+(section 6).
+
+| Target | Limit | Release 1.3 | Run |
+|---|---|---|---|
+| sign-off verdict, tile (`ec_tile_t4`) | SIGNOFF PASS | SIGNOFF PASS, release bars, 27 checks passed | release-1-3 |
+| sign-off verdict, top (`arvika_ec_t4`) | SIGNOFF PASS | SIGNOFF PASS, release bars, 29 checks passed | release-1-3 |
+| own checks on the derivative's results | all pass | all 11 pass | release-1-3 |
+| first synthesis, tile | plan about 31,950 cells | 32,577 cells, 5,757 flip-flops, 4,949.5 um2 | t4-synthesis-1 |
+| tile die | at most 12,500 um2 | 11,839 um2 (88.938 um x 133.110 um) | release-1-3 |
+| top die | at most 178,000 um2 | 169,004 um2 (1,157.004 um x 146.070 um) | release-1-3 |
+| cells, tile and top | at most 64,000 and 28,000 | 32,577 and 13,199 (sign-off's count) | release-1-3 |
+| throughput | 25 symbols per cycle | 25 (sign-off bench, 20,603 cycles) | release-1-3 |
+| compute clock, tile | 941 ps at SS with OCV | setup +7.7 ps (SS), hold +5.2 ps (FF) | release-1-3 |
+| compute clock, top (tiles by their views) | 941 ps at SS with OCV | setup +43.4 ps (SS), hold +7.1 ps (FF) | release-1-3 |
+| flat timing, whole block | 0 ps, func and shift, SS and FF | func +14.5 ps (SS), +5.2 ps (FF); shift +395.4 ps, +5.2 ps | release-1-3 |
+| `err_phase` paths at the first placement | 420 ps budget | +27.7 ps slack | t4-synthesis-1 |
+| port register skew | 47.05 ps | tile 28.3 ps, top 8.4 ps | release-1-3 |
+| clock insertion and skew, both levels | 595 ps, 100 ps | 575.6 ps, 91.5 ps | release-1-3 |
+| static IR drop, worst rail, tile and top | 1.0% and 2.0% | 0.59%, 1.97% | release-1-3 |
+| power (TT, workload) | none set | 25.37 mW a tile, 323.5 mW the block | release-1-3 |
+| tile utilization | 52%, within 1 point | 51.7% | release-1-3 |
+| register file region, channels, SLVT | 50%, 10 um, 32% | 18.0%; 4.05 um; 0% tile, 3.1% top | release-1-3 |
+| scan chains | every chain shifts | tile 719 x 3, 720 x 5; block chains 0 to 7 of 9,027 to 9,040, chain 8 of 80 | release-1-3 |
+| control outputs after reset | none unknown | none, RTL and netlist | release-1-3 |
+| mutants, tile and top | 85% and 70% | 30 of 30, 20 of 20; 29 of 30, 19 of 20 (survivors 25 and 93, design review section 3) | release-1-3 |
+| coverage, tile and top | 90% of lines and branches | 100%/100%; 98.84%/98.09% | release-1-3 |
+| hand-off SDC files against sign-off | 0.05 ps | 12 of 12 (2,702 to 2,718 port slacks a tile file, 1,169 a top file) | release-1-3 (`make t4-handoff` at commit 737bef2) |
 
 ![Release 1.3 tile, routed (make t4-tile-picture, run t4-tile-1)](doc/images/ec_tile_t4_routed.png)
 
@@ -197,9 +238,11 @@ unit tests and model self-test at four taps, the function checks of
 with the same checks and equivalence, and its tile's early check. Each step
 prints its time, and the run ends with a table of step times and one line
 `ci: N passed, N failed`. `.ci/run` calls it. In a clean clone of commit
-8733df8 with an empty HOME it took 31 minutes on 15 cores (21 passed, 0
-failed), beside a derivative sign-off run. The longest steps were the
-derivative's top function checks (835 s) and the released top's (721 s).
+c5ad8df with an empty HOME it took 40 minutes (2,377 s) on 15 cores (21
+passed, 0 failed), beside the release run of release 1.3, which held the
+machine's load at about 25. The longest steps were the derivative's top
+function checks (956 s) and the ECO top's (931 s). An earlier clean clone,
+of commit 8733df8, took 31 minutes beside a derivative sign-off run.
 
 ## Build and sign-off
 
@@ -212,7 +255,8 @@ Every result is rebuilt from the committed files; `build/` starts empty.
 | `make eco-tile-views` | release 1.2's tile: the patched synthesis, the cone swap on the released routed tile, placement, held route, repair and fill (stages 13 to 18 in `build/eco/ec_tile`), and its views |
 | `make eco-top` | release 1.2's top: the released top timed again with the ECO tile's views, its GDS merged again, netlist, SPEF and SDC |
 | `make eco-lec` | the equivalence job of the ECO tile's final netlist with the patched RTL |
-| `make signoff` | release 1.1's levels, then release 1.2's, `signoff run` on the four configurations one after another, and the own checks on the results of both releases; `SIGNOFF_ARGS` passes options such as `--release` |
+| `make signoff` | release 1.1's levels, then release 1.2's, then release 1.3's from its own synthesis, `signoff run` on the six configurations one after another, and the own checks on the results of all three releases; `SIGNOFF_ARGS` passes options such as `--release` |
+| `make signoff-t4` | release 1.3 alone: its tile and top built and signed off, and its own checks |
 | `make own-checks` | the project's own checks on the final results (scan shift, insertion and skew, flat timing, floorplan targets, four-state reset test) |
 | `make handoff` | release 1.2's hand-off (`build/eco/handoff`, with the patched model; `make release-1-1-handoff` gives release 1.1's in `build/handoff`): the stand-alone SDC of each level, mode and corner checked against the sign-off runs, and the manifest (after `make signoff`; `HANDOFF_RUN` names the run) |
 | `make liberty-check` | the tile's Liberty views against the routed tile, port by port |
@@ -222,6 +266,10 @@ Every result is rebuilt from the committed files; `build/` starts empty.
 | `make t4-sources t4-unit-tests t4-model-selftest` | release 1.3's patched copy in `build/t4/src`, its unit tests and model self-test at four taps |
 | `make t4-tile-route t4-tile-views t4-tile-signoff` | release 1.3's tile `ec_tile_t4` through the released rules in `build/t4`, its views and its sign-off |
 | `make t4-tile-ci t4-tile-early` | the derivative tile's checks after global placement, equivalence and early check, as in CI |
+| `make t4-top-handoff t4-top-signoff` | release 1.3's top on the four-tap tile's views, from synthesis to its merged GDS, netlist, SPEF and SDC, and its sign-off (`signoff/arvika_ec_t4.toml`) |
+| `make t4-own-checks` | the own checks on release 1.3's results of both levels, in `build/t4/checks` |
+| `make t4-handoff` | release 1.3's hand-off in `build/t4/handoff`, with the patched model whose default is four taps (after its sign-off runs) |
+| `make t4-tile-picture t4-top-picture t4-integration-tables` | release 1.3's pictures and the layout tables of its section of the integration notes |
 
 The times of each step on this machine are in the release record.
 
@@ -253,18 +301,32 @@ of each level with the release bars (SIGNOFF PASS), and every own check.
 Release 1.2 adds the rounding change as an ECO on both levels, with SIGNOFF
 PASS under the release bars on both ECO configurations and every own check
 passing on its results (run `release-1-2d`). Release 1.3, the four-tap
-derivative, has its tile signed off (SIGNOFF PASS on `ec_tile_t4`); its top
-has no sign-off run, `make signoff` does not build it yet, and it has no
-hand-off.
+derivative, is built from its own synthesis by `make signoff` beside the
+two, with SIGNOFF PASS under the release bars on its tile and its top and
+every own check passing on its results (run `release-1-3`), its own
+hand-off with the four-tap model, its section of the integration notes and
+its layout pictures.
 
 Open and weak points:
 
-- Release 1.3 is open: the derivative's top (`arvika_ec_t4`), its sign-off,
-  its own checks at the top (flat timing, insertion and skew through both
-  levels, channels, scan shift through the block's chains, reset test), its
-  hand-off and a clean `make signoff` that builds it. The clock estimate
-  through both levels is about 587 ps against 595 ps (run record *Release
-  1.3*, section 3).
+- Release 1.3's thinnest margins: the top's static `VDD` drop is 1.97%
+  against its 2.0% share, and clock insertion through both levels is
+  575.6 ps against 595 ps (integration notes, section 11.5). Its flat
+  setup at func SS, +14.5 ps on the rounding's increment path, is below
+  release 1.2's +22.4 ps; release 1.2's margins are bars of its ECO only,
+  and every limit of the specification holds.
+- The four-tap tile's register-file fence holds 5,168 cells against 5,747
+  in the released tile's, although the register file does not change. The
+  cause was not looked into; the register-file cells all lie in their
+  region (own check, 0 outside).
+- The four-tap bench's runs take 71 s, over the sign-off command's advice
+  of 40 s, which slows its gate simulation and mutant checks.
+- Of the derivative top's two settings, the one that takes repair buffers
+  off a broadcast chain changed nothing in the final build; it stays as a
+  guard for a build in which the placement's repair buffers that net.
+  In one build of the derivative's top, a scan chain ended on a broadcast
+  register and sign-off's port skew check failed once; the final build
+  passes it (8.4 ps), but the flow does not prevent it.
 - Release 1.2 (run `release-1-2d`) meets every margin of release 1.1; the
   earlier layouts and trials that missed them are in run record *ECO 1*.
 - Timing margins are thin: the tile keeps +5.3 ps of setup and +5.7 ps of
