@@ -57,8 +57,14 @@ and the floorplan targets passed, the placed netlist was proved EQUIVALENT
 to the patched RTL, and the early sign-off check gave SIGNOFF PARTIAL with
 lock, placement, exceptions, constrained and sdc passing. The register
 file's fence holds 5,168 cells (1,126.7 um2) against 5,747 (1,159.3 um2)
-on the released tile, although the register file does not change; the
-cause was not looked into.
+on the released tile, although the register file does not change. A count
+of the fenced cells by kind on both floorplans (stage 1) later showed the
+cause: the flip-flops and clock gates are the same (1,828 against 1,822
+flip-flops, 32 clock gates each), but synthesis mapped the read
+multiplexers and write decode of the four-tap tile into fewer, larger
+gates (480 AO221 and 474 OA331 against 21 and 109; no OR5 against 355;
+7 OA21 against 178), so the fence holds 579 fewer cells and 32.6 um2
+less area for the same logic.
 
 2. Function at four taps (run ``t4-function-1``)
 ================================================

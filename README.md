@@ -315,10 +315,6 @@ Open and weak points:
   setup at func SS, +14.5 ps on the rounding's increment path, is below
   release 1.2's +22.4 ps; release 1.2's margins are bars of its ECO only,
   and every limit of the specification holds.
-- The four-tap tile's register-file fence holds 5,168 cells against 5,747
-  in the released tile's, although the register file does not change. The
-  cause was not looked into; the register-file cells all lie in their
-  region (own check, 0 outside).
 - The four-tap bench's runs take 71 s, over the sign-off command's advice
   of 40 s, which slows its gate simulation and mutant checks.
 - Of the derivative top's two settings, the one that takes repair buffers
