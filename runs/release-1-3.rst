@@ -323,7 +323,10 @@ The derivative's tile took 13 minutes from its patched sources to its
 views, and its top 3 minutes to its hand-off files, since the layout
 tools returned stored results for unchanged inputs. The tile's DEF,
 netlist, LEF and Liberty views and the top's DEF and netlist equal those of
-``build/t4`` byte for byte.
+``build/t4`` byte for byte. The released levels are unchanged by the
+derivative's work: the final DEFs and netlists of release 1.1's tile and
+top and of release 1.2's ECO tile and top, as this run rebuilt them, equal
+those of run ``release-1-2d`` byte for byte.
 
 The own checks passed on all three releases (11 checks each, 02:30 to
 02:40). On the derivative they gave the figures of section 4: insertion
