@@ -366,10 +366,10 @@ numbered on from the review of release 1.2.
      - serious
      - the two products' steps run side by side in CI, and each step's
        time is printed (specification 12.6)
-     - CI's time from a clean clone, by step: 40 minutes, 21 passed, with
-       the derivative's top function checks the longest step (956 s), in a
-       clean clone run beside the release run of release 1.3 (README,
-       *Test*)
+     - CI's time from a clean clone, by step: 24 minutes, 21 passed, with
+       the derivative's top function checks the longest step (557 s), on
+       an idle machine; 40 minutes beside the release run of release 1.3
+       (README, *Test*)
    * - 18
      - The model does not take four taps
      - the model's ``TAPS`` defaults to 3 and its self-test sets 3, and its

@@ -238,11 +238,12 @@ unit tests and model self-test at four taps, the function checks of
 with the same checks and equivalence, and its tile's early check. Each step
 prints its time, and the run ends with a table of step times and one line
 `ci: N passed, N failed`. `.ci/run` calls it. In a clean clone of commit
-c5ad8df with an empty HOME it took 40 minutes (2,377 s) on 15 cores (21
-passed, 0 failed), beside the release run of release 1.3, which held the
-machine's load at about 25. The longest steps were the derivative's top
-function checks (956 s) and the ECO top's (931 s). An earlier clean clone,
-of commit 8733df8, took 31 minutes beside a derivative sign-off run.
+3f4f210 with an empty HOME, on 15 cores with nothing else running, it took
+24 minutes (1,450 s; 21 passed, 0 failed). The longest steps were the
+derivative's top function checks (557 s), the ECO top's (477 s) and the
+released top's (476 s). A clean clone of commit c5ad8df took 40 minutes
+(2,377 s) beside the release run of release 1.3, which held the machine's
+load at about 25.
 
 ## Build and sign-off
 
