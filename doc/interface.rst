@@ -372,7 +372,8 @@ in each case.
      - Outcome
    * - a write to an accumulator or power estimate at the edge where adaptation
        updates it
-     - the write wins and that update is lost; other coefficients update
+     - the write wins and that register's update is lost; the coefficient's
+       other register and every other coefficient update
    * - a read of an accumulator that adaptation is changing
      - the value held before the edge at which the tile performs the access,
        never a mixed one

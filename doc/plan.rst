@@ -641,8 +641,11 @@ The fabric's address, write flag and write data registers are not reset. After
 ``req`` falls they keep their value for at least one ``hclk`` cycle (4.0 ns),
 which is longer than the three ``clk`` cycles (2.8 ns) in which the compute
 side can still capture them on a stale ``req_s``. The crossing therefore
-relies on ``clk`` being at least 1.5 times as fast as ``hclk`` in the
-functional mode.
+relies on ``clk`` being at least 1.5 and at most 10 times as fast as ``hclk``
+in the functional mode. The upper bound lets the fabric side see a compute
+reset through its synchronizer and drop ``req`` within the 32 cycles by which
+the reset is stretched (section 4.1), so that the compute side never leaves
+reset on a stale request and performs a write that was answered ERROR.
 
 A write is performed whole whether or not its access is abandoned, so a write
 that is in flight at either reset is applied whole or not at all. The compute
