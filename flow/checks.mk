@@ -190,7 +190,7 @@ clock-insertion: check-parasitics gate-libraries
 	$(call flat_env,$(CHECK_FUNC_SDC),SS) \
 	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	$(call pnr_run,scripts/clock_insertion.tcl,$(CHECKS)/clock_insertion.log) || true
-	@grep -E '^(clk port|tile pin|both levels|clock trees|insertion|PASS|FAIL)' $(CHECKS)/clock_insertion.log
+	@grep -E '^(clk port|tile pin|both levels|clock trees|worst pair|without|insertion|PASS|FAIL)' $(CHECKS)/clock_insertion.log
 	$(call check_verdict,$(CHECKS)/clock_insertion.log)
 
 # Each mode and corner in a session of its own

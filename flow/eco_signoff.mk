@@ -105,12 +105,18 @@ eco-top-signoff: eco-top
 # The released checks on the ECO's final layouts, netlists and parasitics,
 # with the reset test on the patched RTL. The RTL list is read by the shell,
 # after the patched copy exists.
-eco-own-checks: $(ECO_SRC)/applied
-	$(eco_result_make) CHECK_STAGE= \
+eco_check_args = CHECK_STAGE= \
 	    CHECK_TILE_DB=$(ECO_BUILD)/ec_tile/12_fill.odb CHECK_TOP_DB=$(ECO_BUILD)/arvika_ec/12_retime.odb \
 	    CHECK_TILE_NETLIST=$(ECO_BUILD)/ec_tile/views/ec_tile.v \
 	    CHECK_TOP_NETLIST=$(ECO_BUILD)/arvika_ec/final/arvika_ec.v \
 	    CHECK_TILE_SPEF=$(ECO_BUILD)/ec_tile/views/ec_tile.spef \
 	    CHECK_TOP_SPEF=$(ECO_BUILD)/arvika_ec/final/arvika_ec.spef \
-	    CHECK_RTL="$(ECO_SRC)/rtl/ec_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/ec_pkg\.sv$$' | LC_ALL=C sort | tr '\n' ' ')" \
-	    own-checks
+	    CHECK_RTL="$(ECO_SRC)/rtl/ec_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/ec_pkg\.sv$$' | LC_ALL=C sort | tr '\n' ' ')"
+
+eco-own-checks: $(ECO_SRC)/applied
+	$(eco_result_make) $(eco_check_args) own-checks
+
+# One of the checks, or the integration notes' figures, on the ECO's
+# results: make eco-check-clock-insertion, eco-check-integration-timing
+eco-check-%: $(ECO_SRC)/applied
+	$(eco_result_make) $(eco_check_args) $*

@@ -138,6 +138,12 @@ t4-own-checks: $(T4_SRC)/applied
 	$(t4_top_make) BUILD=$(T4_BUILD) CHECKS=$(T4_CHECKS) GATE_LIB_DIR=$(GATE_LIB_DIR) CHECK_STAGE= \
 	    CHECK_RTL="$(T4_CHECK_RTL)" own-checks
 
+# One of the checks, or the integration notes' figures, on the derivative:
+# make t4-check-clock-insertion, t4-check-integration-timing
+t4-check-%: $(T4_SRC)/applied
+	$(t4_top_make) BUILD=$(T4_BUILD) CHECKS=$(T4_CHECKS) GATE_LIB_DIR=$(GATE_LIB_DIR) CHECK_STAGE= \
+	    CHECK_RTL="$(T4_CHECK_RTL)" $*
+
 # ----------------------------------------------------------------------------
 # Hand-off and picture
 # ----------------------------------------------------------------------------
