@@ -84,9 +84,10 @@ The findings of the first review are listed below.
      - top registers delayed to the tile registers' arrival (specification,
        clock distribution)
      - own insertion and skew script and flat timing of both levels on the
-       released layouts, on parasitics with via resistance: insertion
-       553.3 ps, skew 73.1 ps, flat hold +5.1 ps at FF (run record
-       *Release 1.1*)
+       released layouts, on parasitics with via resistance: flat hold
+       +5.1 ps at FF (run record *Release 1.1*); with OCV, insertion
+       591.9 ps and skew 118.5 ps, over the skew limit of 100 ps and
+       listed as a miss (run record *Clock OCV 1*)
    * - 8
      - Partial-sum pins cannot fit at their band's height
      - 416 pins per side on 238 slots of the lower band
@@ -413,3 +414,74 @@ numbered on from the review of release 1.2.
        (specification 12.5)
      - ``err_phase`` paths at the first placement of the derivative tile,
        against their 420 ps budget, in run record *Release 1.3*
+
+6. Findings after release 1.3
+=============================
+
+The documents and the own clock check were read again against the three
+releases as they stand. The findings are listed below, numbered on.
+
+.. list-table:: Findings after release 1.3
+   :header-rows: 1
+   :widths: 4 20 26 8 24 18
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 22
+     - The fabric clock had no lower bound on its speed
+     - ``clk`` at 941 ps and ``hclk`` at 12 ns: a write to POW_A[0] of
+       tile 0 that meets a compute reset of two ``clk`` periods is answered
+       ERROR, yet the compute side leaves reset on the stale request and
+       performs it
+     - serious
+     - ``clk`` at most 10 times as fast as ``hclk``, so that the fabric
+       side drops the request within the 32 cycles of the stretched reset
+       (specification 4.3, integration notes 4.3)
+     - none: the testbench runs at the specification's clocks, where the
+       bound holds; the case was worked by reasoning on the RTL
+   * - 23
+     - A write that meets an update was not stated for the coefficient's
+       other register
+     - a write to an accumulator at the edge of an update: the power
+       estimate of the same coefficient still updates
+     - minor
+     - the outcome is stated as the RTL and the model give it (interface
+       specification, section 6)
+     - the testbench's collision test compares every read-back with the
+       model, which updates the other register; whether a write in that
+       test meets an update at the same edge was not checked
+   * - 24
+     - The neighbours' clock tolerance of 30 ps was not backed by the
+       slacks
+     - a fabric register clocked 25 ps early that changes ``hwrite`` at its
+       edge leaves about -17.7 ps of hold at FF
+     - serious
+     - the tolerance of each port group, early and late, from its slacks
+       (integration notes 3.1)
+     - ``make integration-timing`` and its ECO and derivative forms on the
+       three releases (run record *Clock OCV 1*)
+   * - 25
+     - The settling of ``scan_en`` was not given
+     - both modes hold ``scan_en`` by case analysis, so its tree is timed
+       in neither; it reaches its farthest pin 2.3 to 2.6 ns after the port
+       at SS
+     - serious
+     - the delay and the least stable time before a capture edge are
+       stated (integration notes 7)
+     - ``make integration-timing`` at func SS with the case analysis
+       removed (run record *Clock OCV 1*)
+   * - 26
+     - Clock insertion and skew were measured without on-chip variation
+     - release 1.3's insertion of 575.6 ps is 616.4 ps with the late
+       derate; with the derates and the common path's pessimism removed,
+       every release's skew exceeds 100 ps
+     - serious
+     - the own check takes the late derate for insertion and the derates
+       with the pessimism removed for skew; the four misses are listed in
+       ``signoff/pending``
+     - ``make own-checks``, ``eco-own-checks`` and ``t4-own-checks``
+       (run record *Clock OCV 1*): open, the misses stand

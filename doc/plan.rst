@@ -889,11 +889,17 @@ review, finding 7). The broadcast registers of the north channel are clocked
 earlier by the broadcast advance, 90 ps on the placement's estimates, which
 their long outputs need (section 6.3). The tree builder reaches it with whole
 delay buffers of about 25 ps and then the one trim cell that brings the
-registers nearest it. The advance counts in the skew through both levels,
-so it may not grow beyond the limit: with the wires' via resistance, an
-advance of 100 ps in whole buffers gave 105 ps of skew. In the routed
-layout the trim moved the broadcast registers by less than 2 ps, and the
-skew through both levels is 73.1 ps (run record *Top route 4*).
+registers nearest it. The advance counts in the skew through both levels:
+with the wires' via resistance, an advance of 100 ps in whole buffers gave
+105 ps of skew without the derates. In the routed layout the trim moved the
+broadcast registers by less than 2 ps (run record *Top route 4*).
+The limits of 595 ps and 100 ps hold with on-chip variation: insertion is
+taken with the 5% late derate, and skew with the derates on and the common
+path's pessimism removed. So measured, the routed layout of release 1.1
+has 591.9 ps of insertion and 118.5 ps of skew through both levels, and
+the skew misses its limit. The worst pair is a broadcast register,
+taken early, against a register of a far tile, taken late; their paths part
+at the trunk's middle buffer (run record *Clock OCV 1*).
 
 The larger tile lengthens the row by 54 um. At about 0.3 ps per um of trunk
 the tile pins were estimated 16 ps later than on the current tile (330 ps
@@ -1364,7 +1370,9 @@ and clock figures that bound it are listed below, from run record *Release
      - +348.0 ps, +5.1 ps
    * - clock insertion and skew through both levels
      - 595 ps, 100 ps
-     - 553.3 ps, 73.1 ps
+     - 553.3 ps, 73.1 ps without the derates, as the bar was measured;
+       591.9 ps, 118.5 ps with OCV, the skew over its limit (run record
+       *Clock OCV 1*)
 
 ``make signoff`` builds release 1.1 and then the change at both levels from
 a clean checkout, and runs the sign-off command on all four configurations.
@@ -1593,8 +1601,9 @@ the IR split of 1.0% in the tile and 2.0% at the top stand.
 
 The routed top (run record *Release 1.3*, section 4) has a pitch of
 92.988 um, channels of 4.050 um and a die of 1,157.004 um x 146.070 um
-(169,004 um2). Clock insertion through both levels is 575.6 ps and skew
-91.5 ps. The chains 0 to 7 hold 9,027 to 9,040 flip-flops. The static
+(169,004 um2). Clock insertion through both levels is 616.4 ps with the 5%
+late derate and skew 139.5 ps with OCV, both over their limits of 595 ps
+and 100 ps (run record *Clock OCV 1*). The chains 0 to 7 hold 9,027 to 9,040 flip-flops. The static
 drop is 0.59% in the tile and 1.97% at the top on ``VDD``: over the taller
 tile the top's M8 pair leaves no ``VDD`` strap above the rows south of the
 tiles, so those rows are kept only between the tiles, where the channels'

@@ -162,3 +162,6 @@ t4-top-1,arvika_ec,flat func setup SS (derivative),14.5,,5.2,,,,runs/release-1-3
 release-1-3,ec_tile_t4,sign-off (release bars; derivative tile),7.68,,5.20,,0,5999.0,runs/release-1-3.rst
 release-1-3,arvika_ec,sign-off (release bars; derivative top),43.4,,7.1,,0,3382.3,runs/release-1-3.rst
 release-1-3,arvika_ec,flat func setup SS (release bars; derivative),14.5,,5.2,,,,runs/release-1-3.rst
+clock-ocv-1,arvika_ec,flat func setup SS (release 1.1; clock insertion 591.9 ps and skew 118.5 ps with OCV),20.8,,5.1,,,,runs/clock-ocv-1.rst
+clock-ocv-1,arvika_ec,flat func setup SS (release 1.2; clock insertion 591.6 ps and skew 118.2 ps with OCV),22.4,,5.8,,,,runs/clock-ocv-1.rst
+clock-ocv-1,arvika_ec,flat func setup SS (release 1.3; clock insertion 616.4 ps and skew 139.5 ps with OCV),14.5,,5.2,,,,runs/clock-ocv-1.rst

@@ -30,8 +30,9 @@ synthesis, with **SIGNOFF PASS** under the release bars from the sign-off
 command `signoff` on all six configurations, the four-tap tile
 (`signoff/ec_tile_t4.toml`) and the four-tap top (`signoff/arvika_ec_t4.toml`)
 among them, each run's figures equal to the record in `runs/signoff.csv`,
-and every own check passing on the results of all three releases.
-`signoff/pending` is empty. In the same clone, pulled to commit 737bef2, which mends the
+and every own check of that commit passing on the results of all three
+releases; its clock check took the derates out. `signoff/pending` was
+empty then. In the same clone, pulled to commit 737bef2, which mends the
 hand-off rule and changes nothing that the sign-off runs read, `make
 t4-handoff HANDOFF_RUN=release-1-3` wrote the derivative's hand-off (25
 files, the model with four taps by default among them, every stand-alone
@@ -39,19 +40,34 @@ SDC file within 0.05 ps of sign-off's port slacks) and exited 0. The derivative'
 that clone equal those of the runs `t4-tile-1` and `t4-top-1` byte for
 byte (run record *Release 1.3*, sections 4 and 5).
 
+Clock insertion and skew through both levels are now measured with the
+on-chip variation that the specification names: insertion is the latest
+arrival with the 5% late derate, and skew the worst pair of registers with
+the derates on and the common path's pessimism removed (commit 8d0252b).
+On the layouts of all three releases, rebuilt by make from commit d02b6a6
+(run `clock-ocv-1`, run record *Clock OCV 1*), the own check fails:
+**skew is missed in every release** (118.5 ps, 118.2 ps and 139.5 ps
+against 100 ps), and **release 1.3 also misses insertion** (616.4 ps against
+595 ps). The four misses are listed in `signoff/pending` and in the
+integration notes' known limitations, and they stay listed until they are
+met; while they stand, `make own-checks`, its ECO and derivative forms and
+`make signoff` exit 1. Every other own check passes on the three releases.
+
 ![Release 1.3, routed top with its twelve four-tap tiles (make t4-top-picture, run t4-top-1)](doc/images/arvika_ec_t4_routed.png)
 
 Each figure is from the run named in its row: `release-1-3` is the release
 run (commit a25592a); `t4-synthesis-1` (commit 097afb1), `t4-function-1`
 (commit 47b9e9c) and the layouts' runs are in the run record *Release 1.3*,
 which also compares the derivative with release 1.2 figure by figure
-(section 6).
+(section 6). `clock-ocv-1` is the own checks' run on the layouts of all
+three releases, rebuilt from commit d02b6a6, with the clock check of
+commit 8d0252b (run record *Clock OCV 1*, `runs/clock-ocv-1.rst`).
 
 | Target | Limit | Release 1.3 | Run |
 |---|---|---|---|
 | sign-off verdict, tile (`ec_tile_t4`) | SIGNOFF PASS | SIGNOFF PASS, release bars, 27 checks passed | release-1-3 |
 | sign-off verdict, top (`arvika_ec_t4`) | SIGNOFF PASS | SIGNOFF PASS, release bars, 29 checks passed | release-1-3 |
-| own checks on the derivative's results | all pass | all 11 pass | release-1-3 |
+| own checks on the derivative's results | all pass | 10 of 11 pass; clock insertion and skew **missed** (below) | clock-ocv-1 |
 | first synthesis, tile | plan about 31,950 cells | 32,577 cells, 5,757 flip-flops, 4,949.5 um2 | t4-synthesis-1 |
 | tile die | at most 12,500 um2 | 11,839 um2 (88.938 um x 133.110 um) | release-1-3 |
 | top die | at most 178,000 um2 | 169,004 um2 (1,157.004 um x 146.070 um) | release-1-3 |
@@ -62,7 +78,7 @@ which also compares the derivative with release 1.2 figure by figure
 | flat timing, whole block | 0 ps, func and shift, SS and FF | func +14.5 ps (SS), +5.2 ps (FF); shift +395.4 ps, +5.2 ps | release-1-3 |
 | `err_phase` paths at the first placement | 420 ps budget | +27.7 ps slack | t4-synthesis-1 |
 | port register skew | 47.05 ps | tile 28.3 ps, top 8.4 ps | release-1-3 |
-| clock insertion and skew, both levels | 595 ps, 100 ps | 575.6 ps, 91.5 ps | release-1-3 |
+| clock insertion and skew, both levels, with OCV | 595 ps, 100 ps | 616.4 ps, 139.5 ps: both **missed**, listed in `signoff/pending` | clock-ocv-1 |
 | static IR drop, worst rail, tile and top | 1.0% and 2.0% | 0.59%, 1.97% | release-1-3 |
 | power (TT, workload) | none set | 25.37 mW a tile, 323.5 mW the block | release-1-3 |
 | tile utilization | 52%, within 1 point | 51.7% | release-1-3 |
@@ -106,8 +122,9 @@ minutes, exit 0): release 1.1 rebuilt from synthesis and then the ECO of
 both levels, with **SIGNOFF PASS** under the release bars from the
 sign-off command `signoff` on all four configurations, the ECO tile
 (`signoff/ec_tile_eco.toml`) and the ECO top (`signoff/arvika_ec_eco.toml`)
-among them, and every own check passing on the release's and the ECO's
-results. `signoff/pending` is empty. Every margin of release 1.1 is met:
+among them, and every own check of that commit (whose clock check took the
+derates out) passing on the release's and the ECO's results.
+`signoff/pending` was empty then. Every margin of release 1.1 is met:
 flat setup at func SS is +22.4 ps against +20.8 ps, tile hold +5.7 ps
 against +5.0 ps (see the table below). This third layout uses the smaller increment (the first bit out
 decoded from the leading one and the step), setup repairs aimed at the
@@ -134,7 +151,7 @@ with the renewed sign-off figures), ran the sign-off command `signoff` with
 the release bars on each level: **SIGNOFF PASS** on the tile (`ec_tile`)
 and **SIGNOFF PASS** on the top with its twelve tiles (`arvika_ec`). Every
 own check passed, all twelve stand-alone hand-off SDC files gave sign-off's
-port slacks, and `signoff/pending` is empty (run record *Release 1.1*,
+port slacks, and `signoff/pending` was empty (run record *Release 1.1*,
 `runs/release-1-1.rst`). The RTL is frozen at commit 8654d22
 (specification, section 10). The later commits change no layout: at
 commit 525bbe2, which changed a floorplan script, the top's final DEF and
@@ -159,8 +176,8 @@ sign-off figures are also in `runs/signoff.csv`, and the run records are in
 | compute clock, top (tiles by their views) | 941 ps at SS with OCV | setup +53.2 ps (SS), hold +7.3 ps (FF) | release-1-1 |
 | flat timing, whole block | 0 ps, func and shift, SS and FF | setup +20.8 ps (SS), hold +5.1 ps (FF); shift +348.0 ps and +5.1 ps, with the registers behind clock gates timed | release-1-1 |
 | port register skew | 47.05 ps (5% of the period) | tile 24.1 ps, top 7.1 ps | release-1-1 |
-| clock insertion, both levels | at most 595 ps | 553.3 ps | release-1-1 |
-| clock skew, both levels | at most 100 ps | 73.1 ps | release-1-1 |
+| clock insertion, both levels, with the late derate | at most 595 ps | 591.9 ps | clock-ocv-1 |
+| clock skew, both levels, with OCV | at most 100 ps | 118.5 ps: **missed**, listed in `signoff/pending` | clock-ocv-1 |
 | long nets at the top, setup slack at SS | at least 94 ps at global and detailed route, in two builds | error broadcast 99.5 ps and 100.9 ps (102.3 ps at sign-off); compute reset 291.9 and 303.1 ps; read-back links' reset 145.4 and 154.6 ps; configuration 247.3 and 228.1 ps; the same to 1.1 ps with half the M9 straps drawn at fill | release-1-1 (*Top route 4*, builds I2 and J) |
 | static IR drop, tile | 1.0% | 0.48% `VDD`, 0.57% `VSS` | release-1-1 |
 | static IR drop, top | 2.0% | 1.77% `VDD`, 1.55% `VSS` | release-1-1 |
@@ -196,12 +213,12 @@ bars were applied), the row says so.
 |---|---|---|---|---|
 | sign-off verdict, ECO tile (`ec_tile_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, release bars, 28 checks passed | release-1-2d |
 | sign-off verdict, ECO top (`arvika_ec_eco`) | SIGNOFF PASS | - | SIGNOFF PASS, release bars, 30 checks passed | release-1-2d |
-| own checks on the ECO's results | all pass | all pass | all pass | release-1-2d |
+| own checks on the ECO's results | all pass | 10 of 11 pass; skew **missed** | 10 of 11 pass; skew **missed** | clock-ocv-1 |
 | tile setup (SS) and hold (FF) | at least +4.8 ps and +5.0 ps | +4.8 ps, +5.0 ps | +5.3 ps, +5.7 ps | release-1-2d |
 | top setup (SS) and hold (FF) | at least +53.2 ps and +7.3 ps | +53.2 ps, +7.3 ps | +55.5 ps, +7.3 ps | release-1-2d |
 | flat timing, func, setup (SS) and hold (FF) | at least +20.8 ps and +5.1 ps | +20.8 ps, +5.1 ps | +22.4 ps, +5.8 ps | release-1-2d |
 | flat timing, shift, setup (SS) and hold (FF) | at least +348.0 ps and +5.1 ps | +348.0 ps, +5.1 ps | +348.0 ps, +5.8 ps | release-1-2d |
-| clock insertion and skew, both levels | 595 ps, 100 ps | 553.3 ps, 73.1 ps | 553.0 ps, 72.8 ps | release-1-2d |
+| clock insertion and skew, both levels, with OCV | 595 ps, 100 ps | 591.9 ps, 118.5 ps: skew **missed** | 591.6 ps, 118.2 ps: skew **missed**, listed in `signoff/pending` | clock-ocv-1 |
 | U stage setup at SS, trial of the increment there | +20.8 ps aimed | +20.8 ps | +12.4 ps, so the increment is formed in the G stage | *ECO 1*, section 1 |
 | frozen figures, tile | goals of the configuration | - | 4,277 cells added (at most 4,600), 2,932 removed (3,151), 0 moved, 0 resized, 9,014 nets rerouted (9,400); ports, pins, outline, clock tree and placement kept | release-1-2d |
 | frozen figures, top | ports, netlist, clock tree kept; 0 cells added, removed or resized | - | as the bar | release-1-2d |
@@ -256,9 +273,11 @@ Every result is rebuilt from the committed files; `build/` starts empty.
 | `make eco-tile-views` | release 1.2's tile: the patched synthesis, the cone swap on the released routed tile, placement, held route, repair and fill (stages 13 to 18 in `build/eco/ec_tile`), and its views |
 | `make eco-top` | release 1.2's top: the released top timed again with the ECO tile's views, its GDS merged again, netlist, SPEF and SDC |
 | `make eco-lec` | the equivalence job of the ECO tile's final netlist with the patched RTL |
-| `make signoff` | release 1.1's levels, then release 1.2's, then release 1.3's from its own synthesis, `signoff run` on the six configurations one after another, and the own checks on the results of all three releases; `SIGNOFF_ARGS` passes options such as `--release` |
+| `make signoff` | release 1.1's levels, then release 1.2's, then release 1.3's from its own synthesis, `signoff run` on the six configurations one after another, and the own checks on the results of all three releases; `SIGNOFF_ARGS` passes options such as `--release`. It exits 1 while the clock misses in `signoff/pending` stand |
 | `make signoff-t4` | release 1.3 alone: its tile and top built and signed off, and its own checks |
-| `make own-checks` | the project's own checks on the final results (scan shift, insertion and skew, flat timing, floorplan targets, four-state reset test) |
+| `make own-checks` | the project's own checks on the final results (scan shift, insertion and skew with OCV, flat timing, floorplan targets, four-state reset test) |
+| `make integration-timing` | the integration notes' figures from the whole block on the final results: the worst setup and hold slack of each port group in both modes at SS and FF, and the settling of `scan_en` |
+| `make eco-check-NAME`, `make t4-check-NAME` | one own check, or `integration-timing`, on release 1.2's or release 1.3's results (`eco-check-clock-insertion`, say) |
 | `make handoff` | release 1.2's hand-off (`build/eco/handoff`, with the patched model; `make release-1-1-handoff` gives release 1.1's in `build/handoff`): the stand-alone SDC of each level, mode and corner checked against the sign-off runs, and the manifest (after `make signoff`; `HANDOFF_RUN` names the run) |
 | `make liberty-check` | the tile's Liberty views against the routed tile, port by port |
 | `make gate-libraries` | copies of the kit's sequential libraries whose clock gates pass the clock with the test enable held, which every own timing check reads (in `build/liberty`) |
@@ -297,22 +316,31 @@ the ASAP7 kit comes from the installed flow.
 
 Released and signed off: the specification, the reference model, the RTL
 of both levels (frozen), the testbench, the constraints of both modes, both
-levels routed to GDS with their hand-off views and notes, the whole sign-off
-of each level with the release bars (SIGNOFF PASS), and every own check.
-Release 1.2 adds the rounding change as an ECO on both levels, with SIGNOFF
-PASS under the release bars on both ECO configurations and every own check
-passing on its results (run `release-1-2d`). Release 1.3, the four-tap
-derivative, is built from its own synthesis by `make signoff` beside the
-two, with SIGNOFF PASS under the release bars on its tile and its top and
-every own check passing on its results (run `release-1-3`), its own
-hand-off with the four-tap model, its section of the integration notes and
-its layout pictures.
+levels routed to GDS with their hand-off views and notes, and the whole
+sign-off of each level with the release bars (SIGNOFF PASS). Release 1.2
+adds the rounding change as an ECO on both levels, with SIGNOFF PASS under
+the release bars on both ECO configurations (run `release-1-2d`). Release
+1.3, the four-tap derivative, is built from its own synthesis by `make
+signoff` beside the two, with SIGNOFF PASS under the release bars on its
+tile and its top (run `release-1-3`), its own hand-off with the four-tap
+model, its section of the integration notes and its layout pictures. Every
+own check but one passes on the results of all three releases; the clock
+check with on-chip variation fails (run `clock-ocv-1`).
 
 Open and weak points:
 
-- Release 1.3's thinnest margins: the top's static `VDD` drop is 1.97%
-  against its 2.0% share, and clock insertion through both levels is
-  575.6 ps against 595 ps (integration notes, section 11.5). Its flat
+- Missed targets, listed in `signoff/pending`: clock skew through both
+  levels with OCV is 118.5 ps in release 1.1, 118.2 ps in release 1.2 and
+  139.5 ps in release 1.3, against 100 ps; release 1.3's clock insertion
+  with the late derate is 616.4 ps against 595 ps (run `clock-ocv-1`).
+  The worst pair is a broadcast register of the north channel, which the
+  top clocks about 90 ps early on purpose (specification, section 7), and
+  a register of a far tile; the timer's own skew report over the register
+  pairs that a path joins gives 103.4 ps in release 1.1. Meeting the limits
+  needs a new clock plan of the top, which no release has yet.
+
+- Release 1.3's thinnest margin: the top's static `VDD` drop is 1.97%
+  against its 2.0% share (integration notes, section 11.5). Its flat
   setup at func SS, +14.5 ps on the rounding's increment path, is below
   release 1.2's +22.4 ps; release 1.2's margins are bars of its ECO only,
   and every limit of the specification holds.
@@ -335,8 +363,8 @@ Open and weak points:
   the routed tile by at most 2.95 ps of setup and 0.47 ps of hold (run
   record *Liberty check 2*); other loads were not compared.
 - The plan's segment budgets of clock skew are exceeded among the top's
-  registers by the broadcast registers' deliberate advance; the limits of
-  the specification (595 ps, 100 ps) hold. The trim cell that was to make
+  registers by the broadcast registers' deliberate advance, which also
+  sets the missed skew through both levels above. The trim cell that was to make
   the advance finer moved the broadcast registers by less than 2 ps in the
   routed layout (run record *Top route 4*, section 1).
 - The clock trunk's rule of double width and spacing is not realized: the
