@@ -343,7 +343,7 @@ Open and weak points:
   against its 2.0% share (integration notes, section 11.5). Its flat
   setup at func SS, +14.5 ps on the rounding's increment path, is below
   release 1.2's +22.4 ps; release 1.2's margins are bars of its ECO only,
-  and every limit of the specification holds.
+  and the flat setup meets its limit of 0 ps.
 - The four-tap bench's runs take 71 s, over the sign-off command's advice
   of 40 s, which slows its gate simulation and mutant checks.
 - Of the derivative top's two settings, the one that takes repair buffers
