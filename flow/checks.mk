@@ -216,16 +216,18 @@ endef
 
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_run,$(mode),$(corner)))))
 
-# Figures of the integration notes, not a check: the worst slack of each
-# port group in each mode and corner, and the settling of scan_en at func SS
+# Figures of the integration notes, not a check: the mean register arrival
+# and the worst slack of each port group in each mode and corner (the mean
+# at TT too), and the settling of scan_en at func SS
 # (scripts/integration_timing.tcl).
 INTEGRATION_FUNC_SDC  ?= $(CHECK_FUNC_SDC)
 INTEGRATION_SHIFT_SDC ?= $(CHECK_SHIFT_SDC)
+INTEGRATION_RUNS      := $(FLAT_RUNS) func-TT
 
 .PHONY: integration-timing
 integration-timing: check-parasitics gate-libraries
 	@status=0; \
-	for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory integration-timing-$$run || status=1; done; \
+	for run in $(INTEGRATION_RUNS); do $(MAKE) --no-print-directory integration-timing-$$run || status=1; done; \
 	exit $$status
 
 define integration_run
@@ -234,11 +236,12 @@ integration-timing-$(1)-$(2): gate-libraries
 	$$(call check_inputs,integration_timing $(1) $(2),$(CHECKS)/integration_timing_$(1)_$(2).log,$$(call flat_inputs,$(2)))
 	$$(call flat_env,$$(if $$(filter func,$(1)),$$(INTEGRATION_FUNC_SDC),$$(INTEGRATION_SHIFT_SDC)),$(2)) FLAT_MODE=$(1) \
 	$$(call pnr_run,scripts/integration_timing.tcl,$(CHECKS)/integration_timing_$(1)_$(2).log) || true
-	@grep -E '^(port|scan_en|PASS|FAIL)' $(CHECKS)/integration_timing_$(1)_$(2).log
+	@grep -E '^(mean|port|scan_en|PASS|FAIL)' $(CHECKS)/integration_timing_$(1)_$(2).log
 	$$(call check_verdict,$(CHECKS)/integration_timing_$(1)_$(2).log)
 endef
 
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call integration_run,$(mode),$(corner)))))
+$(eval $(call integration_run,func,TT))
 
 # ----------------------------------------------------------------------------
 # Floorplan targets

@@ -4,9 +4,11 @@
 
 # Figures of the integration notes, read from the whole block (both levels'
 # netlists and parasitics) in one mode and corner:
+# - the mean clock arrival at the top's own registers, from which the port
+#   budgets count;
 # - the worst setup and hold slack of each port group, from which the notes
-#   take how far a neighbour's register may be clocked away from the
-#   block's mean register arrival;
+#   take how far a neighbour's register may be clocked away from that
+#   mean;
 # - in func at SS, the delay of the scan_en tree to its farthest scan
 #   enable or clock gate test enable, and the least time for which scan_en
 #   must be stable before a capture edge at the block's clock pin, with the
@@ -81,6 +83,35 @@ foreach {label direction patterns} $groups {
         append row [format "  %s %8.1f ps (%s)" $check $slack $pin]
     }
     puts $row
+}
+
+# ----------------------------------------------------------------------------
+# Mean register arrival
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival at the top's own registers,
+# the tiles' registers left out (mean of the early and late rising arrival,
+# as the constraints take it).
+foreach clock {clk hclk} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set path [get_full_name $pin]
+        if {[regexp {^([^/]+)/} $path -> instance] && [lsearch -exact [lmap tile $tiles {get_full_name $tile}] $instance] >= 0} {
+            continue
+        }
+        set late  [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} {
+            fail "no clock arrival at $path"
+        }
+        set sum [expr {$sum + ($late + $early) / 2.0}]
+        incr count
+    }
+    if {$count == 0} {
+        fail "no register of the top on $clock"
+    }
+    puts [format "mean arrival %-4s %7.1f ps over %d registers of the top" $clock [expr {$sum / $count}] $count]
 }
 
 # ----------------------------------------------------------------------------
