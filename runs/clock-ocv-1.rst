@@ -30,8 +30,9 @@ On these layouts, at commit 8d0252b and after:
   all eleven checks on each release;
 - ``make integration-timing``, ``make eco-check-integration-timing`` and
   ``make t4-check-integration-timing``, the port slacks by group in both
-  modes at SS and FF and the settling of ``scan_en``
-  (``scripts/integration_timing.tcl``, commit 052d851);
+  modes at SS and FF, the top's mean register arrival at SS, TT and FF, and
+  the settling of ``scan_en`` (``scripts/integration_timing.tcl``, commits
+  052d851 and, for the mean arrival, 3c5fecc);
 - ``make clock-insertion CLOCK_SKEW_LIMIT=150`` on release 1.1, to see the
   check pass where its limits are met;
 - in a scratch session on release 1.1's flat design at SS, the timer's own
@@ -201,6 +202,32 @@ and 101.5 ps, with the tiles' netlists in place of their views.
      - 3,750.3 / 42.0
      - 3,750.3 / 42.0
      - 3,725.7 / 51.6
+
+The mean clock arrival at the top's own registers (the tiles' registers
+left out, mean of the early and late arrival), from which the port budgets
+count, is the same in releases 1.1 and 1.2 and equals the figures of the
+top's sign-off run of release 1.1 to 0.1 ps; release 1.3's is later on
+``clk``:
+
+.. list-table:: Mean register arrival of the top (ps), clk / hclk
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3
+   * - SS
+     - 519.3 / 51.3
+     - 519.3 / 51.3
+     - 536.3 / 51.0
+   * - TT
+     - 416.9 / 37.6
+     - 416.9 / 37.6
+     - 430.0 / 37.8
+   * - FF
+     - 360.8 / 29.9
+     - 360.8 / 29.9
+     - 371.5 / 30.4
 
 The integration notes (section 3.1) turn these into the clock arrival
 tolerance of the neighbours' registers: a register that launches into an
