@@ -260,7 +260,8 @@ prints its time, and the run ends with a table of step times and one line
 derivative's top function checks (557 s), the ECO top's (477 s) and the
 released top's (476 s). A clean clone of commit c5ad8df took 40 minutes
 (2,377 s) beside the release run of release 1.3, which held the machine's
-load at about 25.
+load at about 25, and one of commit 3a18b34 42 minutes (2,510 s; 21 passed,
+0 failed) beside the own checks of run `clock-ocv-1`.
 
 ## Build and sign-off
 
