@@ -337,8 +337,9 @@ Open and weak points:
   The worst pair is a broadcast register of the north channel, which the
   top clocks about 90 ps early on purpose (specification, section 7), and
   a register of a far tile; the timer's own skew report over the register
-  pairs that a path joins gives 103.4 ps in release 1.1. Meeting the limits
-  needs a new clock plan of the top, which no release has yet.
+  pairs that a path joins gives 103.3 ps for hold in release 1.1, without
+  its uncertainty. Meeting the limits needs a new clock plan of the top,
+  which no release has yet.
 
 - Release 1.3's thinnest margin: the top's static `VDD` drop is 1.97%
   against its 2.0% share (integration notes, section 11.5). Its flat
