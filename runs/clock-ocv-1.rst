@@ -98,12 +98,14 @@ gate, a register that the walk does not reach, or a pin without an arrival.
 In every release the worst pair is a broadcast register of the north
 channel, taken early, against a register of a far tile, taken late, and
 their paths part at the output of the trunk's middle buffer
-(``clock_trunk/Y``), where 23.5 ps of pessimism are removed:
+(``clock_trunk/Y``), where 23.5 ps of pessimism are removed (23.6 ps in
+release 1.3):
 
 .. code-block:: text
 
    release 1.1: u_tile_5/g_phase[19].u_sum.psx_out[4]$_DFF_P_/CLK late (591.9 ps) and
                 u_error_select.err_decision[1]$_DFF_P_/CLK early (449.8 ps)
+   release 1.2: the same pair, late at 591.6 ps and early at 449.8 ps
    release 1.3: u_tile_8/u_history.g_entry[10].word[23]$_DFF_P_/CLK late (616.4 ps) and
                 u_config_bus.cfg_addr[1]$_DFF_P_/CLK early (453.3 ps)
 
