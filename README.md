@@ -277,7 +277,7 @@ Every result is rebuilt from the committed files; `build/` starts empty.
 | `make signoff` | release 1.1's levels, then release 1.2's, then release 1.3's from its own synthesis, `signoff run` on the six configurations one after another, and the own checks on the results of all three releases; `SIGNOFF_ARGS` passes options such as `--release`. It exits 1 while the clock misses in `signoff/pending` stand |
 | `make signoff-t4` | release 1.3 alone: its tile and top built and signed off, and its own checks |
 | `make own-checks` | the project's own checks on the final results (scan shift, insertion and skew with OCV, flat timing, floorplan targets, four-state reset test) |
-| `make integration-timing` | the integration notes' figures from the whole block on the final results: the worst setup and hold slack of each port group in both modes at SS and FF, and the settling of `scan_en` |
+| `make integration-timing` | the integration notes' figures from the whole block on the final results: the top's mean register arrival at SS, TT and FF, the worst setup and hold slack of each port group in both modes at SS and FF, and the settling of `scan_en` |
 | `make eco-check-NAME`, `make t4-check-NAME` | one own check, or `integration-timing`, on release 1.2's or release 1.3's results (`eco-check-clock-insertion`, say) |
 | `make handoff` | release 1.2's hand-off (`build/eco/handoff`, with the patched model; `make release-1-1-handoff` gives release 1.1's in `build/handoff`): the stand-alone SDC of each level, mode and corner checked against the sign-off runs, and the manifest (after `make signoff`; `HANDOFF_RUN` names the run) |
 | `make liberty-check` | the tile's Liberty views against the routed tile, port by port |
