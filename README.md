@@ -260,8 +260,12 @@ prints its time, and the run ends with a table of step times and one line
 derivative's top function checks (557 s), the ECO top's (477 s) and the
 released top's (476 s). A clean clone of commit c5ad8df took 40 minutes
 (2,377 s) beside the release run of release 1.3, which held the machine's
-load at about 25, and one of commit 3a18b34 42 minutes (2,510 s; 21 passed,
-0 failed) beside the own checks of run `clock-ocv-1`.
+load at about 25. On the machine of run `clock-ocv-1`, a clean clone of
+commit 3a18b34 took 42 minutes (2,510 s; 21 passed, 0 failed) beside that
+run's own checks, and one of commit c600b22 41 minutes (2,482 s; 21
+passed, 0 failed) with nothing else running: there the function checks
+take longer (788 s for the released top against 476 s above, 953 s for
+the derivative's top).
 
 ## Build and sign-off
 
