@@ -345,8 +345,9 @@ logic behind it is in reset.
      - Fabric domain
    * - ``rst_n`` low
      - returns to its defaults for at least 32 cycles after release;
-       ``out_valid`` is 0 and outputs are 0 until the history has refilled
-       (67 cycles after edge 0)
+       ``out_valid`` and the outputs are 0 from the fifth edge after
+       ``rst_n`` is first sampled low until the history has refilled (67
+       cycles after edge 0)
      - keeps running; every access gets ERROR until the compute domain is out
        of reset, and an access waiting for the compute side ends with ERROR
    * - ``hresetn`` low (at least 3 hclk cycles)
