@@ -279,7 +279,7 @@ Every result is rebuilt from the committed files; `build/` starts empty.
 | `make eco-top` | release 1.2's top: the released top timed again with the ECO tile's views, its GDS merged again, netlist, SPEF and SDC |
 | `make eco-lec` | the equivalence job of the ECO tile's final netlist with the patched RTL |
 | `make signoff` | release 1.1's levels, then release 1.2's, then release 1.3's from its own synthesis, `signoff run` on the six configurations one after another, and the own checks on the results of all three releases; `SIGNOFF_ARGS` passes options such as `--release`. It exits 1 while the clock misses in `signoff/pending` stand |
-| `make signoff-t4` | release 1.3 alone: its tile and top built and signed off, and its own checks |
+| `make signoff-t4` | release 1.3 alone: its tile and top built and run through the sign-off command, and its own checks |
 | `make own-checks` | the project's own checks on the final results (scan shift, insertion and skew with OCV, flat timing, floorplan targets, four-state reset test) |
 | `make integration-timing` | the integration notes' figures from the whole block on the final results: the top's mean register arrival at SS, TT and FF, the worst setup and hold slack of each port group in both modes at SS and FF, and the settling of `scan_en` |
 | `make eco-check-NAME`, `make t4-check-NAME` | one own check, or `integration-timing`, on release 1.2's or release 1.3's results (`eco-check-clock-insertion`, say) |
@@ -319,18 +319,23 @@ the ASAP7 kit comes from the installed flow.
 
 ## Status
 
-Released and signed off: the specification, the reference model, the RTL
-of both levels (frozen), the testbench, the constraints of both modes, both
-levels routed to GDS with their hand-off views and notes, and the whole
-sign-off of each level with the release bars (SIGNOFF PASS). Release 1.2
-adds the rounding change as an ECO on both levels, with SIGNOFF PASS under
-the release bars on both ECO configurations (run `release-1-2d`). Release
-1.3, the four-tap derivative, is built from its own synthesis by `make
-signoff` beside the two, with SIGNOFF PASS under the release bars on its
-tile and its top (run `release-1-3`), its own hand-off with the four-tap
-model, its section of the integration notes and its layout pictures. Every
-own check but one passes on the results of all three releases; the clock
-check with on-chip variation fails (run `clock-ocv-1`).
+Released, not signed off: the clock check with on-chip variation fails on
+all three releases (run `clock-ocv-1`), and its four misses stand in
+`signoff/pending`. A release is signed off only when the sign-off command
+gives SIGNOFF PASS at every level and every own check passes.
+
+Released: the specification, the reference model, the RTL of both levels
+(frozen), the testbench, the constraints of both modes, and both levels
+routed to GDS with their hand-off views and notes. The sign-off command
+gives SIGNOFF PASS under the release bars on each level of release 1.1 (run
+`release-1-1`). Release 1.2 adds the rounding change as an ECO on both
+levels, with SIGNOFF PASS under the release bars on both ECO configurations
+(run `release-1-2d`). Release 1.3, the four-tap derivative, is built from
+its own synthesis by `make signoff` beside the two, with SIGNOFF PASS under
+the release bars on its tile and its top (run `release-1-3`), its own
+hand-off with the four-tap model, its section of the integration notes and
+its layout pictures. Every own check but the clock check passes on the
+results of all three releases.
 
 Open and weak points:
 
