@@ -265,7 +265,8 @@ commit 3a18b34 took 42 minutes (2,510 s; 21 passed, 0 failed) beside that
 run's own checks, and one of commit c600b22 41 minutes (2,482 s; 21
 passed, 0 failed) with nothing else running: there the function checks
 take longer (788 s for the released top against 476 s above, 953 s for
-the derivative's top).
+the derivative's top). A clean clone of commit 4b9903f with an empty HOME,
+nothing else running, took 39 minutes (2,313 s; 21 passed, 0 failed).
 
 ## Build and sign-off
 
